@@ -67,3 +67,8 @@ output_ns = [0.0, 1.2]
 [[goal]]
 figure = "bench_lane_msymps"
 min = 62.5
+
+# outline at RTL freeze, 289.44 x 144.72 um at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 41900
