@@ -5,7 +5,7 @@ EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 # $(call synthesize,top,out dir,sdc,rtl files,black boxes,box libs,box lefs)
 define synthesize
 gatesyn tools/synth.tcl top $(1) out $(2) sdc $(3) files "$(4)" \
-	libs "$(SS_LIBS) $(MACRO_LIBS) $(6)" lefs "$(LEFS) $(7)" blackbox "$(5)" threads $(THREADS) \
+	libs "$(SS_LIBS) $(MACRO_LIBS) $(6)" lefs "$(LEFS) $(7)" blackbox "$(5)" threads $(FLOW_THREADS) \
 	> $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; false; }
 grep -E 'FLOW-04[0-2]|PROOF-001' $(2)/synth.log | sed 's/^Note: //' > $(2)/summary.txt
 cat $(2)/summary.txt
@@ -23,5 +23,5 @@ OPENROAD := openroad -no_splash -exit
 
 # project checks: four-state netlist simulation in poppy, flat timing in laypnr
 # The checks fill in {files}, {top} and {seed}.
-SIM_RUN := poppy sim -nospecify --threads $(THREADS) --seed {seed} -f {files} --top {top}
-TIMER := laypnr -threads $(THREADS) -exit
+SIM_RUN := poppy sim -nospecify --threads $(FLOW_THREADS) --seed {seed} -f {files} --top {top}
+TIMER := laypnr -threads $(FLOW_THREADS) -exit
