@@ -5,6 +5,10 @@ SHELL := /bin/bash
 THREADS ?= 3
 BUILD := build
 
+# Synthesis, layout and sign-off always run on this many threads, whatever the caller's THREADS or job
+# count, because the router's and placer's results depend on it.
+override FLOW_THREADS := 8
+
 include tools/tools.mk
 
 # ASAP7 views at the slow corner
@@ -144,7 +148,7 @@ picture-top: $(PNR_DIR)/demod/place.png
 # $(call pnr_stage,level,script)
 define pnr_stage
 DESIGN=$(1) RESULTS_DIR=$(PNR_DIR)/$(1) NETLIST=$(NETLIST_$(1)) SDC_FILE=constraints/$(1).sdc \
-	LANE_DIR=$(LANE_DIR) NUM_CORES=$(THREADS) $(PNR) flow/$(2).tcl > $(PNR_DIR)/$(1)/$(2).log 2>&1 \
+	LANE_DIR=$(LANE_DIR) NUM_CORES=$(FLOW_THREADS) $(PNR) flow/$(2).tcl > $(PNR_DIR)/$(1)/$(2).log 2>&1 \
 	|| { tail -20 $(PNR_DIR)/$(1)/$(2).log; false; }
 endef
 
@@ -190,7 +194,7 @@ $(foreach index,1 2 3 4,$(eval $(call lane_rule,$(word $(index),9_detail_place $
 
 # $(call lane_view,corner), one session a corner
 define lane_view
-VIEW_CORNER=$(1) DESIGN=demod_lane RESULTS_DIR=$(LANE_PNR) SDC_FILE=constraints/demod_lane.sdc NUM_CORES=$(THREADS) \
+VIEW_CORNER=$(1) DESIGN=demod_lane RESULTS_DIR=$(LANE_PNR) SDC_FILE=constraints/demod_lane.sdc NUM_CORES=$(FLOW_THREADS) \
 	$(PNR) flow/15_views.tcl > $(LANE_PNR)/15_views_$(1).log 2>&1 || { tail -20 $(LANE_PNR)/15_views_$(1).log; false; }
 endef
 
@@ -213,7 +217,7 @@ $(LANE_PNR)/route.png: $(LANE_PNR)/13_final.odb flow/picture.tcl
 # Only one whole sign-off may run on the machine at a time.
 signoff-lane: $(LANE_VIEWS) $(LANE_PNR)/demod_lane.gds
 	mkdir -p $(BUILD)/signoff
-	signoff run signoff/demod_lane.toml -j $(THREADS) --out $(BUILD)/signoff/demod_lane > $(BUILD)/signoff/demod_lane.log 2>&1; \
+	signoff run signoff/demod_lane.toml -j $(FLOW_THREADS) --out $(BUILD)/signoff/demod_lane > $(BUILD)/signoff/demod_lane.log 2>&1; \
 		status=$$?; tail -40 $(BUILD)/signoff/demod_lane.log; exit $$status
 
 $(PNR_DIR)/demod/reports/grid.rpt: $(PNR_DIR)/demod/12_final.odb flow/grid_check.tcl
@@ -277,11 +281,17 @@ $(TOP_PNR)/route.png: $(TOP_PNR)/12_final.odb flow/picture.tcl
 		$(OPENROAD) flow/picture.tcl > $(TOP_PNR)/route_picture.log 2>&1 || { tail -5 $(TOP_PNR)/route_picture.log; false; }
 
 # Only one whole sign-off may run on the machine at a time.
-signoff-top: $(TOP_PNR)/demod.gds
+signoff-top: $(TOP_PNR)/demod.gds check-lane-power
 	mkdir -p $(BUILD)/signoff
-	signoff run signoff/demod.toml -D lane=$(LANE_DIR) -j $(THREADS) --out $(BUILD)/signoff/demod \
+	signoff run signoff/demod.toml -D lane=$(LANE_DIR) -j $(FLOW_THREADS) --out $(BUILD)/signoff/demod \
 		> $(BUILD)/signoff/demod.log 2>&1; \
 		status=$$?; tail -40 $(BUILD)/signoff/demod.log; exit $$status
+
+# The top's IR drop counts each lane at the power typed into its configuration, which must cover the
+# lane's own sign-off figure.
+.PHONY: check-lane-power
+check-lane-power:
+	python3 checks/lane_power.py --config signoff/demod.toml --lane-report $(BUILD)/signoff/demod_lane/report.json
 
 # model tests and generated cases
 .PHONY: test-model cases-current
