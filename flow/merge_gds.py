@@ -39,7 +39,10 @@ def main():
     if empty:
         sys.exit(f"merge_gds: no layout for {', '.join(empty[:10])}")
 
-    layout.write(args.out)
+    # no time stamps, so that the same layout always gives the same file
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"merge_gds: {top.name} with {layout.cells() - 1} cells written to {args.out}")
 
 
