@@ -591,6 +591,18 @@ Where requests meet
        decision stage are discarded without writing state or producing a
        symbol, and so is a symbol of the old epoch in the decision stage.
        The first symbol of the new epoch starts from the start values.
+   * - Restart written just behind a sample beat of the channel
+     - A sample counts in the epoch of the configuration word that the lane
+       reads for it, which holds the registers as they stand at the edge
+       that takes the sample from the lane's input buffer. With the hub's
+       and the lane's buffers empty and the front end free, a sample beat
+       accepted at edge n is taken at edge n + 5, and the word includes a
+       write whose data beat is accepted by edge n + 4. Such a sample is
+       the first of the new epoch and starts from the start values. The
+       channel delivers the old symbols that the restart leaves, then the
+       stream of that sample and the samples after the write. Behind a
+       backlog, every sample taken after the write counts in the new epoch,
+       and their number depends on buffer occupancy.
    * - Read of a lane's status while it is not running
      - Status packet with code 1 and value 0.
    * - Read of a lane's status while it runs

@@ -275,7 +275,12 @@ eight-entry FIFO holds room for all of them and one more.
 **Restarts.** Items of an epoch that is no longer the channel's are stale.
 A stale sample or symbol writes no channel state after the restart, and a
 stale symbol is not queued. A restart in the same cycle as a late write
-wins.
+wins. A sample takes the epoch of the front word that it requests, so a
+restart also covers the samples accepted before the write that the front
+end takes after it. The first of them restarts the channel in P0 and is
+processed from the start values, like a sample sent after the write. When
+it follows a stale sample by five cycles, that sample is in P5 in the same
+cycle, and its gain write is the late write that the restart overrides.
 
 Back end
 ~~~~~~~~

@@ -214,6 +214,19 @@ def case_restart():
     return configure([stream]) + stream.beats()
 
 
+def case_restart_late(extra):
+    """Case restart led by the last sample of single that the testbench sends before a late restart.
+
+    The testbench sends 2n + extra - 1 samples of single, n being its symbols. The restart reaches the lane
+    before the last of them reads its configuration, so that sample opens the new epoch.
+    """
+    single = case_single()
+    symbols = sum(1 for word in model.Slice().run(single) if not (word >> 24) & 1)
+    samples = [word for word in single if not (word >> 28) & 1]
+    stream = single_stream(12)
+    return configure([stream]) + [samples[2 * symbols + extra - 2]] + stream.beats()
+
+
 def case_control():
     beats = []
     link = channel.Link(code=0, rolloff=0.12, snr_db=25.0, timing_phase=0.8, level=450.0, seed=500)
@@ -259,6 +272,8 @@ CASE_BUILDERS = {
     "saturation": case_saturation,
     "single": case_single,
     "restart": case_restart,
+    "restart_late1": lambda: case_restart_late(1),
+    "restart_late2": lambda: case_restart_late(2),
     "control": case_control,
 }
 

@@ -238,6 +238,33 @@ def test_restart_returns_start_values():
     assert status[7] == (2 << 2) | 2
 
 
+@pytest.mark.parametrize("extra", [1, 2])
+def test_late_restart_takes_the_last_old_sample_into_the_new_epoch(extra):
+    single = gen_cases.case_single()
+    late = gen_cases.CASE_BUILDERS[f"restart_late{extra}"]()
+    restart = gen_cases.case_restart()
+    old_symbols = symbols_of(model.Slice().run(single), 2)
+    positions = [index for index, word in enumerate(single) if not (word >> 28) & 1]
+    last = positions[2 * len(old_symbols) + extra - 2]
+    opening = next(index for index, word in enumerate(restart) if not (word >> 28) & 1)
+    assert late[:opening] == restart[:opening]
+    assert late[opening] == single[last]
+    assert late[opening + 1:] == restart[opening:]
+
+    # the whole run in the order the lane reads the words
+    slice_model = model.Slice()
+    old = symbols_of(slice_model.run(single[:last]), 2)
+    assert old == old_symbols[:len(old)]
+    control = slice_model.config[2][model.CH_CTRL]
+    slice_model.run(model.write_packet(model.channel_address(2, 0), control | 2))
+    before = len(slice_model.output)
+    slice_model.run([single[last]] + restart[opening:])
+    fresh = symbols_of(slice_model.output[before:], 2)
+    assert fresh == symbols_of(model.Slice().run(late), 2)
+    assert fresh != symbols_of(model.Slice().run(restart), 2)
+    assert slice_model.channel_status(2)[7] == (2 << 2) | 2
+
+
 def test_epoch_advances_once_when_enable_and_restart_are_written_together():
     slice_model = model.Slice()
     address = model.channel_address(0, 0)
@@ -333,7 +360,7 @@ def test_channel_output_does_not_depend_on_interleaving():
 
 # generated files
 
-@pytest.mark.parametrize("name", ["single", "control", "restart"])
+@pytest.mark.parametrize("name", ["single", "control", "restart", "restart_late1", "restart_late2"])
 def test_committed_case_matches_generator(name, tmp_path, monkeypatch):
     committed = gen_cases.CASES / name
     if not committed.exists():

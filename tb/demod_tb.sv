@@ -44,6 +44,10 @@ module demod_tb;
   localparam logic [19:0] FIELD_MASK [8] = '{20'h001F0, 20'h0FFFF, 20'h000FF, 20'h000FF,
                                              20'h000FF, 20'h0FFFF, 20'h0FFFF, 20'hFFFFF};
 
+  // A restart whose data beat is accepted this many cycles or less after a sample beat of its channel reaches the
+  // lane before that sample reads its word, when the input buffers are empty.
+  localparam int RESTART_REACH = 4;
+
   localparam logic [3:0] OP_WRITE = 4'd1;
   localparam logic [3:0] OP_READ = 4'd2;
   localparam logic [3:0] CODE_OK = 4'd0;
@@ -230,6 +234,8 @@ module demod_tb;
   longint beats_taken;
   longint lane_beats [2];
   bit drop_window [2];
+  longint beat_cycle;
+  longint sample_cycles [16][$];
   longint drops_expected [2];
   int bad_expected;
   bit lane_ctrl_touched;
@@ -455,6 +461,7 @@ module demod_tb;
     static task automatic beat_accepted(input logic [31:0] word);
       int lane;
       beats_taken = beats_taken + 1;
+      beat_cycle = cycle;
       if (trace)
         $display("%.1f in  %08h", $realtime, word);
       if (word[28]) begin
@@ -462,6 +469,9 @@ module demod_tb;
       end else begin
         lane = int'(word[27]);
         lane_beats[lane] = lane_beats[lane] + 1;
+        sample_cycles[word[27:24]].push_back(cycle);
+        if (sample_cycles[word[27:24]].size() > 8)
+          void'(sample_cycles[word[27:24]].pop_front());
         if (drop_window[lane])
           drops_expected[lane] = drops_expected[lane] + 1;
       end
@@ -697,6 +707,8 @@ module demod_tb;
 
     static task automatic scoreboard_reset();
       clear_expectations(2'b11);
+      for (int channel = 0; channel < 16; channel++)
+        sample_cycles[channel].delete();
       pending_reads.delete();
       answers.delete();
       status_half = 1'b0;
@@ -1583,29 +1595,43 @@ module demod_tb;
       channel_ignored[channel] = 1'b0;
       reset_slice();
 
-      restart_in_burst(2, 16, 1'b0);
+      restart_in_burst(2, 16, 1'b0, 0);
       reset_slice();
-      restart_in_burst(2, 6, 1'b1);
+      restart_in_burst(2, 6, 1'b1, 0);
       reset_slice();
-      restart_in_burst(1, 5, 1'b1);
+      restart_in_burst(1, 5, 1'b1, 0);
 
       // restart as the last old symbol leaves the front end
       reset_slice();
-      restart_in_burst(1, 16, 1'b1);
+      restart_in_burst(1, 16, 1'b1, 0);
+
+      // restarts that the last old sample reads
+      reset_slice();
+      restart_in_burst(2, 0, 1'b1, 1);
+      reset_slice();
+      restart_in_burst(1, 1, 1'b1, 1);
+      reset_slice();
+      restart_in_burst(1, 2, 1'b1, 1);
+      reset_slice();
+      restart_in_burst(2, 2, 1'b0, 1);
     endtask
 
-    // The old stream goes at about one symbol every 20 cycles and stops after its first 2 * symbols + extra samples.
-    // The restart is written gap cycles after the last of them, once the front end has read its configuration, and
-    // while old items are still in flight. With at_once the fresh samples follow the restart write directly, because
-    // the configuration writes that open case restart equal those of case single.
-    static task automatic restart_in_burst(input int extra, input int gap, input bit at_once);
+    // The old stream goes at about one symbol every 20 cycles and stops before sample 2 * symbols + extra. The
+    // restart is written gap cycles after the last old sample, while old items are still in flight. The old samples
+    // that it reaches before they read their word open the fresh stream, and the run expects carried of them. With
+    // at_once the fresh samples follow the restart write directly, because the configuration writes that open the
+    // fresh cases equal those of case single.
+    static task automatic restart_in_burst(input int extra, input int gap, input bit at_once, input int carried);
       logic [3:0] code;
       logic [19:0] value;
       logic [31:0] opening [$];
+      logic [31:0] last_old;
+      string fresh_case;
       int channel;
       int first;
       int split;
       int samples;
+      int reached;
       longint matched;
       load_case("single");
       channel = 0;
@@ -1618,6 +1644,7 @@ module demod_tb;
       first = case_samples_end;
       split = case_samples_end;
       samples = 0;
+      last_old = '0;
       for (int index = 0; index < case_samples_end && split == case_samples_end; index++) begin
         if (!case_in[index][28]) begin
           if (samples == 0)
@@ -1625,6 +1652,8 @@ module demod_tb;
           samples = samples + 1;
           if (samples == 2 * case_symbols[channel].size() + extra)
             split = index;
+          else
+            last_old = case_in[index];
         end
       end
       for (int index = 0; index < first; index++)
@@ -1636,26 +1665,36 @@ module demod_tb;
       play(first, split, 2'b11, 1'b1);
       pace_rate = 0.0;
       settle(gap);
+      write_register(channel_address(channel, CH_CTRL), value | 20'h2);
 
-      load_case("restart");
+      reached = 0;
+      foreach (sample_cycles[channel][index]) begin
+        if (beat_cycle - sample_cycles[channel][index] <= RESTART_REACH)
+          reached = reached + 1;
+      end
+      if (reached != carried)
+        fail($sformatf("restart %0d cycles after the last old sample reaches %0d old samples, the run expects %0d", gap,
+                       reached, carried));
+      fresh_case = reached == 0 ? "restart" : $sformatf("restart_late%0d", extra);
+      load_case(fresh_case);
+      if (reached > 1 || (reached == 1 && case_in[first] !== last_old))
+        fail($sformatf("case %s does not open with the %0d old samples that the restart reaches", fresh_case, reached));
       for (int index = 0; index < case_symbols[channel].size(); index++)
         fresh_symbols[channel].push_back(case_symbols[channel][index]);
       channel_restarting[channel] = 1'b1;
-      write_register(channel_address(channel, CH_CTRL), value | 20'h2);
-      if (at_once) begin
-        for (int index = 0; index < first; index++) begin
-          if (index >= opening.size() || case_in[index] !== opening[index])
-            fail($sformatf("beat %0d of case restart is not that of case single", index));
-        end
-        play(first, case_in_count, 2'b11, 1'b1);
-      end else begin
-        play(0, case_in_count, 2'b11, 1'b1);
+      for (int index = 0; index < first; index++) begin
+        if (index >= opening.size() || case_in[index] !== opening[index])
+          fail($sformatf("beat %0d of case %s is not that of case single", index, fresh_case));
       end
+      if (!at_once)
+        play(0, first, 2'b11, 1'b1);
+      play(first + reached, case_in_count, 2'b11, 1'b1);
       drain();
       if (channel_restarting[channel])
         fail($sformatf("channel %0d: no symbol of the fresh stream after the restart", channel));
       else
-        $display("restart of channel %0d after %0d of its symbols", channel, old_symbols_delivered - matched);
+        $display("restart of channel %0d after %0d of its symbols, old samples in the new epoch %0d", channel,
+                 old_symbols_delivered - matched, reached);
       expect_register(channel_address(channel, CH_EPOCH), CODE_OK, 20'h0000A, "CH_EPOCH after the restart");
     endtask
 
@@ -1956,6 +1995,7 @@ module demod_tb;
     gap_percent = 0;
     play_abort = 1'b0;
     beats_taken = 0;
+    beat_cycle = 0;
     lane_beats[0] = 0;
     lane_beats[1] = 0;
     lane_ctrl_touched = 1'b0;
