@@ -11,6 +11,7 @@ override FLOW_THREADS := 8
 
 include tools/tools.mk
 include checks/clamp_paths.mk
+include checks/worst_paths.mk
 
 # ASAP7 views at the slow corner
 PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -333,7 +334,7 @@ CHECK_LANE = $(CHECKS_FROM)/demod_lane
 CHECK_TOP = $(CHECKS_FROM)/demod
 CHECK_UPF ?= power/demod.upf
 CHECK_STEPS := check-scan-shift check-four-state check-lane1-unknown check-upf check-flat-timing check-targets \
-	report-clamp-paths
+	report-clamp-paths report-worst-paths
 
 .PHONY: checks checks-placed $(CHECK_STEPS)
 

@@ -4,8 +4,12 @@ set mode $::env(CHECK_MODE)
 set lane_dir $::env(CHECK_LANE)
 set top_dir $::env(CHECK_TOP)
 
-foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*VT_${corner}_nldm_2*.lib*]] {
-    read_liberty $lib
+# The kit holds two SIMPLE_RVT_FF libraries; the oldest of each group is the one that layout and sign-off read.
+foreach vt {R L SL} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+        set matches [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_2*.lib*]]
+        read_liberty [lindex $matches 0]
+    }
 }
 foreach lib [lsort [glob $platform/lib/NLDM/fakeregfile_*.lib]] {
     read_liberty $lib
