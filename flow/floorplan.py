@@ -276,7 +276,8 @@ def lane_pins(values, netlist, top, core, die_width):
         raise SystemExit(f"floorplan: ports in no pin group: {' '.join(left[:8])}")
     # groups are listed from north, the edge is filled from south
     placed = spread(list(reversed(ordered)), core[1], core[3], layer)
-    return [{"name": name, "layer": layer, "x": die_width, "y": y} for name, y in placed]
+    return [{"name": name, "layer": layer, "x": die_width, "y": y, "edge": "right", "order": index + 1}
+            for index, (name, y) in enumerate(placed)]
 
 
 def top_plan(args):
@@ -351,15 +352,16 @@ def top_pins(values, netlist, top, core, die, hub):
         inset = settings.number(values, "PIN_HUB_INSET") if edge in ("top", "bottom") else 0.0
         if edge in ("left", "right"):
             ordered = list(reversed(ordered))
-        for pin, position in spread(ordered, start + inset, end - inset, layer):
+        for index, (pin, position) in enumerate(spread(ordered, start + inset, end - inset, layer)):
+            order = index + 1
             if edge == "top":
-                pins.append({"name": pin, "layer": layer, "x": position, "y": die[3], "edge": edge})
+                pins.append({"name": pin, "layer": layer, "x": position, "y": die[3], "edge": edge, "order": order})
             elif edge == "bottom":
-                pins.append({"name": pin, "layer": layer, "x": position, "y": die[1], "edge": edge})
+                pins.append({"name": pin, "layer": layer, "x": position, "y": die[1], "edge": edge, "order": order})
             elif edge == "left":
-                pins.append({"name": pin, "layer": layer, "x": die[0], "y": position, "edge": edge})
+                pins.append({"name": pin, "layer": layer, "x": die[0], "y": position, "edge": edge, "order": order})
             else:
-                pins.append({"name": pin, "layer": layer, "x": die[2], "y": position, "edge": edge})
+                pins.append({"name": pin, "layer": layer, "x": die[2], "y": position, "edge": edge, "order": order})
     left = [name for _, name in bits if name not in taken]
     if left:
         raise SystemExit(f"floorplan: ports in no pin group: {' '.join(left[:8])}")
@@ -425,15 +427,20 @@ def write_outputs(outdir, figures, core, die, places, pins, values):
         lines.append("}")
     (out / "floorplan.tcl").write_text("\n".join(lines) + "\n")
 
-    pin_lines = [f"place_pin -pin_name {{{pin['name']}}} -layer {pin['layer']} "
-                 f"-location {{{pin['x']:.3f} {pin['y']:.3f}}} -force_to_die_boundary" for pin in pins]
-    (out / "pins.tcl").write_text("\n".join(pin_lines) + "\n")
+    # The pin stage places the ports from this file, and the hand-off copies it. Order counts along
+    # the edge from its south or west end.
+    compass = {"top": "north", "bottom": "south", "left": "west", "right": "east"}
+    rows = ["name,edge,layer,order,x,y"]
+    rows += [f"{pin['name']},{compass[pin['edge']]},{pin['layer']},{pin['order']},{pin['x']:.3f},{pin['y']:.3f}"
+             for pin in pins]
+    (out / "pins.csv").write_text("\n".join(rows) + "\n")
     summary = {k: v for k, v in figures.items() if k not in ("macros", "bumps")}
     print(json.dumps(summary, indent=1))
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Outline, macro places, pin order and bumps of one level, as Tcl.")
+    parser = argparse.ArgumentParser(description="Outline, macro places and bumps of one level, as Tcl, and its pin "
+                                     "order, as CSV.")
     sub = parser.add_subparsers(dest="level", required=True)
     lane = sub.add_parser("lane")
     lane.add_argument("settings")
