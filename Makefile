@@ -404,3 +404,6 @@ $(EQUIV)/demod_lane_placed/inputs.sha: $(PNR_DIR)/demod_lane/8_scan_stitch.v FOR
 $(EQUIV)/demod_lane_placed/passed: $(EQUIV)/demod_lane_placed/inputs.sha
 	REMOVE_PORTS=scan_out $(call equivalence,$(@D)/work,demod_lane,$(PNR_DIR)/demod_lane/8_scan_stitch.v,$(SYNTH)/demod_lane/stages,$(LANE_SYNTH_RTL),core_clk)
 	cp $(@D)/work/run.log $@
+
+# hand-off views of demod
+include flow/handoff.mk
