@@ -1,0 +1,651 @@
+Integration
+===========
+
+``demod`` is delivered as one hard macro in ASAP7. It holds two copies of
+the hardened lane ``demod_lane`` and the hub between them. ``u_lane0``
+serves channels 0 to 7 on ``VDD``, and ``u_lane1`` serves channels 8 to 15
+on ``VDD_L1``, which the SoC switches. The hub stays on ``VDD`` and holds
+the stream interfaces, the registers, the clamps and clock gate of lane 1,
+the test access port and the 192-bit ADC pass-through. Ports, registers
+and packets are specified in doc/interface.rst.
+
+Figures
+-------
+
+Unless a table says otherwise, figures come from the whole sign-off of
+both levels (runs/final_signoff.rst), recorded as the rows ``lane after
+the restart fix`` and ``top whole sign-off`` of runs/runs.rst and in
+runs/signoff.csv. That run took the RTL of commit 11e605b and
+the flow of 3838d7a. The figures stand as that run left them and will be
+replaced by those of the final run that builds the hand-off.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Die
+     - 289.440 x 144.720 um (41,888 um2), origin at the lower left
+   * - Core
+     - 2.160 um inside the die on every side
+   * - ``u_lane0``
+     - at 2.160, 2.160, R0, 119.232 x 140.400 um
+   * - ``u_lane1``
+     - at 168.048, 2.160, MY, 119.232 x 140.400 um
+   * - Hub
+     - x from 121.392 to 168.048 um
+   * - ``PD_L1`` region
+     - 168.048, 2.160 to 287.280, 142.560 (the outline of ``u_lane1``)
+   * - Signal routing
+     - M7 and below
+   * - Supply
+     - M8 and M9 carry ``VDD``, ``VDD_L1`` and ``VSS`` only
+
+Pins sit on the die edge. The north and south pins lie over the hub, at
+least 1 um in from its edges. The ADC bus enters on the west edge and
+leaves on the east edge, so it crosses both lanes on M6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports, in order
+   * - north
+     - M5
+     - ``s_axis_*``, ``core_clk``, ``rst_n``, ``adc_clk``, ``adc_rst_n``,
+       ``tck``, ``tms``, ``tdi``, ``trst_n``, ``scan_en``, ``test_mode``,
+       ``scan_in``
+   * - south
+     - M5
+     - ``m_axis_*``, ``tdo``, ``scan_out``
+   * - west
+     - M6
+     - ``adc_in_*``
+   * - east
+     - M6
+     - ``adc_out_*``
+
+Hand-off views
+--------------
+
+``make handoff`` writes one folder with the views below. The file names,
+the corners and modes that were written, and the commit they come from are
+in the notes of that folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - View
+     - Content
+   * - GDS
+     - The routed top with each lane's own layout merged in. The ten
+       register files (``fakeregfile_128x64`` and ``fakeregfile_64x64``)
+       are empty cells, because the platform gives them no layout.
+   * - LEF abstract
+     - Outline, signal pins as above, and ``VDD``, ``VDD_L1`` and ``VSS``
+       as M9 pins over the eight bump pads.
+   * - Liberty
+     - Timing models at SS, TT and FF in ``func``, and in ``func_l1off``
+       and ``shift`` where the notes list them.
+   * - Netlists and SPEF
+     - Final netlists of ``demod`` and ``demod_lane``, and the extracted
+       parasitics of both levels.
+   * - SDC
+     - The constraints of each mode as standalone files, which need no
+       script of the project.
+   * - UPF
+     - ``power/demod.upf``.
+   * - Pin order
+     - Pin, layer and location of every signal pin.
+   * - Manifest
+     - SHA-256 of every file in the folder.
+
+Each Liberty model is written in a timing session that loads one corner
+only, because a session with several corners gives every model the slow
+clock-to-output. The session reads the top's final netlist, the lane's own
+Liberty views at that corner and the top's SPEF, with the mode's
+constraints less ``set_driving_cell``. The SoC's timer therefore adds the
+real driver of every input once. Paths inside a lane are timed through its
+view. Flat timing of both netlists with the parasitics of both levels gave
+setup +42.6 ps at SS and hold +11.6 ps at FF in every mode.
+
+Supplies and bumps
+------------------
+
+Both supplies are 0.7 V. ``VDD`` feeds the hub and ``u_lane0``,
+``VDD_L1`` feeds ``u_lane1`` alone, and ``VSS`` is common. The block needs
+no level shifter and holds no power switch. ``VDD_L1`` is switched off the
+block, and ``VDD`` must stay on whenever the block is used.
+
+Eight bumps with 25 um square pads stand in two rows of four at a 50 um
+pitch. The array is centred on the die in y and moved 10.828 um east of
+the die centre, so that both ``VDD_L1`` pads lie wholly over lane 1.
+Locations are pad centres in the die's frame, from the floorplan of the
+signed-off layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Column
+     - Net
+     - Centre x, y (um)
+     - Pad x range (um)
+     - Over
+   * - south
+     - 1
+     - ``VSS``
+     - 80.548, 47.360
+     - 68.048 to 93.048
+     - lane 0
+   * - south
+     - 2
+     - ``VDD``
+     - 130.548, 47.360
+     - 118.048 to 143.048
+     - hub
+   * - south
+     - 3
+     - ``VSS``
+     - 180.548, 47.360
+     - 168.048 to 193.048
+     - lane 1
+   * - south
+     - 4
+     - ``VDD_L1``
+     - 230.548, 47.360
+     - 218.048 to 243.048
+     - lane 1
+   * - north
+     - 1
+     - ``VDD``
+     - 80.548, 97.360
+     - 68.048 to 93.048
+     - lane 0
+   * - north
+     - 2
+     - ``VSS``
+     - 130.548, 97.360
+     - 118.048 to 143.048
+     - hub
+   * - north
+     - 3
+     - ``VDD_L1``
+     - 180.548, 97.360
+     - 168.048 to 193.048
+     - lane 1
+   * - north
+     - 4
+     - ``VSS``
+     - 230.548, 97.360
+     - 218.048 to 243.048
+     - lane 1
+
+The south pads span y 34.860 to 59.860 um and the north pads y 84.860 to
+109.860 um. Sign-off feeds each net at points 2.5 um apart on its own M9
+straps over its pads (60 points on ``VDD``, 50 on ``VDD_L1``, 120 on
+``VSS``), so the drop figures below assume that every pad is fed over
+its whole footprint.
+
+The currents below are the sign-off power of each net at the peak
+workload (16 channels of 256-QAM at 6.952 Mbaud), at TT, divided by
+0.7 V. Each lane counts with the 37.6 mW that its own run measured, and
+the hub draws 9.5 mW.
+
+.. list-table:: Supply current, top whole sign-off
+   :header-rows: 1
+
+   * - Net
+     - Loads
+     - Power (mW)
+     - Current (mA)
+   * - ``VDD``
+     - hub and lane 0
+     - 47.1
+     - 67.3
+   * - ``VDD_L1``
+     - lane 1
+     - 37.6
+     - 53.7
+   * - ``VSS``
+     - all
+     - 84.7
+     - 121.0
+
+The limit on static IR drop is 3 % at 1.25 times this power, counting the
+top's drop and the lane's drop on its own grid together. The lane dropped
+0.27 % in the ``lane after the restart fix`` run.
+
+.. list-table:: Static IR drop, top whole sign-off
+   :header-rows: 1
+
+   * - Net
+     - Top at the workload
+     - Top and lane at 1.25 times
+     - Limit
+   * - ``VDD``
+     - 1.00 %
+     - 1.59 %
+     - 3 %
+   * - ``VDD_L1``
+     - 0.81 %
+     - 1.35 %
+     - 3 %
+   * - ``VSS``
+     - 1.04 %
+     - not judged
+     -
+
+These are static drops with ideal supplies at the feed points. The package,
+the bumps themselves and dynamic drop were not analysed.
+
+Lane 1 power
+------------
+
+Lane 1 is controlled through ``LANE_CTRL`` (0x001) and watched through
+``LANE_STATUS`` (0x002), both written and read by control packets on
+``s_axis``. A write of ``LANE_CTRL`` is the two beats 0x100001 and then
+the value with ``s_axis_tlast``, both with ``s_axis_tuser`` high. It takes
+effect at the end of the cycle in which its second beat is taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - Bit
+     - Name
+     - Effect when set
+   * - 0
+     - ``l1_iso``
+     - Lane 1 clamps hold its 80 outputs at 0.
+   * - 1
+     - ``l1_clk_en``
+     - Lane 1 clock runs (``u_lane1_clock_gate``).
+   * - 2
+     - ``l0_rst``
+     - Lane 0 held in reset.
+   * - 3
+     - ``l1_rst``
+     - Lane 1 held in reset.
+
+``LANE_CTRL`` resets to 0x009, so the block leaves core reset with lane 1
+clamped, in reset and without a clock, and with lane 0 running once it
+has initialized. The sequences below start from both lanes running
+(0x002) and from lane 1 off (0x009).
+
+.. list-table:: Power-down
+   :header-rows: 1
+   :widths: 6 16 30 48
+
+   * - Step
+     - Action
+     - Least gap to the next step
+     - In the block
+   * - 1
+     - write 0x003
+     - none beyond the packet
+     - The clamps close in the next cycle. Lane 1 stops running at once, so
+       its beats are dropped and counted in ``DROP1`` and its status reads
+       answer with code 1. A symbol in the lane's output register is lost
+       whole.
+   * - 2
+     - write 0x00B
+     - 4 cycles
+     - The lane's reset port falls one cycle later. The lane then needs
+       three clock edges to register it and reset its control and its
+       datapath.
+   * - 3
+     - write 0x009
+     - 2 cycles
+     - The clock gate closes before the next edge, and lane 1's symbols
+       are no longer taken two cycles later. The hub clears its reset hold
+       (below).
+   * - 4
+     - ``VDD_L1`` off
+     -
+     - Lane 1's outputs are clamped. With every one of them unknown, no
+       output of the block was unknown in the lane 1 unknown check.
+
+.. list-table:: Power-up
+   :header-rows: 1
+   :widths: 6 16 30 48
+
+   * - Step
+     - Action
+     - Least gap to the next step
+     - In the block
+   * - 1
+     - ``VDD_L1`` on
+     - until ``VDD_L1`` is within its range
+     - The block has no supply-good input, so the SoC's switch decides
+       when the supply is ready.
+   * - 2
+     - write 0x00B
+     - 7 cycles, kept by the hub
+     - The clock starts at the next edge. The hub holds lane 1 in reset
+       and its clamps closed for the first seven cycles of the clock.
+   * - 3
+     - write 0x003
+     - none beyond the packet
+     - The lane's reset port rises one cycle after the write or after the
+       hold, whichever is later.
+   * - 4
+     - write 0x002
+     - until ``LANE_STATUS`` bit 1 is set
+     - The clamps open. The lane runs 131 cycles after its reset port
+       rises, once its memories are initialized. Beats for channels 8 to
+       15 sent before that are dropped and counted.
+
+Control packets take effect in stream order, so a gap between two writes
+can be filled with idle cycles or other beats. The SoC cannot see the
+cycle in which a write takes effect, so it should read ``LANE_CTRL``
+before it switches ``VDD_L1``. The read is handled after the write ahead
+of it, and its status packet returns the written value.
+
+The bench run ``lane1`` takes the power-up writes back to back and the
+power-down writes in mid-traffic. It passed on the RTL and, in gate
+simulation, on the final netlist from three random start states and from
+all ones. The four-state netlist simulation, which starts from unknown
+state, waits 16 cycles after each of the two power-up writes. No
+simulation switches a supply, and the check with every lane 1 output
+unknown stands in for the lane being off.
+
+The hub acts on its own in these ways:
+
+- Whenever ``l1_clk_en`` is clear or the core is in reset, the hub clears
+  its reset hold. Lane 1's reset port is then held low and its clamps
+  closed, whatever ``LANE_CTRL`` holds, until the clock has run seven
+  cycles after ``l1_clk_en`` is set again.
+- Lane 1 counts as running only when its own run flag is set,
+  ``l1_rst`` and ``l1_iso`` are clear and ``l1_clk_en`` is set. Its
+  beats are otherwise accepted and dropped, so the shared input never
+  stalls behind it.
+- Lane 1's symbols are taken only while ``l1_clk_en``, delayed by two
+  cycles, is set, so no symbol is repeated when the clock stops.
+- A BIST start for lane 1 is ignored unless ``l1_iso`` is clear, the
+  reset hold has ended and ``l1_clk_en`` is set, and ``MBIST_STATUS`` reads zeros for lane 1 while it is
+  clamped.
+- The configuration of channels 8 to 15 is held in the hub, so it
+  survives power-down. After power-up every channel of lane 1 starts
+  afresh from the start values.
+- ``test_mode`` opens the clamps whatever ``l1_iso`` holds, so
+  ``VDD_L1`` must be on during scan test.
+
+A single write of 0x002 from 0x009 is covered by the hub's hold and
+passes the bench run ``lane1``. The four-state netlist simulation covers
+only the steps, and it was seen to give unknown ``m_axis_tvalid``,
+``m_axis_tuser`` and ``m_axis_tlast`` after a single write (doc/plan.rst,
+Seen to fail). The steps are therefore the supported sequence.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 42
+
+   * - Clock
+     - ``func``, ``func_l1off``
+     - ``shift``
+     - Notes
+   * - ``core_clk``
+     - 1.0 GHz, uncertainty 30 ps setup and 10 ps hold
+     - 100 MHz
+     - Clocks all logic but the pass-through. The lane 1 branch passes
+       ``u_lane1_clock_gate``.
+   * - ``adc_clk``
+     - 337.5 MHz (2.962 ns), uncertainty 90 ps setup and 10 ps hold
+     - 100 MHz
+     - Clocks the two pass-through stages alone. Asynchronous to
+       ``core_clk``, and no signal crosses between them.
+   * - ``tck``
+     - at most 100 MHz
+     - not used
+     - Not a clock of the block. It is sampled in ``core_clk``, so it must
+       be high and low for at least 5 ``core_clk`` cycles each, and the
+       test access port works only while ``core_clk`` runs.
+
+The constraints derate early paths by 0.95 and late paths by 1.05. Timing
+was met in every mode at SS, TT and FF. The worst setup slack was +61.3 ps at
+SS in ``func`` and ``func_l1off`` and +4.600 ns at SS in ``shift``, and the
+worst hold slack +13.7 ps at FF.
+
+Resets
+------
+
+Every reset input passes a two-flop synchronizer in its own clock domain,
+and all flops reset synchronously. Each reset acts on its own domain alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect alone
+   * - ``rst_n``
+     - Resets all ``core_clk`` logic at the second edge that samples it
+       low, the registers, counters, channel configuration and test access
+       port included. ``LANE_CTRL`` returns to 0x009, so lane 0 is
+       re-initialized and lane 1 is left clamped, in reset and without a
+       clock. The first beat can be accepted at the third ``core_clk`` edge
+       after the one that first samples ``rst_n`` high. Lane 0 runs once
+       its 128-cycle memory initialization ends, which ``LANE_STATUS`` bit
+       0 shows, and 140 cycles after reset ends are enough. The
+       pass-through keeps running.
+   * - ``adc_rst_n``
+     - Clears the valid bits of both pass-through stages, and
+       ``adc_out_valid`` is low from the second ``adc_clk`` edge that
+       samples it low. ``adc_in_valid`` may be high from the third edge
+       after the one that first samples it high. The core keeps running.
+   * - ``trst_n``
+     - Puts the test access port in Test-Logic-Reset with ``IDCODE``
+       within 3 ``core_clk`` cycles. The first ``tck`` rising edge used
+       must come at least 4 ``core_clk`` cycles after ``trst_n`` rises. A
+       running BIST continues and its result stays readable.
+   * - ``l0_rst``, ``l1_rst``
+     - Hold one lane in reset. Its beats are dropped and counted, its
+       memories are initialized again and its BIST result is cleared. The
+       channel configuration in the hub is kept, and the lane runs about
+       131 cycles after release.
+
+Port budgets
+------------
+
+The constraints give the SoC the share of each path outside the block
+below, counted from the mean clock arrival at the block's own registers.
+The minimum delay is 0 on every port with a budget. The budgets apply in all three
+modes, and every input is driven by a ``BUFx4`` and every output loaded
+with 2 fF in the block's own constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 16 30
+
+   * - Ports
+     - Clock
+     - Outside (ps)
+     - Notes
+   * - ``s_axis_tdata``, ``_tid``, ``_tuser``, ``_tlast``, ``_tvalid``
+       (in), ``s_axis_tready`` (out)
+     - ``core_clk``
+     - 450
+     - ``s_axis_tready`` is a flop
+   * - ``m_axis_*`` (out), ``m_axis_tready`` (in)
+     - ``core_clk``
+     - 500
+     -
+   * - ``tdo``
+     - ``core_clk``
+     - 500
+     - a flop
+   * - ``adc_in_*``, ``adc_out_*``
+     - ``adc_clk``
+     - 1,200
+     - two ``adc_clk`` cycles of latency
+   * - ``scan_in[41:0]``, ``scan_out[41:0]``
+     - ``core_clk``
+     - half a period
+     - 5,000 in ``shift``
+   * - ``scan_in[42]``, ``scan_out[42]``
+     - ``adc_clk``
+     - half a period
+     - 5,000 in ``shift``
+   * - ``rst_n``, ``trst_n``, ``tck``, ``tms``, ``tdi``
+     - ``core_clk``
+     - one period to the first synchronizer flop
+     - no hold check
+   * - ``adc_rst_n``
+     - ``adc_clk``
+     - one period to the first synchronizer flop
+     - no hold check
+   * - ``scan_en``, ``test_mode``
+     - none
+     - static
+     - held at 0 in ``func`` and at 1 in ``shift``
+
+Scan
+----
+
+Scan uses mux-D flops in 43 chains, each within one clock and one power
+domain. ``test_mode`` high makes every clock gate transparent and opens the
+lane 1 clamps, and ``scan_en`` high selects the scan inputs. Chain 42
+shifts on ``adc_clk`` and all others on ``core_clk``, each at up to
+100 MHz. Chain lengths are those of the flow's chain reports for the
+signed-off layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Logic
+     - Clock
+     - Flops a chain
+   * - 0 to 15
+     - ``u_lane0``
+     - ``core_clk``
+     - 474 (471 in chain 15)
+   * - 16 to 31
+     - ``u_lane1``, through the clamps
+     - ``core_clk``, gated
+     - 474 (471 in chain 31)
+   * - 32 to 41
+     - hub
+     - ``core_clk``
+     - 497 (494 in chain 41)
+   * - 42
+     - pass-through
+     - ``adc_clk``
+     - 388
+
+The scan flops have only an inverted output, so a chain inverts at each
+flop and at any inverter along it. The bit at ``scan_out`` is that which
+entered ``scan_in`` a chain length earlier, inverted when the inversions
+are odd. The scan shift check shifted a pattern through all 43 chains
+(20,517 flops). No capture mode is constrained and no ATPG patterns were
+generated.
+
+Memory BIST
+-----------
+
+Each lane runs March C- on its five register files, started and read
+through the test access port. The port follows IEEE 1149.1 with a 4-bit
+instruction register, shifted LSB first. It holds no boundary-scan
+register, and ``tdo`` is 0 outside Shift-DR and Shift-IR.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 74
+
+   * - Instruction
+     - Code
+     - Data register
+   * - ``IDCODE``
+     - 0x1
+     - 32 bits, 0x1D3D004B, loaded in Test-Logic-Reset
+   * - ``MBIST_CTRL``
+     - 0x8
+     - 2 bits. Update-DR with bit 0 set starts lane 0, with bit 1 set lane 1.
+   * - ``MBIST_STATUS``
+     - 0x9
+     - 20 bits, captured in Capture-DR. Bits 4:0 lane 0 done, 9:5 lane 0
+       fail, 14:10 lane 1 done, 19:15 lane 1 fail. Within each field bit 0
+       is T0 (``u_ffe_taps``), then T1, T2, L0 and L1 (``u_eq_line``).
+   * - ``BYPASS``
+     - 0xF and all others
+     - 1 bit
+
+A test runs as follows:
+
+1. Power, clock and unclamp the lanes to be tested (``LANE_CTRL`` 0x002
+   for both).
+2. Load ``MBIST_CTRL``, shift in the lane bits and pass Update-DR. BIST
+   starts on the falling ``tck`` edge in Update-DR.
+3. Wait at least 776 ``core_clk`` cycles, or read ``MBIST_STATUS`` until
+   the done bits of each tested lane are all set. ``LANE_STATUS`` bits 4
+   and 5 show each lane in BIST.
+4. Load ``MBIST_STATUS`` and shift out 20 bits. Both lanes pass when the
+   value is 0x07C1F.
+
+A lane in BIST does not run, and its beats are dropped and counted. When
+BIST ends the lane initializes its memories again and runs 129 cycles
+later, with every channel starting afresh. Done and fail bits clear at the
+next start and at lane reset.
+
+Known limits
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Limit
+     - Figure
+     - Run
+   * - 256-QAM blind start from any carrier phase
+     - decision-directed lock in 31 of 36 starts within 4,000 symbols,
+       with 50 kHz offset in 12 (table settings) to 20 (offset settings)
+       of 36. Most failures lock while still a few degrees rotated.
+     - the model's 36 starts at 36 dB (doc/interface.rst)
+   * - Size against the estimate
+     - 107,734 cells in sign-off's count of both levels against about
+       50,000, with ``TAP_MULTS`` at its minimum of 6
+     - top whole sign-off
+   * - Lane scan chains
+     - 16 a lane instead of six, 43 at the top
+     - doc/design_review.rst, C-1
+   * - Surviving mutants
+     - 7 in the lane (93.3 % killed), 2 in the top (96.7 % killed), all
+       within the limits. Those examined were equivalent or not visible at
+       the pins.
+     - lane after the restart fix, top whole sign-off
+   * - Restart close behind a channel's last sample
+     - a restart written 2 cycles or less after the last old sample is not
+       checked by the testbench
+     - tb/README.rst
+   * - Register files
+     - the platform's ``fakeregfile`` macros, empty cells in the GDS and
+       simulated with the project's behavioural models. Power is analysed
+       at 4 mW (128x64) and 2 mW (64x64) at least.
+     - lane after the restart fix
+   * - Power
+     - activity from simulation without cell delays, so glitch power is
+       left out
+     - top whole sign-off
+   * - Layout checks
+     - design rules checked on 87 of the die's 435 windows, 223,071
+       markers in 14 rules that stock blocks also break left unjudged, no
+       device-level LVS (the kit has no deck)
+     - top whole sign-off
+   * - Scan capture
+     - not timed in any mode
+     - constraints
+   * - Whole flow in one piece
+     - ``make signoff`` from a clean checkout has not been run. The runs
+       were made step by step in one work tree.
+     - README.rst
