@@ -102,9 +102,13 @@ First review
      - moderate
      - ``func`` leaves the clamp enable live; only ``func_l1off`` holds it.
        ``l1_iso`` resets to 1.
-     - ``func`` timing report through the clamp enable pins; bench run
-       ``lane1`` (``l1_iso`` switched while lane 1 delivers symbols)
-     - ``lane1`` passed; func timing passed, the paths through the clamp enable were not listed separately
+     - ``make report-clamp-paths``: paths from ``l1_iso`` and the lane 1
+       reset term to the 80 clamp enables and on to the 161 always-on
+       flops, in ``func`` and ``func_l1off``; bench run ``lane1``
+       (``l1_iso`` switched while lane 1 delivers symbols)
+     - passed: ``func`` setup +113.8 ps at SS, hold +69.1 ps at FF, every
+       enable and flop timed; in ``func_l1off`` the enables are held at 0
+       and the paths are untimed (runs/clean_signoff.rst); ``lane1`` passed
    * - DR-10
      - The top's 1.6% share of the IR drop could not be met by the mesh.
      - serious
@@ -266,3 +270,14 @@ specification.
      - The lane's request registers load only with a request.
      - bench runs ``acquire`` and ``bursts``
      - passed (``acquire``, ``bursts``)
+   * - C-7
+     - A restart written two cycles or less after a channel's last sample
+       beat reaches the lane before that sample reads its configuration,
+       so the sample takes the new epoch, and no rule said so.
+     - moderate
+     - A sample counts in the epoch of the configuration word that the
+       lane reads for it (doc/interface.rst, Where requests meet). The RTL
+       already behaved so and was not changed.
+     - model cases ``restart_late1`` and ``restart_late2``; bench run
+       ``config`` with restarts at gaps of 0, 1 and 2 cycles
+     - passed (``config``, model test)
