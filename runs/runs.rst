@@ -100,3 +100,21 @@ and extracted wires.
      - 0
      - 0
      - 41,888 (die)
+   * - clean sign-off
+     - ``demod_lane``
+     - SIGNOFF PASS from one clean ``make signoff`` of 833afe9
+     - +42.6
+     - 0
+     - +12.8 (FF)
+     - 0
+     - 0
+     - 16,740 (die)
+   * - clean sign-off
+     - ``demod``
+     - SIGNOFF PASS from one clean ``make signoff`` of 833afe9
+     - +61.3
+     - 0
+     - +13.7 (FF)
+     - 0
+     - 0
+     - 41,888 (die)
