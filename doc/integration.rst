@@ -12,12 +12,11 @@ and packets are specified in doc/interface.rst.
 Figures
 -------
 
-Unless a table says otherwise, figures come from the whole sign-off of
-both levels (runs/final_signoff.rst), recorded as the rows ``lane after
-the restart fix`` and ``top whole sign-off`` of runs/runs.rst and in
-runs/signoff.csv. That run took the RTL of commit 11e605b and
-the flow of 3838d7a. The figures stand as that run left them and will be
-replaced by those of the final run that builds the hand-off.
+Unless a table says otherwise, figures come from the clean sign-off of
+both levels (runs/clean_signoff.rst): one ``make signoff`` on a fresh clone
+of commit 833afe9, recorded as the rows ``clean sign-off`` of
+runs/runs.rst and in runs/signoff.csv. The hand-off views were built from
+the same run.
 
 Outline
 -------
@@ -97,12 +96,15 @@ in the notes of that folder.
      - Final netlists of ``demod`` and ``demod_lane``, and the extracted
        parasitics of both levels.
    * - SDC
-     - The constraints of each mode as standalone files, which need no
-       script of the project.
+     - The constraints of each mode at each corner as standalone files,
+       which name ports only and need no script of the project. The port
+       budgets count from the mean clock arrival at the port registers,
+       which differs by corner, so each corner has its own file.
    * - UPF
      - ``power/demod.upf``.
    * - Pin order
-     - Pin, layer and location of every signal pin.
+     - ``pins.csv``, the table that the top's pin placement read: name,
+       edge, layer, order on the edge and location of every signal pin.
    * - Manifest
      - SHA-256 of every file in the folder.
 
@@ -114,6 +116,12 @@ constraints less ``set_driving_cell``. The SoC's timer therefore adds the
 real driver of every input once. Paths inside a lane are timed through its
 view. Flat timing of both netlists with the parasitics of both levels gave
 setup +42.6 ps at SS and hold +11.6 ps at FF in every mode.
+
+``make check-views`` times each model in a wrapper with its constraints and
+compares every port's worst slack with the top's own timing. At SS and FF
+in every mode the model reads between 18.1 ps less and 6.2 ps more slack
+than the top; the largest difference is the setup of ``s_axis_tvalid`` in
+the model's own arc (runs/handoff_views.rst).
 
 Supplies and bumps
 ------------------
@@ -198,7 +206,7 @@ workload (16 channels of 256-QAM at 6.952 Mbaud), at TT, divided by
 0.7 V. Each lane counts with the 37.6 mW that its own run measured, and
 the hub draws 9.5 mW.
 
-.. list-table:: Supply current, top whole sign-off
+.. list-table:: Supply current, clean sign-off
    :header-rows: 1
 
    * - Net
@@ -220,9 +228,9 @@ the hub draws 9.5 mW.
 
 The limit on static IR drop is 3 % at 1.25 times this power, counting the
 top's drop and the lane's drop on its own grid together. The lane dropped
-0.27 % in the ``lane after the restart fix`` run.
+0.27 % in the ``clean sign-off``.
 
-.. list-table:: Static IR drop, top whole sign-off
+.. list-table:: Static IR drop, clean sign-off
    :header-rows: 1
 
    * - Net
@@ -615,7 +623,7 @@ Known limits
    * - Size against the estimate
      - 107,734 cells in sign-off's count of both levels against about
        50,000, with ``TAP_MULTS`` at its minimum of 6
-     - top whole sign-off
+     - clean sign-off
    * - Lane scan chains
      - 16 a lane instead of six, 43 at the top
      - doc/design_review.rst, C-1
@@ -623,29 +631,26 @@ Known limits
      - 7 in the lane (93.3 % killed), 2 in the top (96.7 % killed), all
        within the limits. Those examined were equivalent or not visible at
        the pins.
-     - lane after the restart fix, top whole sign-off
+     - clean sign-off
    * - Restart close behind a channel's last sample
-     - a restart written 2 cycles or less after the last old sample is not
-       checked by the testbench
-     - tb/README.rst
+     - a sample that the lane reads after the restart write counts in the
+       new epoch, so with empty buffers a sample accepted up to four cycles
+       before the write's data beat opens the fresh stream
+     - doc/interface.rst; bench run ``config``
    * - Register files
      - the platform's ``fakeregfile`` macros, empty cells in the GDS and
        simulated with the project's behavioural models. Power is analysed
        at 4 mW (128x64) and 2 mW (64x64) at least.
-     - lane after the restart fix
+     - clean sign-off
    * - Power
      - activity from simulation without cell delays, so glitch power is
        left out
-     - top whole sign-off
+     - clean sign-off
    * - Layout checks
      - design rules checked on 87 of the die's 435 windows, 223,071
        markers in 14 rules that stock blocks also break left unjudged, no
        device-level LVS (the kit has no deck)
-     - top whole sign-off
+     - clean sign-off
    * - Scan capture
      - not timed in any mode
      - constraints
-   * - Whole flow in one piece
-     - ``make signoff`` from a clean checkout has not been run. The runs
-       were made step by step in one work tree.
-     - README.rst
