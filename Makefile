@@ -336,7 +336,7 @@ CHECK_UPF ?= power/demod.upf
 CHECK_STEPS := check-scan-shift check-four-state check-lane1-unknown check-upf check-flat-timing check-targets \
 	report-clamp-paths report-worst-paths
 
-.PHONY: checks checks-placed $(CHECK_STEPS)
+.PHONY: checks checks-placed $(CHECK_STEPS) check-four-state-single-write
 
 check-scan-shift:
 	python3 checks/scan_shift.py --lane $(CHECK_LANE)/layout/final.v --top $(CHECK_TOP)/layout/final.v \
@@ -347,6 +347,11 @@ check-scan-shift:
 check-four-state:
 	python3 checks/four_state.py --lane $(CHECK_LANE)/layout/final.v --top $(CHECK_TOP)/layout/final.v \
 		--case tests/cases/bursts --work $(CHECKS)/four_state --simulator '$(SIM_RUN)'
+
+# lane 1 powered up by the case's single LANE_CTRL write, which the hub's reset hold must cover
+check-four-state-single-write:
+	python3 checks/four_state.py --lane $(CHECK_LANE)/layout/final.v --top $(CHECK_TOP)/layout/final.v \
+		--case tests/cases/bursts --single-write --work $(CHECKS)/four_state_single_write --simulator '$(SIM_RUN)'
 
 check-lane1-unknown:
 	python3 checks/lane1_unknown.py --lane $(CHECK_LANE)/layout/final.v --top $(CHECK_TOP)/layout/final.v \

@@ -32,7 +32,7 @@ def lane1_forces(top, lane):
     return forces
 
 
-def write_setup(path, top, lane, lane1_unknown, timeout):
+def write_setup(path, top, lane, lane1_unknown, timeout, single_write=False):
     width = len(top.bits("scan_in"))
     mask = sum(1 << chain for chain in CLAMPED_CHAINS if chain < width) if lane1_unknown else 0
     forces = lane1_forces(top, lane) if lane1_unknown else []
@@ -42,6 +42,7 @@ def write_setup(path, top, lane, lane1_unknown, timeout):
              f"  localparam bit CHECK_ALL_OUTPUTS = 1'b{int(lane1_unknown)};",
              f"  localparam logic [{width - 1}:0] CHECKED_SCAN_OUT = {width}'h{mask:x};",
              f"  localparam longint TIMEOUT_CYCLES = {timeout};",
+             f"  localparam bit POWER_UP_IN_STEPS = 1'b{int(not single_write)};",
              "endpackage", "",
              "module four_state_setup;"]
     if forces:
@@ -61,6 +62,8 @@ def main(lane1_unknown=False):
     parser.add_argument("--simulator", required=True, help="command with {files}, {top} and {seed}")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout-cycles", type=int, default=40000)
+    parser.add_argument("--single-write", action="store_true",
+                        help="power lane 1 up by the case's own LANE_CTRL write, without the plan's steps")
     args = parser.parse_args()
 
     try:
@@ -72,7 +75,7 @@ def main(lane1_unknown=False):
         lane = netlist.read(args.lane)["demod_lane"]
         top = netlist.read(args.top)["demod"]
         setup = work / "setup.sv"
-        forced = write_setup(setup, top, lane, lane1_unknown, args.timeout_cycles)
+        forced = write_setup(setup, top, lane, lane1_unknown, args.timeout_cycles, args.single_write)
         if lane1_unknown:
             print(f"{name}: {forced} nets behind u_lane1's outputs held at X")
         cells = netlist.flavour_models(os.environ["FLOW_HOME"], work / "cells")

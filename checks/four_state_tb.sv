@@ -247,9 +247,9 @@ module four_state_tb;
 
     // samples, then the closing reads once the lanes are idle
     for (int index = 0; index <= last_sample; index++) begin
-      // A case powers lane 1 up with one LANE_CTRL write. The bench first takes the plan's steps,
-      // clock on and then reset off, so that lane 1 is reset before its clamps open.
-      if (in_beats[index][28] && in_beats[index][23:20] == 4'h1 && in_beats[index][11:0] == 12'h001
+      // A case powers lane 1 up with one LANE_CTRL write. Unless told otherwise, the bench first takes
+      // the plan's steps, clock on and then reset off, so that lane 1 is reset before its clamps open.
+      if (POWER_UP_IN_STEPS && in_beats[index][28] && in_beats[index][23:20] == 4'h1 && in_beats[index][11:0] == 12'h001
           && index + 1 < in_count && in_beats[index + 1][0] == 1'b0) begin
         send(30'h1010_0001);
         send(30'h3000_000B);
