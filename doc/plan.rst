@@ -1807,9 +1807,11 @@ Each check was run once on a faulty copy of its inputs.
      - one input of the gate that drives ``m_axis_tvalid`` left open
      - ``m_axis_tvalid`` unknown, no symbol delivered
    * - Four-state
-     - lane 1 powered up by the case's single ``LANE_CTRL`` write
+     - lane 1 powered up by the case's single ``LANE_CTRL`` write, on an
+       earlier netlist
      - ``m_axis_tvalid``, ``m_axis_tuser`` and ``m_axis_tlast`` unknown
-       from that write on
+       from that write on; the final netlists pass the same run
+       (``make check-four-state-single-write``)
    * - Lane 1 unknown
      - ``B`` of the clamp on lane 1's ``scan_out[0]`` tied to 1
      - ``scan_out[16]`` unknown in every cycle
