@@ -120,6 +120,10 @@ Project checks
      - passed, below
    * - Worst paths
      - passed, runs/worst_paths.rst
+   * - Four-state, lane 1 powered up by one write
+     - passed: 1,275 symbols and 136 status beats, no unknown output;
+       ``make check-four-state-single-write``, added at b1aa97f and run on the
+       same outputs after the clean run
 
 Paths through the lane 1 clamp enables
 --------------------------------------
