@@ -37,8 +37,11 @@ Time
      - 13.2
 
 Synthesis, layout and sign-off ran on eight threads. ``.ci/run`` on a fresh
-clone of cea17e9 took 15 minutes 23 seconds, while a whole sign-off ran
-beside it on the same machine, against the specification's aim of 20.
+clone with an empty home folder took 13 minutes 9 seconds at d38744e on an
+otherwise idle machine (``ci: 10 passed, 0 failed``), and 15 minutes 23
+seconds at cea17e9 with a whole sign-off running beside it, against the
+specification's aim of 20. The testbench with coverage and mutants takes
+about 7 of the 13 minutes.
 
 Figures
 -------
