@@ -1767,6 +1767,56 @@ module demod_tb;
       expect_drops("backpressure");
     endtask
 
+    // The first channel of each lane gets a beat every fifth cycle while BIST starts, so that beats are still on
+    // their way from the hub buffers into the lanes when the lanes stop. The lanes take samples faster than that, so
+    // the phase of the stream alone sets where its beats are at the start. Their symbols are not compared.
+    static task automatic bist_across_stream(input int phase);
+      int channels [2];
+      bit started;
+      longint due;
+      started = 1'b0;
+      for (int lane = 0; lane < 2; lane++) begin
+        channels[lane] = next_channel(0, lane);
+        channel_ignored[channels[lane]] = 1'b1;
+        drop_window[lane] = 1'b0;
+      end
+      fork
+        begin
+          bist_start(2'b11);
+          settle(32);
+          started = 1'b1;
+        end
+        begin
+          due = cycle + longint'(phase);
+          while (!started) begin
+            while (cycle < due)
+              @(posedge core_clk);
+            send(sample_word(channels[0], 24'($urandom())));
+            send(sample_word(channels[1], 24'($urandom())));
+            due = due + 5;
+          end
+        end
+      join
+    endtask
+
+    // Beats that met the stopped lanes must be gone, so the streamed channels start afresh like the others. Each
+    // lane must have dropped some of the stream with a count, or BIST did not start in mid-stream.
+    static task automatic stream_after_bist();
+      logic [3:0] code;
+      logic [19:0] value;
+      logic [11:0] counter;
+      quiesce(200, 1'b0);
+      for (int lane = 0; lane < 2; lane++) begin
+        counter = lane == 0 ? ADDR_DROP0 : ADDR_DROP1;
+        read_register(counter, code, value);
+        if (code !== CODE_OK || value == 20'h0)
+          fail($sformatf("lane %0d dropped no beat of the stream across the BIST start (code %0d, count %0d)", lane,
+                         code, value));
+        write_register(counter, 20'h0);
+        channel_ignored[next_channel(0, lane)] = 1'b0;
+      end
+    endtask
+
     static task automatic test_bist();
       logic [19:0] status;
       logic [19:0] expected;
@@ -1856,14 +1906,19 @@ module demod_tb;
       expect_case(2'b11);
       play(0, case_samples_end, 2'b11, 1'b0);
       drain();
-      bist_start(2'b11);
-      bist_wait(status);
-      if (status !== BIST_ALL_DONE)
-        fail($sformatf("MBIST_STATUS %05h with the epochs at 0", status));
-      wait_lanes(20'h3);
-      expect_case(2'b11);
-      play(0, case_samples_end, 2'b11, 1'b0);
-      drain();
+
+      // Each start meets the stream at another phase, and the three phases cover all five.
+      for (int round = 0; round < 3; round++) begin
+        bist_across_stream(2 * round);
+        bist_wait(status);
+        if (status !== BIST_ALL_DONE)
+          fail($sformatf("MBIST_STATUS %05h with the epochs at 0", status));
+        wait_lanes(20'h3);
+        stream_after_bist();
+        expect_case(2'b11);
+        play(0, case_samples_end, 2'b11, 1'b0);
+        drain();
+      end
       expect_clean_counters("epochs at 0");
     endtask
 
