@@ -629,10 +629,10 @@ Known limits
      - 16 a lane instead of six, 43 at the top
      - doc/design_review.rst, C-1
    * - Surviving mutants
-     - 7 in the lane (93.3 % killed), 2 in the top (96.7 % killed), all
-       within the limits. Those examined were equivalent or not visible at
-       the pins.
-     - clean sign-off
+     - 6 in the lane (28 of 30 and 16 of 20 caught), 2 in the top (29 of 30
+       and 19 of 20), all within the limits, none visible at the ports
+       (tb/README.rst)
+     - runs/clean_signoff.rst, testbench after the clean run
    * - Restart close behind a channel's last sample
      - a sample that the lane reads after the restart write counts in the
        new epoch, so with empty buffers a sample accepted up to four cycles

@@ -186,6 +186,36 @@ carries the constant through the clamps and times no path through them.
 Of the 177 endpoints beyond the clamps, 74 are then constant and 103 are
 timed from their other inputs, at worst +645.9 ps setup and +38.6 ps hold.
 
+Testbench after the clean run
+-----------------------------
+
+Commit 1e5dd9c added three BIST starts across a stream of sample beats to
+the bist run, for a surviving mutant (tb/README.rst, Surviving mutants).
+The bench, coverage, gate-level simulation and mutant checks of both levels
+were run again with it on the same layouts, with ``--only``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``demod_lane``
+     - ``demod``
+   * - bench
+     - 14 of 14 passed
+     - 15 of 15 passed
+   * - gatesim
+     - 22 of 22 passed
+     - 22 of 22 passed
+   * - coverage, lines
+     - 97.8 %
+     - 98.3 %
+   * - mutants, all
+     - 28 of 30 (one more proved equivalent)
+     - 29 of 30
+   * - mutants, control
+     - 16 of 20, from 15
+     - 19 of 20
+
 What was not run
 ----------------
 
