@@ -168,6 +168,26 @@ def case_acquire():
     return standard_case(acquire_streams())
 
 
+# 256-QAM blind starts: phase 10 degrees apart, the three acquire echo pairs in turn, own data and noise
+ACQUIRE256_ECHOES = (
+    (echo(3.0, 0.05, 50), echo(10.0, 0.02, 120)),
+    (echo(5.0, 0.05, 10), echo(9.0, 0.02, 80)),
+    (echo(2.5, 0.04, -120), echo(7.5, 0.025, -20)),
+)
+
+
+def acquire256_phase(index):
+    return 10 * index
+
+
+def acquire256_link(index, offset_hz):
+    seed = 300 + index
+    return channel.Link(code=4, rolloff=0.12, snr_db=SNR_DB[4], phase_deg=acquire256_phase(index),
+                        frequency_offset_hz=offset_hz, echoes=ACQUIRE256_ECHOES[index % 3],
+                        timing_phase=(seed % 7) * 0.55, rate_offset_ppm=20.0 * (seed % 3 - 1),
+                        level=400.0 + 20 * (seed % 9), seed=seed)
+
+
 def case_bursts():
     streams = []
     for position, channel_index in enumerate((0, 3, 4, 7, 8, 11, 13, 15)):
