@@ -248,10 +248,11 @@ class FrontEnd:
 
 # back end
 
-Record = namedtuple("Record", "directed si sq sri srq")
+Record = namedtuple("Record", "directed si sq sri srq relock", defaults=(False,))
 
 BLIND, ACQUISITION, DIRECTED = 0, 1, 2
-COUNT_LIMIT = 65535
+COUNT_LIMIT = 16383
+GAP_LIMIT = 8
 
 
 class BackEnd:
@@ -269,6 +270,8 @@ class BackEnd:
         self.count = 0
         self.average = 4095
         self.symbols = 0
+        self.corner_last = 0
+        self.corner_gap = GAP_LIMIT + 1
 
 
 def equalizer_stage(state, mid, cen, word):
@@ -348,27 +351,50 @@ def decision_stage(state, y, fbp, b1, word):
     record = Record(directed, sgn(error[0]), sgn(error[1]), sgn(er_i), sgn(er_q))
 
     # carrier loop
+    corner = (size - 1) * unit
+    hit = state.state == ACQUISITION and radius > (word.corner_thr << 4)
     if directed:
         phase_error = z[1] * a[0] - z[0] * a[1]
-    elif state.state == ACQUISITION and radius > (word.corner_thr << 4):
-        corner = (size - 1) * unit
+    elif hit:
         phase_error = corner * (z[1] * sgn(z[0]) - z[0] * sgn(z[1]))
     else:
         phase_error = 0
-    if state.state != BLIND:
-        state.carrier_freq = clamp(state.carrier_freq + rnd(phase_error, 10 + word.car_ki), -32768, 32767)
-        state.theta = (state.theta + state.carrier_freq + rnd(phase_error, 4 + word.car_kp)) & 0xFFFF
+
+    # frequency detector on successive corner hits of the acquisition state
+    frequency_step = 0
+    if hit and size not in CORNER_INDICES:
+        position = z[1] * sgn(z[0]) - z[0] * sgn(z[1])
+        change = position - state.corner_last
+        if state.corner_gap <= GAP_LIMIT and abs(change) < corner:
+            frequency_step = rnd(change, 4)
+        state.corner_last = position
+        state.corner_gap = 1
+    elif state.state == ACQUISITION:
+        state.corner_gap = min(state.corner_gap + 1, GAP_LIMIT + 1)
+    else:
+        state.corner_gap = GAP_LIMIT + 1
+
+    # the blind state has no detector, so it only turns the phase by the frequency kept from an earlier start
+    state.carrier_freq = clamp(state.carrier_freq + rnd(phase_error, 10 + word.car_ki) + frequency_step,
+                               -32768, 32767)
+    state.theta = (state.theta + state.carrier_freq + rnd(phase_error, 4 + word.car_kp)) & 0xFFFF
 
     # adaptation state
     state.average += (min(abs(edd[0]) + abs(edd[1]), 4095) - state.average) >> 4
-    state.count = min(state.count + 1, COUNT_LIMIT)
-    if state.state == BLIND and state.count >= 64 * (word.cma_len + 1):
+    counted = state.count + 1
+    relock = False
+    if state.state == DIRECTED:
+        state.count = min(counted, COUNT_LIMIT) if state.average >= word.lock_thr else max(state.count - 1, 0)
+        relock = state.count >= 64 * (word.acq_min + 1)
+    elif state.state == BLIND and counted >= 64 * (word.cma_len + 1):
         state.state = ACQUISITION
         state.count = 0
-    elif (state.state == ACQUISITION and state.count >= 64 * (word.acq_min + 1)
-          and state.average < word.lock_thr):
+    elif state.state == ACQUISITION and counted >= 64 * (word.acq_min + 1) and state.average < word.lock_thr:
         state.state = DIRECTED
         state.count = 0
+    else:
+        state.count = min(counted, COUNT_LIMIT)
+    record = record._replace(relock=relock)
 
     state.decisions = [decision] + state.decisions[:DECISION_RING - 1]
     state.records = [record, state.records[0]]
@@ -408,6 +434,14 @@ class Lane:
         if back.epoch != self.back[local].epoch:
             self.back[local] = BackEnd(back.epoch)
         state = self.back[local]
+        newest, older = state.records
+        if newest is not None and newest.relock:
+            state.records = [None, newest]
+            return None
+        if older is not None and older.relock:
+            self.back[local] = BackEnd(back.epoch)
+            self.back[local].carrier_freq = state.carrier_freq
+            state = self.back[local]
         n = state.symbols
         if trace:
             trace("take", channel, n, k=index, mid=mid, cen=cen)
@@ -426,7 +460,7 @@ class Lane:
         front = self.front[local]
         back = self.back[local]
         if field == 0:
-            return (min(back.count, 16383) << 2) | back.state
+            return (back.count << 2) | back.state
         if field == 1:
             return front.agc.gain
         if field == 2:

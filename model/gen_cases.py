@@ -188,6 +188,26 @@ def acquire256_link(index, offset_hz):
                         level=400.0 + 20 * (seed % 9), seed=seed)
 
 
+# channel, start index, carrier offset and register changes: starts that release 1.0 leaves unlocked or
+# rotated, and on channels 4 and 12 a short acquisition and a loose lock test, which lose lock and start
+# again several times
+ACQUIRE256_PLAN = (
+    (0, 0, 0.0, {}), (1, 6, 50e3, {}), (2, 20, -50e3, {}), (3, 12, 0.0, {}), (4, 13, 0.0, dict(acq_min=0, lock_thr=12)),
+    (8, 33, 50e3, {}), (9, 10, -50e3, {}), (10, 31, 0.0, {}), (11, 16, 50e3, {}),
+    (12, 5, 50e3, dict(acq_min=0, lock_thr=12)),
+)
+ACQUIRE256_SYMBOLS = 4500
+
+
+def acquire256_streams():
+    return [Stream(channel_index, acquire256_link(index, offset), ACQUIRE256_SYMBOLS, changes)
+            for channel_index, index, offset, changes in ACQUIRE256_PLAN]
+
+
+def case_acquire256():
+    return standard_case(acquire256_streams())
+
+
 def case_bursts():
     streams = []
     for position, channel_index in enumerate((0, 3, 4, 7, 8, 11, 13, 15)):
@@ -287,6 +307,7 @@ def case_control():
 
 CASE_BUILDERS = {
     "acquire": case_acquire,
+    "acquire256": case_acquire256,
     "bursts": case_bursts,
     "workload": case_workload,
     "saturation": case_saturation,

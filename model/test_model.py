@@ -161,16 +161,91 @@ def test_feedback_taps_stay_zero_before_decision_directed():
     assert all(tap == (0, 0) for tap in lane.back[0].dfe)
 
 
-def test_carrier_phase_advances_every_symbol_outside_blind():
+def test_oscillator_keeps_its_frequency_in_blind():
     state = model.BackEnd()
     word = model.back_word(gen_cases.channel_registers(4, 0))
     state.carrier_freq = 300
     model.decision_stage(state, (0, 0), (0, 0), (0, 0), word)
-    assert (state.theta, state.carrier_freq) == (0, 300)
+    assert (state.theta, state.carrier_freq) == (300, 300)
     state.state = model.ACQUISITION
     for _ in range(3):
         model.decision_stage(state, (0, 0), (0, 0), (0, 0), word)
-    assert (state.theta, state.carrier_freq) == (900, 300)
+    assert (state.theta, state.carrier_freq) == (1200, 300)
+
+
+def corner_symbol(degrees, radius=330.0):
+    angle = math.radians(45.0 + degrees)
+    return (round(radius * math.cos(angle)), round(radius * math.sin(angle)))
+
+
+def test_frequency_detector_follows_corner_hits():
+    word = model.back_word(gen_cases.channel_registers(4, 0))
+    state = model.BackEnd()
+    state.state = model.ACQUISITION
+    state.count = 0
+    first = corner_symbol(0.0)
+    second = corner_symbol(8.0)
+    model.decision_stage(state, first, (0, 0), (0, 0), word)
+    for _ in range(2):
+        model.decision_stage(state, (0, 0), (0, 0), (0, 0), word)
+    before = state.carrier_freq
+    model.decision_stage(state, second, (0, 0), (0, 0), word)
+    position = lambda z: z[1] - z[0]
+    change = position(second) - position(first)
+    pe = 240 * position(second)
+    assert state.carrier_freq - before == model.rnd(pe, 10 + word.car_ki) + model.rnd(change, 4)
+    assert change > 0
+
+    # hits more than eight symbols apart give no frequency step
+    late = model.BackEnd()
+    late.state = model.ACQUISITION
+    model.decision_stage(late, first, (0, 0), (0, 0), word)
+    for _ in range(8):
+        model.decision_stage(late, (0, 0), (0, 0), (0, 0), word)
+    before = late.carrier_freq
+    model.decision_stage(late, second, (0, 0), (0, 0), word)
+    assert late.carrier_freq - before == model.rnd(240 * position(second), 10 + word.car_ki)
+
+
+def test_frequency_detector_is_off_for_cross_constellations():
+    word = model.back_word(gen_cases.channel_registers(3, 0, corner_thr=4000))
+    state = model.BackEnd()
+    state.state = model.ACQUISITION
+    for z in ((330, 60), (0, 0), (60, 330)):
+        before = state.carrier_freq
+        model.decision_stage(state, z, (0, 0), (0, 0), word)
+    pe = 352 * (330 - 60)
+    assert state.carrier_freq - before == model.rnd(pe, 10 + word.car_ki)
+
+
+def test_lost_lock_drops_one_symbol_and_starts_again():
+    registers = gen_cases.channel_registers(4, 0, acq_min=0)
+    back = model.back_word(registers)
+    lane = model.Lane(0)
+    state = lane.back[0]
+    state.state = model.DIRECTED
+    state.carrier_freq = 471
+    state.average = 4095
+    outputs = []
+    for _ in range(70):
+        outputs.append(lane.process_symbol(0, (0, (200, 200), (200, 200), 0), back))
+    dropped = [index for index, z in enumerate(outputs) if z is None]
+    assert dropped == [64]
+    fresh = lane.back[0]
+    assert fresh.state == model.BLIND and fresh.symbols == 70 - 65
+    assert fresh.carrier_freq == state.carrier_freq != 0 and fresh.ffe[12] == (16384, 0)
+
+
+def test_good_lock_stays():
+    registers = gen_cases.channel_registers(4, 0, acq_min=0)
+    word = model.back_word(registers)
+    state = model.BackEnd()
+    state.state = model.DIRECTED
+    state.average = 0
+    for _ in range(500):
+        z, _, record = model.decision_stage(state, (16, 16), (0, 0), (0, 0), word)
+        assert not record.relock
+    assert state.count == 0
 
 
 def test_feedback_taps_adapt_in_acquire():
