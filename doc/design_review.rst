@@ -51,7 +51,7 @@ First review
        keeps a sign pair for each frame.
      - bench run ``acquire`` (carrier at 0, 90, 180, 270 degrees and a
        50 kHz offset reach decision-directed lock); model tests
-     - passed at 0, 90, 180 and 270 degrees and 50 kHz in ``acquire``; 256-QAM from any phase locks in 31 of 36 model starts (open, see C-2)
+     - passed at 0, 90, 180 and 270 degrees and 50 kHz in ``acquire``; 256-QAM from any phase and at 0 and 50 kHz in ``make acquire-sweep`` and ``acquire256`` (see C-2)
    * - DR-4
      - Two symbols used one equalizer window in the same slot, and both
        memory rules still passed.
@@ -236,10 +236,36 @@ specification.
        clip and blind start pulls in only near multiples of 90 degrees.
      - serious
      - The level unit is halved where needed so that the largest magnitude
-       stays near 75% of the range at any rotation.
-     - model test of 256-QAM blind start at 45 degrees; bench run
-       ``acquire``
-     - improved: 31 of 36 model starts from 0 to 75 degrees, from almost none; 256-QAM at 50 kHz 12 to 20 of 36 (open)
+       stays near 75% of the range at any rotation. Release 1.1 mends the
+       three causes of the misses that remained. (1) Without offset, the
+       acquisition state's eye stays closed by the echoes that only the
+       feedback filter cancels, which stays at zero until lock: a 0.05
+       echo three symbols late leaves 11 to 13 LSB of error a rail
+       against a decision half-width of 16, and 30 to 40% of decisions
+       wrong. The 16-symbol average then dips below ``lock_thr`` by
+       chance, and at that error rate the decision-directed detector has
+       no restoring force, so the phase wanders by up to 8 degrees and
+       the channel stays in a false lock for good. The fix counts symbols
+       that fail the lock test in the decision-directed state and starts
+       the channel again when they prevail. (2) At 50 kHz the carrier
+       turns 2.6 degrees a symbol, and ``corner_thr`` 0x15E0 passes 3 of
+       the 64 points of a quadrant, one hit in 21 symbols, so the phase
+       moves about 55 degrees between hits, past the detector's 45, and
+       ``fc`` walks at random (-265 to +89 after 6,000 symbols, against
+       471). Once ``fc`` is near 471 the loop follows 2.6 degrees a symbol
+       (every locked start holds 469 to 474). The fix measures the move of
+       the corner between hits at most 8 symbols apart and adds it to
+       ``fc``. (3) The threshold itself is not the cause. With the fix,
+       0x12C0 (points up to 14 degrees off the diagonal join) also locks
+       all 108 starts in similar times, and 0x1900 (half the hits) slows
+       the 50 kHz starts to a median near 9,000 symbols and misses one,
+       so the table keeps 0x15E0.
+     - ``make acquire-sweep`` (36 phases at 0, +50 and -50 kHz); model
+       tests of the frequency step and the lost-lock start; bench run
+       ``acquire256``
+     - passed: 108 of 108 starts lock within 24,000 symbols (1.0 model: 78
+       of 108); ``acquire256`` matches the model on the 1.1 RTL and fails
+       on the 1.0 RTL
    * - C-3
      - Updates that shift with a floor add half an LSB every symbol, so the
        taps and the timing term walk away.

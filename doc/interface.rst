@@ -477,38 +477,54 @@ grow with the power, so these three take loop gains two steps higher.
 as fast as that of 32-QAM and 128-QAM, and 256-QAM needs a long acquisition
 state (``acq_min`` 15) for its carrier loop to settle before the lock test.
 
-A carrier offset of 50 kHz at 6.952 Mbaud needs a faster carrier loop than
-the table gives. 16-QAM pulls in with ``CH_CARRIER`` 0x00, and 256-QAM with
-``CH_CARRIER`` 0x11 and ``CH_CORNER`` 0x012C0, which also lets the outer
-points next to the corners drive the detector. The table's 256-QAM settings
-acquire more reliably when the offset is small, so the offset settings are
-meant only for channels that need them:
+Lock and acquisition time
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A channel is locked when it is in the decision-directed state, the mean
+rotation of its soft symbols against the sent constellation is within 1.0
+degree, and it makes at most 5 symbol errors in 500 symbols. Both are
+measured modulo 90 degrees, because the constellation's four-fold ambiguity
+is resolved outside the slice. A channel in the decision-directed state
+with a larger rotation or more errors has a false lock.
+
+A 256-QAM channel with the table's settings, started blind at 36 dB with
+two echoes, locks within 24,000 symbols (3.5 ms at 6.952 Mbaud) from any
+carrier phase, with no carrier offset and with offsets of +50 kHz and -50
+kHz. The acquisition time is counted from the first sample to the symbol
+that enters the decision-directed state for the last time. A start that
+locks falsely loses lock and starts again (``CH_STATE`` returns to 0), and
+most of the longer acquisition times are starts that needed two to four
+attempts:
 
 .. list-table::
    :header-rows: 1
 
-   * - 256-QAM at 36 dB, 36 starts
-     - Offset
-     - Within 3,000 symbols
-     - Within 4,000 symbols
-   * - Table settings
-     - 0
-     - 27
-     - 31
-   * - Table settings
-     - 50 kHz
-     - 4
-     - 12
-   * - ``CH_CARRIER`` 0x11, ``CH_CORNER`` 0x012C0
-     - 50 kHz
-     - 12
-     - 20
+   * - Offset
+     - Starts
+     - Locked
+     - Median acquisition
+     - Longest acquisition
+   * - 0
+     - 36
+     - 36
+     - 2,812 symbols
+     - 17,071 symbols
+   * - +50 kHz
+     - 36
+     - 36
+     - 3,425 symbols
+     - 20,952 symbols
+   * - -50 kHz
+     - 36
+     - 36
+     - 3,834 symbols
+     - 11,980 symbols
 
-A start counts when the channel reaches decision-directed lock and makes
-at most 10 symbol errors in its last 300 symbols. The starts are six
-noise and data seeds at carrier phases of 0 to 75 degrees in steps of 15,
-with two echoes and a roll-off of 0.12. Most of the failed starts pass the
-lock test while the constellation is still slightly rotated.
+The starts are the carrier phases 0 to 350 degrees in steps of 10, each
+with its own data and noise, a roll-off of 0.12, and the echo pairs of the
+``acquire`` case's 256-QAM channels in turn (``make acquire-sweep``, which
+prints each start). 16-QAM at 50 kHz still needs ``CH_CARRIER`` 0x00, as
+the ``acquire`` case configures it.
 
 ``mu_dfe`` must not exceed log2(2U), where U is the level unit of the
 constellation (7 for 16-QAM and 32-QAM, 6 for 64-QAM and 128-QAM, 5 for
@@ -518,9 +534,6 @@ every feedback tap then drifts toward +(1+j) by tens of LSBs. A value of
 10 or more (11 for 32-QAM and 128-QAM) stops the feedback adaptation
 altogether.
 
-A 256-QAM blind start does not clip at any carrier phase, but the lock test
-can pass while the constellation is still rotated, which limits the success
-rates above.
 
 The ``epoch`` field counts restarts modulo 4. It advances when ``enable``
 is written from 0 to 1, and when ``restart`` is written 1 while ``enable``
@@ -545,8 +558,12 @@ most recent symbol or sample that updated them.
    * - 8
      - ``CH_STATE``
      - Bits 1:0 adaptation state (0 blind, 1 carrier acquisition, 2
-       decision-directed); bits 15:2 symbols counted in that state,
-       ``min(count, 16383)``.
+       decision-directed); bits 15:2 ``count``: in the blind and
+       acquisition states the symbols counted in that state, up to 16383;
+       in the decision-directed state the loss-of-lock count, which rises
+       with each symbol whose averaged error fails the lock test and falls
+       with each that passes. The channel starts again when it reaches
+       ``64*(acq_min + 1)``.
    * - 9
      - ``CH_GAIN``
      - AGC gain, bits 13:0.
@@ -564,8 +581,8 @@ most recent symbol or sample that updated them.
      - Averaged decision error, bits 11:0.
    * - 14
      - ``CH_SYMBOLS``
-     - Symbols delivered since the channel last started afresh, bits 15:0,
-       wrapping.
+     - Symbols delivered since the channel last started afresh (a restart,
+       or a start after a lost lock), bits 15:0, wrapping.
    * - 15
      - ``CH_EPOCH``
      - Bits 1:0 epoch held by the back end, bits 3:2 by the front end.
@@ -591,6 +608,15 @@ Where requests meet
        decision stage are discarded without writing state or producing a
        symbol, and so is a symbol of the old epoch in the decision stage.
        The first symbol of the new epoch starts from the start values.
+   * - Loss of lock
+     - The soft symbol after the one whose count reaches the limit is not
+       delivered, and the symbol after that starts the channel from the
+       start values with the carrier frequency kept. The output stream
+       therefore lacks exactly one soft symbol of the channel at each lost
+       lock.
+   * - Restart written while a start after a lost lock is pending
+     - The restart wins: the first symbol of the new epoch starts from the
+       start values, carrier frequency included.
    * - Restart written just behind a sample beat of the channel
      - A sample counts in the epoch of the configuration word that the lane
        reads for it, which holds the registers as they stand at the edge

@@ -434,26 +434,61 @@ region within a few degrees.
    pe    = z.q*C.i - z.i*C.q                 acquisition and r > (corner_thr << 4)
    pe    = 0                                 otherwise
 
-Outside the blind state the loop filter and the oscillator run on every
-symbol, whether or not the detector was used:
+A square constellation (16-, 64- and 256-QAM) also measures its carrier
+frequency in the acquisition state. A corner hit (acquisition and ``r >
+(corner_thr << 4)``) has the position ``q = z.q*sgn(z.i) - z.i*sgn(z.q)``,
+which grows with the hit's angle from the quadrant's diagonal. The channel
+keeps the position ``q0`` of its last hit and the symbols ``g`` since then
+(1 after a hit, counting up to 9, and 9 outside acquisition). When a hit
+follows the last one within 8 symbols and the position has moved by less
+than the outer corner ``(S-1)*U``, the move is a frequency step:
 
 ::
 
-   fc    = clamp(fc + rnd(pe, 10 + car_ki), -32768, 32767)
+   fstep = rnd(q - q0, 4)    hit, square, g <= 8 and |q - q0| < (S-1)*U
+   fstep = 0                 otherwise
+
+A larger move is a change of quadrant, and hits further apart than 8
+symbols can alias at 2.6 degrees a symbol (50 kHz at 6.952 Mbaud). The
+corners of the 32- and 128-QAM crosses are missing, so their hits lie off
+the diagonal and these two take no frequency step.
+
+The loop filter and the oscillator run on every symbol, whether or not a
+detector was used:
+
+::
+
+   fc    = clamp(fc + rnd(pe, 10 + car_ki) + fstep, -32768, 32767)
    theta = (theta + fc + rnd(pe, 4 + car_kp)) mod 65536
 
-In the blind state ``theta`` and ``fc`` keep their values. A carrier offset
-is therefore held by an ``fc`` equal to the offset in phase units per
-symbol (471 for 50 kHz at 6.952 Mbaud), however few corner symbols arrive.
+In the blind state ``pe`` and ``fstep`` are zero, so ``fc`` keeps its value
+and the phase turns by it. A carrier offset is held by an ``fc`` equal to
+the offset in phase units per symbol (471 for 50 kHz at 6.952 Mbaud),
+however few corner symbols arrive.
 
 Adaptation state, after every symbol:
 
 ::
 
    avg   = avg + ((min(|edd.i| + |edd.q|, 4095) - avg) >>> 4)
-   count = min(count + 1, 65535)
-   blind and count >= 64*(cma_len + 1):                       acquisition, count = 0
-   acquisition and count >= 64*(acq_min + 1) and avg < lock_thr:  decision-directed, count = 0
+   blind and count + 1 >= 64*(cma_len + 1):                        acquisition, count = 0
+   acquisition and count + 1 >= 64*(acq_min + 1) and avg < lock_thr:  decision-directed, count = 0
+   blind or acquisition otherwise:                                 count = min(count + 1, 16383)
+   decision-directed and avg >= lock_thr:                          count = min(count + 1, 16383)
+   decision-directed and avg < lock_thr:                           count = max(count - 1, 0)
+   decision-directed and count >= 64*(acq_min + 1):                lock lost
+
+In the decision-directed state ``count`` rises with each symbol whose
+average fails the lock test and falls with each that passes. A channel
+that locked while its constellation was still rotated, or while echoes
+that only the feedback filter cancels kept many decisions wrong, has no
+restoring force in the decision-directed phase detector and stays above
+the lock threshold. Its count then reaches the limit, and the channel
+starts again. The error record of the symbol ``n`` that loses lock is
+marked. Symbol ``n + 1`` is dropped: it delivers no soft symbol and changes
+no state except that its record slot passes the marked record on. Symbol
+``n + 2`` starts from the back-end start values, except that ``fc`` keeps
+its value, so the next attempt begins at the frequency already found.
 
 Every gain, timing, tap and carrier update rounds with ``rnd``, while the
 averages ``p`` and ``avg`` use a plain shift. A floor shift adds a steady
@@ -468,8 +503,8 @@ blind start and acquisition they stay at zero.
 
 **Back-end start values.** ``w[12] = (16384, 0)``, every other tap zero, the
 window ``X[0..27]`` zero, every decision ``(0, 0)``, no valid error record,
-``theta = 0``, ``fc = 0``, blind state, ``count = 0``, ``avg = 4095``, and
-no symbols delivered. The
+``theta = 0``, ``fc = 0`` (kept after a lost lock), blind state, ``count =
+0``, ``avg = 4095``, ``q0 = 0``, ``g = 9``, and no symbols delivered. The
 blind state lasts at least 64 symbols, so the feedback taps first move when
 the decision ring holds only real decisions.
 
@@ -509,6 +544,17 @@ older of the two stored records is. The choice is made in cycle 3. The
 adaptation count is held in 14 bits and stops at 16383. The state changes
 compare the count after its increment and before that limit, so they happen
 exactly as specified, and ``CH_STATE`` shows the held value.
+
+**Lost lock.** The record has a seventh bit that marks a loss of lock. In
+cycle 3 the symbol is taken as the first of a fresh channel when the record
+chosen for it (that of ``n - 2``) is marked, as for a new epoch, except that
+``fc`` keeps its value. The decision stage of symbol ``n + 1`` reads the
+newest record in cycle 19, before a fresh start in the following slot can
+clear it, and finds the mark. In cycle 27 it then writes no channel state
+and delivers no symbol, and only shifts a cleared record in, so that a
+later symbol ``n + 2`` still finds the marked record as the older one. The
+corner position ``q0`` and the gap ``g`` are channel flip-flops, read in
+cycle 25 and written in cycle 27.
 
 Word map
 ^^^^^^^^
@@ -646,7 +692,7 @@ Decision loop
      - slicer, ``r``
    * - 25
      - ``A(d(n))``, ``edd``, ``e``, ``pe`` (its reference chosen and its
-       gate applied)
+       gate applied), corner hit, ``q`` and ``fstep``
    * - 26
      - ``fc``, ``rnd(pe, 4 + car_kp)``, ``avg``; four products of ``e`` and
        ``(co, si)``
