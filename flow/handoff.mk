@@ -115,7 +115,10 @@ $(HANDOFF)/MANIFEST.sha256: $(HANDOFF_FILES)
 	@echo "handoff: $$(wc -l < $@) files in $(@D)"
 
 # views against each other and against the signed-off layout and timing; every check runs
-check-views: $(HANDOFF)/MANIFEST.sha256
+# The hand-off is not a prerequisite: make would bring its views and manifest up to date first, and a
+# view changed after the hand-off would pass. Run make handoff before.
+check-views:
+	@test -f $(HANDOFF)/MANIFEST.sha256 || { echo "check-views: no hand-off in $(HANDOFF); run make handoff first"; exit 1; }
 	@failed=""; \
 	echo "== manifest"; (cd $(HANDOFF) && sha256sum --check --quiet MANIFEST.sha256) || failed="$$failed manifest"; \
 	echo "== pins"; $(HANDOFF_PYTHON) checks/pin_check.py --lef $(HANDOFF)/demod.lef --gds $(HANDOFF)/demod.gds \

@@ -2,11 +2,12 @@ Clean sign-off
 ==============
 
 One ``make signoff`` on a fresh clone of commit 833afe9, with an empty
-build folder and ``../shared`` beside it, rebuilt both levels from the RTL
-to GDS, ran the sign-off command on the lane and then on the top, and ran
-the project's checks. It ended ``signoff: every level and check passed``.
-``make handoff check-views`` followed on the same outputs
-(doc/integration.rst).
+build folder, rebuilt both levels from the RTL to GDS, ran the sign-off
+command on the lane and then on the top, and ran the project's checks.
+Sign-off compared the locked limits at both levels, and its lock check
+passed (``0 of 2 locked files are missing or changed``). It ended
+``signoff: every level and check passed``. ``make handoff check-views``
+followed on the same outputs (doc/integration.rst).
 
 ::
 

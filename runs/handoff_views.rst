@@ -80,8 +80,64 @@ GDS against the signed-off GDS
 ``checks/view_gds.py`` found every drawn layer of every cell equal to the
 signed-off GDS; the hand-off GDS adds only the 23 M9 supply pin shapes and
 8 labels over the bump pads. Run once on a copy with one M3 shape removed,
-it failed. The manifest check (``sha256sum --check``)
-passed; it was not shown failing.
+it failed.
+
+Manifest against a changed file
+-------------------------------
+
+The manifest check is the first line of ``check-views``: ``cd $(HANDOFF)
+&& sha256sum --check --quiet MANIFEST.sha256``. The release build folder
+holds no ``build/handoff/demod``, so two copies were taken of
+``build/handoff_helper/final/handoff/demod`` (``cp -a``), whose ``demod.v``,
+``demod.upf`` and ``README.txt`` have the same SHA-256 as
+``build/signoff/demod/layout/final.v``, ``power/demod.upf`` and
+``flow/handoff_notes.txt``, and which its own manifest check passes. In
+``build/review/handoff_copy/demod/demod_func_ss.sdc`` byte 561 was changed
+from ``9`` to ``8`` (line 11, the ``-max`` input delay of
+``adc_in_data[0]``, 1376.109 to 1376.108); ``build/review/handoff_same``
+was left unchanged. The check's own command in each copy::
+
+   (cd build/review/handoff_copy/demod && sha256sum --check --quiet MANIFEST.sha256)
+   demod_func_ss.sdc: FAILED
+   sha256sum: WARNING: 1 computed checksum did NOT match
+   (exit 1)
+
+   (cd build/review/handoff_same/demod && sha256sum --check --quiet MANIFEST.sha256)
+   (no output, exit 0)
+
+The whole target was then run on each copy, with its paths pointed there
+and the manifest named old, so that make does not write it again::
+
+   R=build/review/handoff_copy
+   make check-views HANDOFF=$R/demod HANDOFF_WORK=$R/work BUILD=$R/build \
+       HANDOFF_PNR=build/pnr HANDOFF_SIGNOFF=build/signoff -o $R/demod/MANIFEST.sha256
+
+On the changed copy it failed on the manifest alone, in 8.1 minutes::
+
+   == manifest
+   demod_func_ss.sdc: FAILED
+   sha256sum: WARNING: 1 computed checksum did NOT match
+   ...
+   pin_check: PASS
+   view_gds: PASS
+   view_timing: PASS
+   check-views failed: manifest
+
+On the unchanged copy it ended ``check-views: all passed``, in 8.2
+minutes. The timing check passes the changed constraints, since 1 fs of
+input delay moves no slack that it reports.
+
+Without ``-o``, make would not have shown the change. ``check-views``
+depended on ``MANIFEST.sha256``, which depends on every view, so a view
+newer than the manifest made make hash the folder again before checking
+it. ``make -n`` on the changed copy, with the work stamp,
+``demod_pins.def`` and the hand-off scripts named old, listed the
+manifest's ``sha256sum`` before the check; on the unchanged copy it listed
+the check alone. ``check-views`` no longer depends on the hand-off: it stops
+when the manifest is missing and otherwise checks the folder as it stands
+(``flow/handoff.mk``). Run so, without ``-o``, on the changed copy it
+ended ``check-views failed: manifest`` (``demod_func_ss.sdc: FAILED``),
+with pins, GDS and timing passing.
 
 Not covered
 -----------
