@@ -155,9 +155,15 @@ DESIGN=$(1) RESULTS_DIR=$(PNR_DIR)/$(1) NETLIST=$(NETLIST_$(1)) SDC_FILE=constra
 endef
 
 # outline, macro places, pin order and bumps
-$(PNR_DIR)/demod_lane/floorplan.tcl: $(NETLIST_demod_lane) flow/floorplan.py flow/settings.py flow/settings/demod_lane.tcl
+# A lane laid out again on an earlier floorplan takes its files from LANE_FLOORPLAN_KEEP.
+LANE_FLOORPLAN_KEEP ?=
+KEPT_FLOORPLAN := $(if $(LANE_FLOORPLAN_KEEP),$(addprefix $(LANE_FLOORPLAN_KEEP)/,floorplan.json pins.csv floorplan.tcl))
+
+$(PNR_DIR)/demod_lane/floorplan.tcl: $(NETLIST_demod_lane) flow/floorplan.py flow/settings.py flow/settings/demod_lane.tcl \
+		$(KEPT_FLOORPLAN)
 	mkdir -p $(@D)
-	python3 flow/floorplan.py lane flow/settings/demod_lane.tcl $< $(@D) > $(@D)/floorplan.log
+	$(if $(KEPT_FLOORPLAN),cp $(KEPT_FLOORPLAN) $(@D)/ && echo "floorplan: kept from $(LANE_FLOORPLAN_KEEP)" > $(@D)/floorplan.log,\
+		python3 flow/floorplan.py lane flow/settings/demod_lane.tcl $< $(@D) > $(@D)/floorplan.log)
 
 $(PNR_DIR)/demod/floorplan.tcl: $(NETLIST_demod) $(LANE_DIR)/demod_lane.lef $(LANE_DIR)/demod_lane_ss.lib \
 		flow/floorplan.py flow/settings.py flow/settings/demod.tcl
@@ -300,6 +306,13 @@ check-lane-power:
 test-model:
 	python3 -m pytest -q model/test_model.py
 
+# 256-QAM blind starts from 36 carrier phases at 0, +50 and -50 kHz; fails on any start that misses lock
+.PHONY: acquire-sweep
+acquire-sweep:
+	mkdir -p $(BUILD)
+	cd model && python3 acquire_sweep.py --jobs $(THREADS) > ../$(BUILD)/acquire_sweep.txt; \
+		status=$$?; grep -E '^(SUMMARY|RESULT)' ../$(BUILD)/acquire_sweep.txt; exit $$status
+
 # The committed cases must equal a fresh run of their generator.
 cases-current:
 	mkdir -p $(BUILD)
@@ -308,13 +321,13 @@ cases-current:
 
 # testbench, design rules, coverage, mutants and the lock through sign-off
 .PHONY: bench-check
-bench-check:
-	signoff run -j $(THREADS) signoff/demod.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench \
+bench-check: eco-sources
+	signoff run -j $(THREADS) signoff/demod_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench \
 		> $(BUILD)/bench-check.log 2>&1 || { tail -40 $(BUILD)/bench-check.log; false; }
 	tail -5 $(BUILD)/bench-check.log
 
 # continuous integration: every landing
-CI_STEPS := test-model cases-current bench-check synth-lane synth-top early-top \
+CI_STEPS := test-model acquire-sweep cases-current bench-check eco-synth synth-lane synth-top early-top \
 	equiv-placed-lane place-lane check-floorplan-lane early-placed-lane
 .PHONY: ci
 ci:
@@ -330,8 +343,8 @@ ci:
 # CHECKS_FROM=$(BUILD)/checks/placed until the routed levels exist.
 CHECKS := $(BUILD)/checks
 CHECKS_FROM ?= $(BUILD)/signoff
-CHECK_LANE = $(CHECKS_FROM)/demod_lane
-CHECK_TOP = $(CHECKS_FROM)/demod
+CHECK_LANE = $(CHECKS_FROM)/demod_lane_eco
+CHECK_TOP = $(CHECKS_FROM)/demod_eco
 CHECK_UPF ?= power/demod.upf
 CHECK_STEPS := check-scan-shift check-four-state check-lane1-unknown check-upf check-flat-timing check-targets \
 	report-clamp-paths report-worst-paths
@@ -340,7 +353,7 @@ CHECK_STEPS := check-scan-shift check-four-state check-lane1-unknown check-upf c
 
 check-scan-shift:
 	python3 checks/scan_shift.py --lane $(CHECK_LANE)/layout/final.v --top $(CHECK_TOP)/layout/final.v \
-		--lane-report $(PNR_DIR)/demod_lane/reports/scan_chains.rpt \
+		--lane-report $(LANE11)/reports/scan_chains.rpt \
 		--top-report $(PNR_DIR)/demod/reports/scan_chains.rpt \
 		--work $(CHECKS)/scan_shift --simulator '$(SIM_RUN)'
 
@@ -384,9 +397,11 @@ checks-placed:
 		CHECK_BLOCK_LIBS=$(LANE_DIR)/demod_lane_ss.lib \
 		$(PNR) checks/placed_views.tcl > $(CHECKS)/placed/demod.log 2>&1 || { tail -5 $(CHECKS)/placed/demod.log; false; }
 
-# sign-off of the whole slice: both levels from the sources to GDS, the sign-off command on the
-# lane and then the top, and the project checks. Every step runs, and any failure fails the target.
-SIGNOFF_STEPS := gds-lane views-lane gds-top signoff-lane signoff-top checks
+# sign-off of the whole slice: the 1.0 lane and top rebuilt from the sources and held to their records,
+# the ECO on the lane and the top merged with it, the sign-off command on the lane and then the top, and
+# the project checks. Every step runs, and any failure fails the target.
+SIGNOFF_STEPS := gds-lane views-lane final-top eco-start eco-top-start relayout-lane eco-top-gds signoff-lane-eco \
+	signoff-top-eco checks
 
 .PHONY: signoff
 signoff:
@@ -412,3 +427,139 @@ $(EQUIV)/demod_lane_placed/passed: $(EQUIV)/demod_lane_placed/inputs.sha
 
 # hand-off views of demod
 include flow/handoff.mk
+
+# ECO acquire: the 1.1 decision-stage change on the signed-off 1.0 lane
+# The RTL and bench changes stay patches, applied to copies under $(ECO)/src, so that rtl/ and the
+# rules above still rebuild the 1.0 databases that the ECO starts from.
+ECO_DIR := eco/acquire
+ECO ?= $(BUILD)/eco
+ECO_RTL_PATCH ?= $(ECO_DIR)/rtl.patch
+ECO_TB_PATCH ?= $(ECO_DIR)/tb.patch
+ECO_START_RECORD := $(ECO_DIR)/start.sha256
+ECO_SRC := $(ECO)/src
+ECO_SYNTH := $(ECO)/synth/demod_lane
+ECO_EQUIV := $(ECO)/equiv/demod_lane
+ECO_PNR := $(ECO)/pnr/demod_lane
+ECO_TOP := $(ECO)/pnr/demod
+ECO_SIGNOFF := $(BUILD)/signoff
+
+# over this share of the lane's cells the patch stops, and the change goes back to a new layout
+ECO_MAX_SHARE ?= 3.0
+# new cells fill at most this share of the rows around their place
+ECO_DENSITY ?= 0.6
+# Nets whose wires the ECO takes off before routing: touched (their pins changed), or all signal nets,
+# clocks aside. Touched nets route clean at this density; where they do not, the layout script takes
+# off all signal wires and routes again.
+ECO_REROUTE ?= touched
+
+# lane files after the patch: new files join and deleted ones leave the list
+eco_patch_files = $(shell test -f $(ECO_RTL_PATCH) && awk '/^--- /{old = $$2} \
+	/^\+\+\+ /{if (old == "/dev/null") print "+" substr($$2, 3); else if ($$2 == "/dev/null") print "-" substr(old, 3)}' \
+	$(ECO_RTL_PATCH))
+eco_files_in = $(sort $(filter-out $(patsubst -%,%,$(filter -%,$(eco_patch_files))),\
+	$(wildcard $(1)/*.sv) $(filter $(1)/%.sv,$(patsubst +%,%,$(filter +%,$(eco_patch_files))))))
+ECO_LANE_FILES = $(call ordered,$(call eco_files_in,rtl/lane) $(call eco_files_in,rtl/common))
+ECO_SOURCE_INPUTS = $(sort $(shell find rtl tb -type f)) $(ECO_RTL_PATCH) $(wildcard $(ECO_TB_PATCH))
+
+.PHONY: eco-sources eco-synth eco-start eco-lane eco-views eco-gds eco-top-gds signoff-lane-eco signoff-top-eco
+.PHONY: check-lane-power-eco
+eco-sources: $(ECO_SRC)/patched.txt
+eco-start: $(ECO)/start.sha
+eco-lane: $(ECO_PNR)/14_eco.odb eco-views eco-gds
+eco-gds: $(ECO_PNR)/demod_lane.gds
+eco-top-gds: $(ECO_TOP)/demod.gds
+
+# sources: rtl/ and tb/ copied and patched
+$(ECO_SRC)/inputs.sha: FORCE
+	@test -f $(ECO_RTL_PATCH) || { echo "eco: no RTL patch at $(ECO_RTL_PATCH)"; exit 1; }
+	$(call stamp,$(ECO_SOURCE_INPUTS),$(ECO_RTL_PATCH) $(ECO_TB_PATCH))
+
+$(ECO_SRC)/patched.txt: $(ECO_SRC)/inputs.sha
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
+	cp -r rtl tb $(ECO_SRC)/
+	patch -p1 --batch --forward --no-backup-if-mismatch -r - -d $(ECO_SRC) -i $(abspath $(ECO_RTL_PATCH)) > $@.log
+	if [ -f $(ECO_TB_PATCH) ]; then \
+		patch -p1 --batch --forward --no-backup-if-mismatch -r - -d $(ECO_SRC) -i $(abspath $(ECO_TB_PATCH)) >> $@.log; fi
+	cat $@.log
+	cd $(ECO_SRC) && find rtl tb -type f | sort | xargs sha256sum > $(abspath $@)
+
+# the start: the signed-off 1.0 lane, built by the rules above and checked against its record
+$(ECO)/start.sha: $(LANE_PNR)/13_final.odb $(ECO_START_RECORD) FORCE
+	@mkdir -p $(@D)
+	@found=$$(sha256sum < $(LANE_PNR)/13_final.def | cut -d' ' -f1); expected=$$(cut -d' ' -f1 $(ECO_START_RECORD)); \
+		if [ "$$found" != "$$expected" ]; then \
+			echo "eco: $(LANE_PNR)/13_final.def ($$found) is not the signed-off 1.0 lane recorded in" \
+				"$(ECO_START_RECORD) ($$expected); no ECO step runs on it"; exit 1; fi
+	$(call stamp,$(LANE_PNR)/13_final.def $(LANE_PNR)/13_final.odb $(ECO_START_RECORD))
+	@echo "eco: start $(LANE_PNR)/13_final.def matches $(ECO_START_RECORD)"
+
+# patch: changed, new and removed registers and their cones, against the routed database
+$(ECO_PNR)/patch.tcl: $(ECO)/start.sha $(SYNTH)/demod_lane/demod_lane.v $(ECO_SYNTH)/demod_lane.v \
+		$(ECO_EQUIV)/passed $(ECO)/diff/demod_lane/points.txt flow/eco_patch.py flow/eco_cut.py flow/settings.py \
+		flow/settings/demod_lane.tcl
+	mkdir -p $(@D)
+	python3 flow/eco_patch.py --diff $(ECO)/diff/demod_lane/points.txt --old $(SYNTH)/demod_lane/demod_lane.v --new $(ECO_SYNTH)/demod_lane.v \
+		--old-registers $(SYNTH)/demod_lane/registers.tsv --new-registers $(ECO_SYNTH)/registers.tsv \
+		--def $(LANE_PNR)/13_final.def --lef $(LEFS) --settings flow/settings/demod_lane.tcl \
+		--max-share $(ECO_MAX_SHARE) --density $(ECO_DENSITY) --out $(@D) > $(@D)/patch.log 2>&1 || { tail -20 $(@D)/patch.log; false; }
+	tail -12 $(@D)/patch.log
+
+# The register files have no layout and stay empty cells.
+$(ECO_PNR)/demod_lane.gds: $(ECO_PNR)/14_eco.odb flow/merge_gds.py
+	python3 flow/merge_gds.py --def $(ECO_PNR)/14_eco.def --tech $(PLATFORM)/KLayout/asap7.lyt \
+		--lef $(LEFS) --gds $(CELL_GDS) --allow-empty fakeregfile --out $@ > $(ECO_PNR)/merge_gds.log 2>&1 \
+		|| { tail -5 $(ECO_PNR)/merge_gds.log; false; }
+	tail -1 $(ECO_PNR)/merge_gds.log
+
+# the top's start: the signed-off 1.0 top, rebuilt by the rules above and held to its record
+ECO_TOP_START_RECORD := $(ECO_DIR)/top_start.sha256
+
+.PHONY: eco-top-start
+eco-top-start: $(TOP_PNR)/12_final.odb $(ECO_TOP_START_RECORD)
+	@found=$$(sha256sum < $(TOP_PNR)/12_final.def | cut -d' ' -f1); expected=$$(cut -d' ' -f1 $(ECO_TOP_START_RECORD)); \
+		if [ "$$found" != "$$expected" ]; then \
+			echo "eco: $(TOP_PNR)/12_final.def ($$found) is not the signed-off 1.0 top recorded in" \
+				"$(ECO_TOP_START_RECORD) ($$expected)"; exit 1; fi
+	@echo "eco: top $(TOP_PNR)/12_final.def matches $(ECO_TOP_START_RECORD)"
+
+# Release 1.1's lane. The patch's cones copied into the routed 1.0 lane came to 11.9% of its cells
+# (make eco-lane stops there), because the change reaches the write enable of every channel register of
+# the decision stage. The lane is therefore laid out again from the patched RTL, on the 1.0 lane's
+# floorplan, macro places, pin order and outline.
+LANE11_BUILD := $(ECO)/relayout
+LANE11 := $(LANE11_BUILD)/pnr/demod_lane
+
+.PHONY: relayout-lane
+relayout-lane: $(ECO_SRC)/patched.txt $(LANE_PNR)/13_final.odb
+	$(MAKE) --no-print-directory BUILD=$(LANE11_BUILD) LANE_RTL="$(addprefix $(ECO_SRC)/,$(ECO_LANE_FILES))" \
+		LANE_FLOORPLAN_KEEP=$(LANE_PNR) gds-lane views-lane
+
+# The top keeps its 1.0 layout: its DEF is copied as the 1.1 top's, and merged with the 1.1 lane's GDS.
+$(ECO_TOP)/12_final.def: $(TOP_PNR)/12_final.odb
+	mkdir -p $(@D)
+	cp $(TOP_PNR)/12_final.def $@
+
+$(ECO_TOP)/demod.gds: $(ECO_TOP)/12_final.def flow/merge_gds.py relayout-lane
+	python3 flow/merge_gds.py --def $(ECO_TOP)/12_final.def --tech $(PLATFORM)/KLayout/asap7.lyt \
+		--lef $(word 1,$(LEFS)) $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+		$(LANE11)/demod_lane.lef --gds $(CELL_GDS) $(LANE11)/demod_lane.gds \
+		--allow-empty fakeregfile --out $@ > $(@D)/merge_gds.log 2>&1 || { tail -5 $(@D)/merge_gds.log; false; }
+	tail -1 $(@D)/merge_gds.log
+
+# Only one whole sign-off may run on the machine at a time.
+signoff-lane-eco: eco-start relayout-lane
+	mkdir -p $(ECO_SIGNOFF)
+	signoff run signoff/demod_lane_eco.toml -j $(FLOW_THREADS) --out $(ECO_SIGNOFF)/demod_lane_eco \
+		> $(ECO_SIGNOFF)/demod_lane_eco.log 2>&1; \
+		status=$$?; tail -40 $(ECO_SIGNOFF)/demod_lane_eco.log; exit $$status
+
+check-lane-power-eco:
+	python3 checks/lane_power.py --config signoff/demod_eco.toml --lane-report $(ECO_SIGNOFF)/demod_lane_eco/report.json
+
+signoff-top-eco: eco-top-start $(ECO_TOP)/demod.gds check-lane-power-eco
+	mkdir -p $(ECO_SIGNOFF)
+	signoff run signoff/demod_eco.toml -D lane=$(LANE11) -j $(FLOW_THREADS) --out $(ECO_SIGNOFF)/demod_eco \
+		> $(ECO_SIGNOFF)/demod_eco.log 2>&1; \
+		status=$$?; tail -40 $(ECO_SIGNOFF)/demod_eco.log; exit $$status
+
+include tools/eco.mk
