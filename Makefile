@@ -343,8 +343,8 @@ ci:
 # CHECKS_FROM=$(BUILD)/checks/placed until the routed levels exist.
 CHECKS := $(BUILD)/checks
 CHECKS_FROM ?= $(BUILD)/signoff
-CHECK_LANE = $(CHECKS_FROM)/demod_lane_eco
-CHECK_TOP = $(CHECKS_FROM)/demod_eco
+CHECK_LANE = $(CHECKS_FROM)/demod_lane
+CHECK_TOP = $(CHECKS_FROM)/demod
 CHECK_UPF ?= power/demod.upf
 CHECK_STEPS := check-scan-shift check-four-state check-lane1-unknown check-upf check-flat-timing check-targets \
 	report-clamp-paths report-worst-paths
@@ -546,20 +546,23 @@ $(ECO_TOP)/demod.gds: $(ECO_TOP)/12_final.def flow/merge_gds.py relayout-lane
 		--allow-empty fakeregfile --out $@ > $(@D)/merge_gds.log 2>&1 || { tail -5 $(@D)/merge_gds.log; false; }
 	tail -1 $(@D)/merge_gds.log
 
-# Only one whole sign-off may run on the machine at a time.
+# Only one whole sign-off may run on the machine at a time. SIGNOFF_FLAGS=--record renews the run's
+# figures in runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff-lane-eco: eco-start relayout-lane
 	mkdir -p $(ECO_SIGNOFF)
-	signoff run signoff/demod_lane_eco.toml -j $(FLOW_THREADS) --out $(ECO_SIGNOFF)/demod_lane_eco \
-		> $(ECO_SIGNOFF)/demod_lane_eco.log 2>&1; \
-		status=$$?; tail -40 $(ECO_SIGNOFF)/demod_lane_eco.log; exit $$status
+	signoff run signoff/demod_lane_eco.toml $(SIGNOFF_FLAGS) -j $(FLOW_THREADS) --out $(ECO_SIGNOFF)/demod_lane \
+		> $(ECO_SIGNOFF)/demod_lane.log 2>&1; \
+		status=$$?; tail -40 $(ECO_SIGNOFF)/demod_lane.log; exit $$status
 
 check-lane-power-eco:
-	python3 checks/lane_power.py --config signoff/demod_eco.toml --lane-report $(ECO_SIGNOFF)/demod_lane_eco/report.json
+	python3 checks/lane_power.py --config signoff/demod_eco.toml --lane-report $(ECO_SIGNOFF)/demod_lane/report.json
 
 signoff-top-eco: eco-top-start $(ECO_TOP)/demod.gds check-lane-power-eco
 	mkdir -p $(ECO_SIGNOFF)
-	signoff run signoff/demod_eco.toml -D lane=$(LANE11) -j $(FLOW_THREADS) --out $(ECO_SIGNOFF)/demod_eco \
-		> $(ECO_SIGNOFF)/demod_eco.log 2>&1; \
-		status=$$?; tail -40 $(ECO_SIGNOFF)/demod_eco.log; exit $$status
+	signoff run signoff/demod_eco.toml $(SIGNOFF_FLAGS) -D lane=$(LANE11) -j $(FLOW_THREADS) --out $(ECO_SIGNOFF)/demod \
+		> $(ECO_SIGNOFF)/demod.log 2>&1; \
+		status=$$?; tail -40 $(ECO_SIGNOFF)/demod.log; exit $$status
 
 include tools/eco.mk

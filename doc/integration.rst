@@ -616,11 +616,14 @@ Known limits
    * - Limit
      - Figure
      - Run
-   * - 256-QAM blind start from any carrier phase
-     - decision-directed lock in 31 of 36 starts within 4,000 symbols,
-       with 50 kHz offset in 12 (table settings) to 20 (offset settings)
-       of 36. Most failures lock while still a few degrees rotated.
-     - the model's 36 starts at 36 dB (doc/interface.rst)
+   * - 256-QAM acquisition time
+     - every blind start locks, from any carrier phase and at 0 and
+       +-50 kHz, but a start that locks falsely first loses lock and
+       starts again, so acquisition can take up to 21,000 symbols (3 ms
+       at 6.952 Mbaud; median 2,800 to 3,800). Each lost lock drops one
+       soft symbol of the channel.
+     - ``make acquire-sweep``, 108 model starts at 36 dB
+       (doc/interface.rst)
    * - Size against the estimate
      - 107,734 cells in sign-off's count of both levels against about
        50,000, with ``TAP_MULTS`` at its minimum of 6

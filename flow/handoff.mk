@@ -4,7 +4,9 @@
 HANDOFF_PNR ?= $(PNR_DIR)
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 HANDOFF_TOP = $(HANDOFF_PNR)/demod
-HANDOFF_LANE = $(HANDOFF_PNR)/demod_lane
+# release 1.1: the lane laid out again and the top's 1.0 layout merged with it
+HANDOFF_LANE ?= $(LANE11)
+HANDOFF_TOP_GDS ?= $(ECO_TOP)/demod.gds
 HANDOFF_PINS ?= $(HANDOFF_TOP)/pins.csv
 HANDOFF := $(BUILD)/handoff/demod
 HANDOFF_WORK := $(BUILD)/handoff/work
@@ -27,7 +29,7 @@ HANDOFF_COPIES := $(HANDOFF)/demod.v $(HANDOFF)/demod_lane.v $(HANDOFF)/demod.up
 HANDOFF_FILES := $(HANDOFF)/demod.gds $(HANDOFF)/demod.lef $(HANDOFF_MODELS) $(HANDOFF_SDCS) $(HANDOFF_COPIES) \
 	$(HANDOFF)/README.txt
 
-HANDOFF_INPUTS = $(HANDOFF_TOP)/12_final.odb $(HANDOFF_TOP)/floorplan.tcl $(HANDOFF_TOP)/demod.gds $(HANDOFF_PINS) \
+HANDOFF_INPUTS = $(HANDOFF_TOP)/12_final.odb $(HANDOFF_TOP)/floorplan.tcl $(HANDOFF_TOP_GDS) $(HANDOFF_PINS) \
 	$(HANDOFF_TOP)/power_sources.toml \
 	$(HANDOFF_LANE)/demod_lane.lef $(HANDOFF_LANE)/demod_lane.gds \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE)/demod_lane_$(call handoff_lower,$(corner)).lib) \
@@ -125,7 +127,7 @@ check-views:
 		--tech $(PLATFORM)/KLayout/asap7.lyt --pins $(HANDOFF)/pins.csv \
 		--sources $(HANDOFF_TOP)/power_sources.toml || failed="$$failed pins"; \
 	echo "== gds"; $(HANDOFF_PYTHON) checks/view_gds.py --gds $(HANDOFF)/demod.gds \
-		--signed-off $(HANDOFF_TOP)/demod.gds || failed="$$failed gds"; \
+		--signed-off $(HANDOFF_TOP_GDS) || failed="$$failed gds"; \
 	echo "== timing"; python3 checks/view_timing.py --handoff $(HANDOFF) --top $(HANDOFF_SIGNOFF)/demod \
 		--lane-views $(HANDOFF_LANE) --modes $(HANDOFF_MODES) --work $(BUILD)/handoff/check --timer '$(OPENROAD)' \
 		|| failed="$$failed timing"; \
