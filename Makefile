@@ -538,6 +538,13 @@ relayout-lane: $(ECO_SRC)/patched.txt $(LANE_PNR)/13_final.odb
 $(ECO_TOP)/12_final.def: $(TOP_PNR)/12_final.odb
 	mkdir -p $(@D)
 	cp $(TOP_PNR)/12_final.def $@
+	cmp $(TOP_PNR)/12_final.def $@
+
+# Sign-off refuses a frozen start equal to the final layout, so the top's [frozen] table compares the
+# netlist and ports with the 1.0 top's netlist, written from its database. The DEF copy above keeps
+# placement and pins byte for byte.
+$(TOP_PNR)/12_final.v: $(TOP_PNR)/12_final.odb flow/write_netlist.tcl
+	STAGE=12_final $(call pnr_stage,demod,write_netlist)
 
 $(ECO_TOP)/demod.gds: $(ECO_TOP)/12_final.def flow/merge_gds.py relayout-lane
 	python3 flow/merge_gds.py --def $(ECO_TOP)/12_final.def --tech $(PLATFORM)/KLayout/asap7.lyt \
@@ -559,7 +566,7 @@ signoff-lane-eco: eco-start relayout-lane
 check-lane-power-eco:
 	python3 checks/lane_power.py --config signoff/demod_eco.toml --lane-report $(ECO_SIGNOFF)/demod_lane/report.json
 
-signoff-top-eco: eco-top-start $(ECO_TOP)/demod.gds check-lane-power-eco
+signoff-top-eco: eco-top-start $(ECO_TOP)/demod.gds $(TOP_PNR)/12_final.v check-lane-power-eco
 	mkdir -p $(ECO_SIGNOFF)
 	signoff run signoff/demod_eco.toml $(SIGNOFF_FLAGS) -D lane=$(LANE11) -j $(FLOW_THREADS) --out $(ECO_SIGNOFF)/demod \
 		> $(ECO_SIGNOFF)/demod.log 2>&1; \

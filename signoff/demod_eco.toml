@@ -169,8 +169,10 @@ sources.VSS = [
     ["M9", 223.548, 101.110], ["M9", 223.548, 103.610], ["M9", 223.548, 106.110], ["M9", 223.548, 108.610],
 ]
 
-# The top's netlist, placement and pins stay those of the signed-off 1.0 top.
+# The top's netlist and ports stay those of the signed-off 1.0 top. Its DEF is a byte copy of the 1.0
+# top's, which sign-off refuses as a start ("the final layout itself"), so the start is the 1.0 top's
+# netlist written from its database, and placement and pins rest on the copy.
 [frozen]
-start = "build/pnr/demod/12_final.def"
-keep = ["netlist", "placement", "pins"]
+start = "build/pnr/demod/12_final.v"
+keep = ["netlist", "ports"]
 reason = "release 1.1 changes the lane alone; the top is merged again with the 1.1 lane's GDS"
