@@ -10,7 +10,7 @@ sys.path.insert(0, str(Path(__file__).parent))
 import netlist  # noqa: E402
 from simulation import MACRO_MODELS, simulate  # noqa: E402
 
-PASSING = {"BUF": 0, "HB": 0, "INV": 1}
+PASSING = {"BUF": 0, "HB": 0, "INV": 1, "CKINV": 1}
 CLOCKS = ("core_clk", "adc_clk")
 TEST_ON = ("scan_en", "test_mode")
 SPARE_CYCLES = 64

@@ -13,10 +13,14 @@ Figures
 -------
 
 Unless a table says otherwise, figures come from the clean sign-off of
-both levels (runs/clean_signoff.rst): one ``make signoff`` on a fresh clone
+release 1.0 (runs/clean_signoff.rst): one ``make signoff`` on a fresh clone
 of commit 833afe9, recorded as the rows ``clean sign-off`` of
-runs/runs.rst and in runs/signoff.csv. The hand-off views were built from
-the same run.
+runs/runs.rst and in runs/signoff.csv. Release 1.1 changes the lane alone
+and keeps the top's layout, outline, pins and bumps. Its clean run
+(runs/clean_signoff_11.rst) moved the lane's power to 37.69 mW, the top's
+to 84.87 mW, and the drop at 1.25 times the workload to 1.65 % on ``VDD``
+and 1.41 % on ``VDD_L1``; it is not signed off, because flat timing misses
+hold at three scan outputs (Known limits).
 
 Outline
 -------
@@ -616,6 +620,12 @@ Known limits
    * - Limit
      - Figure
      - Run
+   * - Flat hold at the scan outputs (release 1.1)
+     - -9.0 ps at FF at ``scan_out[32]``, ``[34]`` and ``[36]`` in flat
+       timing, because the 1.1 lane is clocked about 20 ps later than the
+       1.0 lane that the top's tree was balanced to. The top's sign-off on
+       the lane's views passes (+13.7 ps).
+     - runs/clean_signoff_11.rst
    * - 256-QAM acquisition time
      - every blind start locks, from any carrier phase and at 0 and
        +-50 kHz, but a start that locks falsely first loses lock and
@@ -625,7 +635,7 @@ Known limits
      - ``make acquire-sweep``, 108 model starts at 36 dB
        (doc/interface.rst)
    * - Size against the estimate
-     - 107,734 cells in sign-off's count of both levels against about
+     - 111,090 cells in sign-off's count of both levels against about
        50,000, with ``TAP_MULTS`` at its minimum of 6
      - clean sign-off
    * - Lane scan chains

@@ -118,3 +118,39 @@ and extracted wires.
      - 0
      - 0
      - 41,888 (die)
+   * - 1.1 lane ECO
+     - ``demod_lane``
+     - stopped at the patch: 11.9% of the lane's cells (runs/lane_11.rst)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 16,740 (die)
+   * - 1.1 lane laid out again
+     - ``demod_lane``
+     - sign-off in the working build, every check passed but the record of the new configuration
+     - +12.8
+     - 0
+     - +15.6 (FF)
+     - 0
+     - 0
+     - 16,740 (die)
+   * - 1.1 clean sign-off
+     - ``demod_lane``
+     - SIGNOFF PASS from one clean ``make signoff`` of 0cb95da; project checks failed (flat timing)
+     - +12.8
+     - 0
+     - +15.6 (FF)
+     - 0
+     - 0
+     - 16,740 (die)
+   * - 1.1 clean sign-off
+     - ``demod``
+     - SIGNOFF PASS from one clean ``make signoff`` of 0cb95da; flat hold -9.0 ps at FF
+     - +61.3
+     - 0
+     - +13.7 (FF)
+     - 0
+     - 0
+     - 41,888 (die)
