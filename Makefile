@@ -530,9 +530,13 @@ LANE11_BUILD := $(ECO)/relayout
 LANE11 := $(LANE11_BUILD)/pnr/demod_lane
 
 .PHONY: relayout-lane
+# The tree's clusters may span 60 um: with the default the 1.1 lane's tree took an eighth level and
+# reached its registers about 20 ps later than the 1.0 lane's, to which the top's tree is balanced.
+LANE11_CTS_ARGS := -sink_clustering_max_diameter 60
+
 relayout-lane: $(ECO_SRC)/patched.txt $(LANE_PNR)/13_final.odb
-	$(MAKE) --no-print-directory BUILD=$(LANE11_BUILD) LANE_RTL="$(addprefix $(ECO_SRC)/,$(ECO_LANE_FILES))" \
-		LANE_FLOORPLAN_KEEP=$(LANE_PNR) gds-lane views-lane
+	CTS_LANE_ARGS='$(LANE11_CTS_ARGS)' $(MAKE) --no-print-directory BUILD=$(LANE11_BUILD) \
+		LANE_RTL="$(addprefix $(ECO_SRC)/,$(ECO_LANE_FILES))" LANE_FLOORPLAN_KEEP=$(LANE_PNR) gds-lane views-lane
 
 # The top keeps its 1.0 layout: its DEF is copied as the 1.1 top's, and merged with the 1.1 lane's GDS.
 $(ECO_TOP)/12_final.def: $(TOP_PNR)/12_final.odb
