@@ -6,7 +6,8 @@ Release 1.1 changes the lane's decision stage and back end
 brought into the signed-off 1.0 lane as a scripted ECO. The patch came to
 11.9% of the lane's cells, over the 3% at which a change is laid out again,
 so the 1.1 lane is a new layout on the 1.0 lane's floorplan, pins and
-outline. The top keeps its 1.0 layout.
+outline, with its clock tree held to the 1.0 lane's depth. The top keeps
+its 1.0 layout.
 
 Start
 -----
@@ -60,31 +61,56 @@ New layout
 ``floorplan.json`` and ``pins.csv`` in place of a new floorplan
 (``LANE_FLOORPLAN_KEEP``). A new floorplan would have grown the outline,
 because the floorplan follows the cell area (6,385 against 6,204 um2). The
-run took 4 minutes 48 seconds to GDS and views.
+run takes about five minutes to GDS and views.
+
+The first layout used the 1.0 settings unchanged. Its clock tree took an
+eighth level (278 leaf buffers for 7,752 sinks, against 221 for 7,591) and
+reached the registers at 270 to 276 ps at SS, against 234 to 244 ps in the
+1.0 lane. The top's tree, frozen, is balanced to the 1.0 lane, so flat
+timing of the clean run of 0cb95da missed hold at FF by 9.0 ps at three of
+the top's scan outputs (runs/clean_signoff_11.rst). Sink clusters of up to
+60 um (``-sink_clustering_max_diameter 60``, passed to the lane's tree
+stage by ``relayout-lane`` alone, so that the 1.0 lane still rebuilds to its
+hash) keep seven levels at 239.6 to 251.2 ps, with the same 37.7 ps slew at
+the registers. A wider slew aim of 45 ps gave seven levels too (236.6 to
+249.2 ps) but 45.5 ps at the registers, and was not taken.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (flow's own reports)
+   * - Figure
      - 1.0 lane
-     - 1.1 lane
+     - 1.1, first layout
+     - 1.1, sink clusters up to 60 um
+   * - Clock tree levels, latency at SS
+     - 7, 234 to 244 ps
+     - 8, 270 to 276 ps
+     - 7, 240 to 251 ps
    * - Utilization after placement
      - 53%
      - 55%
-   * - Setup at SS after global route
-     - +7.7 ps
-     - -41.2 ps
-   * - Setup, hold at SS after extraction
+     - 55%
+   * - Setup, hold at SS after the flow's extraction
      - +38.3 ps, +10.2 ps
      - +7.0 ps, +16.1 ps
+     - +36.6 ps, +14.5 ps
+   * - Sign-off setup at SS, hold at FF
+     - +42.6 ps, +12.8 ps
+     - +12.8 ps, +15.6 ps
+     - +42.4 ps, +11.9 ps (partial run, ``parasitics`` and ``slack``)
+   * - Flat timing with the top, setup and hold
+     - +42.6 ps, +11.6 ps
+     - +12.3 ps, -9.0 ps
+     - +41.8 ps, +11.0 ps
    * - LEF abstract
      - 
+     - byte-identical to 1.0's
      - byte-identical to 1.0's
    * - Scan chains
      - 16, longest 474
      - 16, longest 484
+     - 16, longest 484
 
-The worst path at global route lies in the feedforward filter, which the
-change does not touch (``entry_middle`` to ``delta_q``): the new placement
-lengthened it. The setup margin of the 1.1 lane is therefore smaller than
-1.0's, but positive after extraction.
+With the first layout the worst setup path lay in the feedforward filter,
+which the change does not touch, lengthened by the later clock at its
+capture end; with the shallower tree it is back near 1.0's margin.
