@@ -16,11 +16,11 @@ Unless a table says otherwise, figures come from the clean sign-off of
 release 1.0 (runs/clean_signoff.rst): one ``make signoff`` on a fresh clone
 of commit 833afe9, recorded as the rows ``clean sign-off`` of
 runs/runs.rst and in runs/signoff.csv. Release 1.1 changes the lane alone
-and keeps the top's layout, outline, pins and bumps. Its clean run
-(runs/clean_signoff_11.rst) moved the lane's power to 37.69 mW, the top's
-to 84.87 mW, and the drop at 1.25 times the workload to 1.65 % on ``VDD``
-and 1.41 % on ``VDD_L1``; it is not signed off, because flat timing misses
-hold at three scan outputs (Known limits).
+and keeps the top's layout, outline, pins and bumps. Its clean sign-off
+(runs/clean_signoff_11.rst, commit a97a3f1) moved the lane's power to 37.77
+mW, the top's to 85.07 mW, and the drop at 1.25 times the workload to
+1.65 % on ``VDD`` and 1.41 % on ``VDD_L1``. The hand-off views of release
+1.1 come from that run.
 
 Outline
 -------
@@ -620,12 +620,6 @@ Known limits
    * - Limit
      - Figure
      - Run
-   * - Flat hold at the scan outputs (release 1.1)
-     - -9.0 ps at FF at ``scan_out[32]``, ``[34]`` and ``[36]`` in flat
-       timing, because the 1.1 lane is clocked about 20 ps later than the
-       1.0 lane that the top's tree was balanced to. The top's sign-off on
-       the lane's views passes (+13.7 ps).
-     - runs/clean_signoff_11.rst
    * - 256-QAM acquisition time
      - every blind start locks, from any carrier phase and at 0 and
        +-50 kHz, but a start that locks falsely first loses lock and

@@ -154,3 +154,39 @@ and extracted wires.
      - 0
      - 0
      - 41,888 (die)
+   * - 1.1 lane, tree of seven levels
+     - ``demod_lane``
+     - partial sign-off (``parasitics``, ``slack``) in the working build; flat timing with the 0cb95da top passes
+     - +42.4
+     - 0
+     - +11.9 (FF)
+     - 0
+     - not run
+     - 16,740 (die)
+   * - 1.1 clean sign-off
+     - ``demod_lane``
+     - SIGNOFF PASS from one clean ``make signoff`` of 628e212; the lane power check then stopped the top
+     - +42.4
+     - 0
+     - +11.9 (FF)
+     - 0
+     - 0
+     - 16,740 (die)
+   * - 1.1 release sign-off
+     - ``demod_lane``
+     - SIGNOFF PASS from one clean ``make signoff`` of a97a3f1, every project check passed
+     - +42.4
+     - 0
+     - +11.9 (FF)
+     - 0
+     - 0
+     - 16,740 (die)
+   * - 1.1 release sign-off
+     - ``demod``
+     - SIGNOFF PASS from one clean ``make signoff`` of a97a3f1, flat timing +41.8 and +11.0 ps
+     - +61.3
+     - 0
+     - +13.7 (FF)
+     - 0
+     - 0
+     - 41,888 (die)

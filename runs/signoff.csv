@@ -24,7 +24,7 @@ demod_eco,exceptions,10
 demod_eco,hold_slack_ns,0.013722
 demod_eco,max_delays_ns,13.962
 demod_eco,period_ns,1
-demod_eco,power_mw,84.8709
+demod_eco,power_mw,85.0716
 demod_eco,setup_slack_ns,0.061271
 demod_eco,synth_cells,19441
 demod_eco,timed_endpoints,33633
@@ -45,15 +45,15 @@ demod_lane,timed_endpoints,31546
 demod_lane,wire_length_um,262571
 demod_lane_eco,bench_lane_msymps,62.5
 demod_lane_eco,bench_workload_msymps,55.57
-demod_lane_eco,cell_area_um2,7462.16
+demod_lane_eco,cell_area_um2,7454.93
 demod_lane_eco,core_area_um2,16184
 demod_lane_eco,die_area_um2,16740.2
 demod_lane_eco,excepted_endpoints,0
 demod_lane_eco,exceptions,4
-demod_lane_eco,hold_slack_ns,0.015628
+demod_lane_eco,hold_slack_ns,0.011912
 demod_lane_eco,period_ns,1
-demod_lane_eco,power_mw,37.6918
-demod_lane_eco,setup_slack_ns,0.01278
+demod_lane_eco,power_mw,37.7665
+demod_lane_eco,setup_slack_ns,0.042418
 demod_lane_eco,synth_cells,45923
 demod_lane_eco,timed_endpoints,32190
-demod_lane_eco,wire_length_um,264859
+demod_lane_eco,wire_length_um,265233
