@@ -111,6 +111,12 @@ the registers. A wider slew aim of 45 ps gave seven levels too (236.6 to
      - 16, longest 484
      - 16, longest 484
 
+.. image:: lane11_route.png
+   :alt: routed 1.1 lane, register files along the west edge
+
+The picture is the routed lane of the release run (a97a3f1), drawn from its
+final DEF by ``flow/picture.tcl`` and scaled down.
+
 With the first layout the worst setup path lay in the feedforward filter,
 which the change does not touch, lengthened by the later clock at its
 capture end; with the shallower tree it is back near 1.0's margin.
