@@ -26,7 +26,7 @@ $(ECO_EQUIV)/passed: $(ECO_EQUIV)/inputs.sha
 	$(call equivalence,$(@D)/work,demod_lane,$(ECO_SYNTH)/demod_lane.v,$(ECO_SYNTH)/stages,$(ECO_SYNTH_RTL),core_clk)
 	cp $(@D)/work/run.log $@
 
-# the patch laid into the routed 1.0 lane, routed, filled and extracted
+# the patch laid into the routed lane, routed, filled and extracted
 $(ECO_PNR)/14_eco.odb: $(ECO_PNR)/patch.tcl flow/eco_lane.tcl $(LANE_SCRIPTS)
 	ECO_START=$(LANE_PNR)/13_final.odb ECO_PATCH=$(ECO_PNR)/patch.tcl ECO_MAX_SHARE=$(ECO_MAX_SHARE) \
 		ECO_REROUTE=$(ECO_REROUTE) DESIGN=demod_lane RESULTS_DIR=$(ECO_PNR) \
@@ -34,7 +34,7 @@ $(ECO_PNR)/14_eco.odb: $(ECO_PNR)/patch.tcl flow/eco_lane.tcl $(LANE_SCRIPTS)
 		> $(ECO_PNR)/14_eco.log 2>&1 || { tail -30 $(ECO_PNR)/14_eco.log; false; }
 	grep '^eco:' $(ECO_PNR)/14_eco.log
 
-# views, one corner a session; the abstract must keep the 1.0 lane's pins and outline
+# views, one corner a session; the abstract must keep the routed lane's pins and outline
 ECO_VIEWS := $(ECO_PNR)/demod_lane.lef $(foreach corner,ss tt ff,$(ECO_PNR)/demod_lane_$(corner).lib)
 
 define eco_view
