@@ -155,15 +155,20 @@ DESIGN=$(1) RESULTS_DIR=$(PNR_DIR)/$(1) NETLIST=$(NETLIST_$(1)) SDC_FILE=constra
 endef
 
 # outline, macro places, pin order and bumps
-# A lane laid out again on an earlier floorplan takes its files from LANE_FLOORPLAN_KEEP.
-LANE_FLOORPLAN_KEEP ?=
-KEPT_FLOORPLAN := $(if $(LANE_FLOORPLAN_KEEP),$(addprefix $(LANE_FLOORPLAN_KEEP)/,floorplan.json pins.csv floorplan.tcl))
+# The lane's outline, macro places and pin table are committed (flow/floorplan/demod_lane), because the top
+# is built around them. propose-floorplan-lane sizes a new one from the current netlist.
+LANE_FLOORPLAN := $(addprefix flow/floorplan/demod_lane/,floorplan.json pins.csv floorplan.tcl)
 
-$(PNR_DIR)/demod_lane/floorplan.tcl: $(NETLIST_demod_lane) flow/floorplan.py flow/settings.py flow/settings/demod_lane.tcl \
-		$(KEPT_FLOORPLAN)
+$(PNR_DIR)/demod_lane/floorplan.tcl: $(LANE_FLOORPLAN)
 	mkdir -p $(@D)
-	$(if $(KEPT_FLOORPLAN),cp $(KEPT_FLOORPLAN) $(@D)/ && echo "floorplan: kept from $(LANE_FLOORPLAN_KEEP)" > $(@D)/floorplan.log,\
-		python3 flow/floorplan.py lane flow/settings/demod_lane.tcl $< $(@D) > $(@D)/floorplan.log)
+	cp $(LANE_FLOORPLAN) $(@D)/
+	echo "floorplan: committed, from flow/floorplan/demod_lane" > $(@D)/floorplan.log
+
+.PHONY: propose-floorplan-lane
+propose-floorplan-lane: $(NETLIST_demod_lane) flow/floorplan.py flow/settings.py flow/settings/demod_lane.tcl
+	mkdir -p $(BUILD)/floorplan/demod_lane
+	python3 flow/floorplan.py lane flow/settings/demod_lane.tcl $< $(BUILD)/floorplan/demod_lane \
+		| tee $(BUILD)/floorplan/demod_lane/floorplan.log
 
 $(PNR_DIR)/demod/floorplan.tcl: $(NETLIST_demod) $(LANE_DIR)/demod_lane.lef $(LANE_DIR)/demod_lane_ss.lib \
 		flow/floorplan.py flow/settings.py flow/settings/demod.tcl
@@ -222,10 +227,13 @@ $(LANE_PNR)/route.png: $(LANE_PNR)/13_final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LANE_PNR)/13_final.def PICTURE_PNG=$@ PICTURE_LEFS= PICTURE_RESOLUTION=0.1 \
 		$(OPENROAD) flow/picture.tcl > $(LANE_PNR)/route_picture.log 2>&1 || { tail -5 $(LANE_PNR)/route_picture.log; false; }
 
-# Only one whole sign-off may run on the machine at a time.
+# Only one whole sign-off may run on the machine at a time. SIGNOFF_FLAGS=--record renews the run's
+# figures in runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff-lane: $(LANE_VIEWS) $(LANE_PNR)/demod_lane.gds
 	mkdir -p $(BUILD)/signoff
-	signoff run signoff/demod_lane.toml -j $(FLOW_THREADS) --out $(BUILD)/signoff/demod_lane > $(BUILD)/signoff/demod_lane.log 2>&1; \
+	signoff run signoff/demod_lane.toml $(SIGNOFF_FLAGS) -j $(FLOW_THREADS) --out $(BUILD)/signoff/demod_lane > $(BUILD)/signoff/demod_lane.log 2>&1; \
 		status=$$?; tail -40 $(BUILD)/signoff/demod_lane.log; exit $$status
 
 $(PNR_DIR)/demod/reports/grid.rpt: $(PNR_DIR)/demod/12_final.odb flow/grid_check.tcl
@@ -291,7 +299,7 @@ $(TOP_PNR)/route.png: $(TOP_PNR)/12_final.odb flow/picture.tcl
 # Only one whole sign-off may run on the machine at a time.
 signoff-top: $(TOP_PNR)/demod.gds check-lane-power
 	mkdir -p $(BUILD)/signoff
-	signoff run signoff/demod.toml -D lane=$(LANE_DIR) -j $(FLOW_THREADS) --out $(BUILD)/signoff/demod \
+	signoff run signoff/demod.toml $(SIGNOFF_FLAGS) -D lane=$(LANE_DIR) -j $(FLOW_THREADS) --out $(BUILD)/signoff/demod \
 		> $(BUILD)/signoff/demod.log 2>&1; \
 		status=$$?; tail -40 $(BUILD)/signoff/demod.log; exit $$status
 
@@ -321,13 +329,13 @@ cases-current:
 
 # testbench, design rules, coverage, mutants and the lock through sign-off
 .PHONY: bench-check
-bench-check: eco-sources
-	signoff run -j $(THREADS) signoff/demod_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench \
+bench-check:
+	signoff run -j $(THREADS) signoff/demod.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench \
 		> $(BUILD)/bench-check.log 2>&1 || { tail -40 $(BUILD)/bench-check.log; false; }
 	tail -5 $(BUILD)/bench-check.log
 
 # continuous integration: every landing
-CI_STEPS := test-model acquire-sweep cases-current bench-check eco-synth synth-lane synth-top early-top \
+CI_STEPS := test-model acquire-sweep cases-current bench-check synth-lane synth-top early-top \
 	equiv-placed-lane place-lane check-floorplan-lane early-placed-lane
 .PHONY: ci
 ci:
@@ -353,7 +361,7 @@ CHECK_STEPS := check-scan-shift check-four-state check-lane1-unknown check-upf c
 
 check-scan-shift:
 	python3 checks/scan_shift.py --lane $(CHECK_LANE)/layout/final.v --top $(CHECK_TOP)/layout/final.v \
-		--lane-report $(LANE11)/reports/scan_chains.rpt \
+		--lane-report $(LANE_PNR)/reports/scan_chains.rpt \
 		--top-report $(PNR_DIR)/demod/reports/scan_chains.rpt \
 		--work $(CHECKS)/scan_shift --simulator '$(SIM_RUN)'
 
@@ -397,11 +405,9 @@ checks-placed:
 		CHECK_BLOCK_LIBS=$(LANE_DIR)/demod_lane_ss.lib \
 		$(PNR) checks/placed_views.tcl > $(CHECKS)/placed/demod.log 2>&1 || { tail -5 $(CHECKS)/placed/demod.log; false; }
 
-# sign-off of the whole slice: the 1.0 lane and top rebuilt from the sources and held to their records,
-# the ECO on the lane and the top merged with it, the sign-off command on the lane and then the top, and
+# sign-off of the whole slice: both levels to GDS, the sign-off command on the lane and then the top, and
 # the project checks. Every step runs, and any failure fails the target.
-SIGNOFF_STEPS := gds-lane views-lane final-top eco-start eco-top-start relayout-lane eco-top-gds signoff-lane-eco \
-	signoff-top-eco checks
+SIGNOFF_STEPS := gds-lane views-lane gds-top signoff-lane signoff-top checks
 
 .PHONY: signoff
 signoff:
@@ -428,20 +434,16 @@ $(EQUIV)/demod_lane_placed/passed: $(EQUIV)/demod_lane_placed/inputs.sha
 # hand-off views of demod
 include flow/handoff.mk
 
-# ECO acquire: the 1.1 decision-stage change on the signed-off 1.0 lane
-# The RTL and bench changes stay patches, applied to copies under $(ECO)/src, so that rtl/ and the
-# rules above still rebuild the 1.0 databases that the ECO starts from.
-ECO_DIR := eco/acquire
+# ECO on the routed lane
+# A functional change is a patch on rtl/ and tb/, applied to copies under $(ECO)/src. The lane built from
+# rtl/ by the rules above is the start. eco/trial/ holds a small change that shows the stage at work.
 ECO ?= $(BUILD)/eco
-ECO_RTL_PATCH ?= $(ECO_DIR)/rtl.patch
-ECO_TB_PATCH ?= $(ECO_DIR)/tb.patch
-ECO_START_RECORD := $(ECO_DIR)/start.sha256
+ECO_RTL_PATCH ?= eco/trial/rtl.patch
+ECO_TB_PATCH ?=
 ECO_SRC := $(ECO)/src
 ECO_SYNTH := $(ECO)/synth/demod_lane
 ECO_EQUIV := $(ECO)/equiv/demod_lane
 ECO_PNR := $(ECO)/pnr/demod_lane
-ECO_TOP := $(ECO)/pnr/demod
-ECO_SIGNOFF := $(BUILD)/signoff
 
 # over this share of the lane's cells the patch stops, and the change goes back to a new layout
 ECO_MAX_SHARE ?= 3.0
@@ -459,15 +461,13 @@ eco_patch_files = $(shell test -f $(ECO_RTL_PATCH) && awk '/^--- /{old = $$2} \
 eco_files_in = $(sort $(filter-out $(patsubst -%,%,$(filter -%,$(eco_patch_files))),\
 	$(wildcard $(1)/*.sv) $(filter $(1)/%.sv,$(patsubst +%,%,$(filter +%,$(eco_patch_files))))))
 ECO_LANE_FILES = $(call ordered,$(call eco_files_in,rtl/lane) $(call eco_files_in,rtl/common))
-ECO_SOURCE_INPUTS = $(sort $(shell find rtl tb -type f)) $(ECO_RTL_PATCH) $(wildcard $(ECO_TB_PATCH))
+ECO_SOURCE_INPUTS = $(sort $(shell find rtl tb -type f)) $(ECO_RTL_PATCH) $(ECO_TB_PATCH)
 
-.PHONY: eco-sources eco-synth eco-start eco-lane eco-views eco-gds eco-top-gds signoff-lane-eco signoff-top-eco
-.PHONY: check-lane-power-eco
+.PHONY: eco-sources eco-start eco-lane eco-gds
 eco-sources: $(ECO_SRC)/patched.txt
 eco-start: $(ECO)/start.sha
 eco-lane: $(ECO_PNR)/14_eco.odb eco-views eco-gds
 eco-gds: $(ECO_PNR)/demod_lane.gds
-eco-top-gds: $(ECO_TOP)/demod.gds
 
 # sources: rtl/ and tb/ copied and patched
 $(ECO_SRC)/inputs.sha: FORCE
@@ -478,20 +478,14 @@ $(ECO_SRC)/patched.txt: $(ECO_SRC)/inputs.sha
 	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
 	cp -r rtl tb $(ECO_SRC)/
 	patch -p1 --batch --forward --no-backup-if-mismatch -r - -d $(ECO_SRC) -i $(abspath $(ECO_RTL_PATCH)) > $@.log
-	if [ -f $(ECO_TB_PATCH) ]; then \
-		patch -p1 --batch --forward --no-backup-if-mismatch -r - -d $(ECO_SRC) -i $(abspath $(ECO_TB_PATCH)) >> $@.log; fi
+	$(if $(ECO_TB_PATCH),patch -p1 --batch --forward --no-backup-if-mismatch -r - -d $(ECO_SRC) \
+		-i $(abspath $(ECO_TB_PATCH)) >> $@.log)
 	cat $@.log
 	cd $(ECO_SRC) && find rtl tb -type f | sort | xargs sha256sum > $(abspath $@)
 
-# the start: the signed-off 1.0 lane, built by the rules above and checked against its record
-$(ECO)/start.sha: $(LANE_PNR)/13_final.odb $(ECO_START_RECORD) FORCE
-	@mkdir -p $(@D)
-	@found=$$(sha256sum < $(LANE_PNR)/13_final.def | cut -d' ' -f1); expected=$$(cut -d' ' -f1 $(ECO_START_RECORD)); \
-		if [ "$$found" != "$$expected" ]; then \
-			echo "eco: $(LANE_PNR)/13_final.def ($$found) is not the signed-off 1.0 lane recorded in" \
-				"$(ECO_START_RECORD) ($$expected); no ECO step runs on it"; exit 1; fi
-	$(call stamp,$(LANE_PNR)/13_final.def $(LANE_PNR)/13_final.odb $(ECO_START_RECORD))
-	@echo "eco: start $(LANE_PNR)/13_final.def matches $(ECO_START_RECORD)"
+# the start: the routed lane of rtl/ and the hashes of the files the patch is laid into
+$(ECO)/start.sha: $(LANE_PNR)/13_final.odb FORCE
+	$(call stamp,$(LANE_PNR)/13_final.def $(LANE_PNR)/13_final.odb $(SYNTH)/demod_lane/demod_lane.v)
 
 # patch: changed, new and removed registers and their cones, against the routed database
 $(ECO_PNR)/patch.tcl: $(ECO)/start.sha $(SYNTH)/demod_lane/demod_lane.v $(ECO_SYNTH)/demod_lane.v \
@@ -510,70 +504,5 @@ $(ECO_PNR)/demod_lane.gds: $(ECO_PNR)/14_eco.odb flow/merge_gds.py
 		--lef $(LEFS) --gds $(CELL_GDS) --allow-empty fakeregfile --out $@ > $(ECO_PNR)/merge_gds.log 2>&1 \
 		|| { tail -5 $(ECO_PNR)/merge_gds.log; false; }
 	tail -1 $(ECO_PNR)/merge_gds.log
-
-# the top's start: the signed-off 1.0 top, rebuilt by the rules above and held to its record
-ECO_TOP_START_RECORD := $(ECO_DIR)/top_start.sha256
-
-.PHONY: eco-top-start
-eco-top-start: $(TOP_PNR)/12_final.odb $(ECO_TOP_START_RECORD)
-	@found=$$(sha256sum < $(TOP_PNR)/12_final.def | cut -d' ' -f1); expected=$$(cut -d' ' -f1 $(ECO_TOP_START_RECORD)); \
-		if [ "$$found" != "$$expected" ]; then \
-			echo "eco: $(TOP_PNR)/12_final.def ($$found) is not the signed-off 1.0 top recorded in" \
-				"$(ECO_TOP_START_RECORD) ($$expected)"; exit 1; fi
-	@echo "eco: top $(TOP_PNR)/12_final.def matches $(ECO_TOP_START_RECORD)"
-
-# Release 1.1's lane. The patch's cones copied into the routed 1.0 lane came to 11.9% of its cells
-# (make eco-lane stops there), because the change reaches the write enable of every channel register of
-# the decision stage. The lane is therefore laid out again from the patched RTL, on the 1.0 lane's
-# floorplan, macro places, pin order and outline.
-LANE11_BUILD := $(ECO)/relayout
-LANE11 := $(LANE11_BUILD)/pnr/demod_lane
-
-.PHONY: relayout-lane
-# The tree's clusters may span 60 um: with the default the 1.1 lane's tree took an eighth level and
-# reached its registers about 20 ps later than the 1.0 lane's, to which the top's tree is balanced.
-LANE11_CTS_ARGS := -sink_clustering_max_diameter 60
-
-relayout-lane: $(ECO_SRC)/patched.txt $(LANE_PNR)/13_final.odb
-	CTS_LANE_ARGS='$(LANE11_CTS_ARGS)' $(MAKE) --no-print-directory BUILD=$(LANE11_BUILD) \
-		LANE_RTL="$(addprefix $(ECO_SRC)/,$(ECO_LANE_FILES))" LANE_FLOORPLAN_KEEP=$(LANE_PNR) gds-lane views-lane
-
-# The top keeps its 1.0 layout: its DEF is copied as the 1.1 top's, and merged with the 1.1 lane's GDS.
-$(ECO_TOP)/12_final.def: $(TOP_PNR)/12_final.odb
-	mkdir -p $(@D)
-	cp $(TOP_PNR)/12_final.def $@
-	cmp $(TOP_PNR)/12_final.def $@
-
-# Sign-off refuses a frozen start equal to the final layout, so the top's [frozen] table compares the
-# netlist and ports with the 1.0 top's netlist, written from its database. The DEF copy above keeps
-# placement and pins byte for byte.
-$(TOP_PNR)/12_final.v: $(TOP_PNR)/12_final.odb flow/write_netlist.tcl
-	STAGE=12_final $(call pnr_stage,demod,write_netlist)
-
-$(ECO_TOP)/demod.gds: $(ECO_TOP)/12_final.def flow/merge_gds.py relayout-lane
-	python3 flow/merge_gds.py --def $(ECO_TOP)/12_final.def --tech $(PLATFORM)/KLayout/asap7.lyt \
-		--lef $(word 1,$(LEFS)) $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-		$(LANE11)/demod_lane.lef --gds $(CELL_GDS) $(LANE11)/demod_lane.gds \
-		--allow-empty fakeregfile --out $@ > $(@D)/merge_gds.log 2>&1 || { tail -5 $(@D)/merge_gds.log; false; }
-	tail -1 $(@D)/merge_gds.log
-
-# Only one whole sign-off may run on the machine at a time. SIGNOFF_FLAGS=--record renews the run's
-# figures in runs/signoff.csv.
-SIGNOFF_FLAGS ?=
-
-signoff-lane-eco: eco-start relayout-lane
-	mkdir -p $(ECO_SIGNOFF)
-	signoff run signoff/demod_lane_eco.toml $(SIGNOFF_FLAGS) -j $(FLOW_THREADS) --out $(ECO_SIGNOFF)/demod_lane \
-		> $(ECO_SIGNOFF)/demod_lane.log 2>&1; \
-		status=$$?; tail -40 $(ECO_SIGNOFF)/demod_lane.log; exit $$status
-
-check-lane-power-eco:
-	python3 checks/lane_power.py --config signoff/demod_eco.toml --lane-report $(ECO_SIGNOFF)/demod_lane/report.json
-
-signoff-top-eco: eco-top-start $(ECO_TOP)/demod.gds $(TOP_PNR)/12_final.v check-lane-power-eco
-	mkdir -p $(ECO_SIGNOFF)
-	signoff run signoff/demod_eco.toml $(SIGNOFF_FLAGS) -D lane=$(LANE11) -j $(FLOW_THREADS) --out $(ECO_SIGNOFF)/demod \
-		> $(ECO_SIGNOFF)/demod.log 2>&1; \
-		status=$$?; tail -40 $(ECO_SIGNOFF)/demod.log; exit $$status
 
 include tools/eco.mk

@@ -73,6 +73,7 @@
     "plusargs": [
       "+test=workload",
       "+test=acquire",
+      "+test=acquire256",
       "+test=bursts",
       "+test=saturation",
       "+test=resets",

@@ -57,6 +57,7 @@
     "plusargs": [
       "+test=workload",
       "+test=acquire",
+      "+test=acquire256",
       "+test=bursts",
       "+test=saturation",
       "+test=resets",

@@ -17,10 +17,8 @@ detailed_placement
 
 # The macros' port clocks leave the wrappers' clock gates, whose CLK pins are
 # sinks of the register tree, so the macros are balanced with the flops.
-# A lane laid out again under a frozen top passes CTS_LANE_ARGS to keep its
-# insertion delay at the one that the top's tree was balanced to.
-set tree_args [expr {[info exists ::env(CTS_LANE_ARGS)] ? $::env(CTS_LANE_ARGS) : {}}]
-clock_tree_synthesis -root_buf $CTS_ROOT_BUFFER -buf_list $CTS_BUFFERS -max_skew $CTS_MAX_SKEW {*}$tree_args
+clock_tree_synthesis -root_buf $CTS_ROOT_BUFFER -buf_list $CTS_BUFFERS -max_skew $CTS_MAX_SKEW \
+    -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER
 
 # port budgets follow the built tree
 set ::clock_tree_built 1

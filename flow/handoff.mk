@@ -4,9 +4,8 @@
 HANDOFF_PNR ?= $(PNR_DIR)
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 HANDOFF_TOP = $(HANDOFF_PNR)/demod
-# release 1.1: the lane laid out again and the top's 1.0 layout merged with it
-HANDOFF_LANE ?= $(LANE11)
-HANDOFF_TOP_GDS ?= $(ECO_TOP)/demod.gds
+HANDOFF_LANE ?= $(HANDOFF_PNR)/demod_lane
+HANDOFF_TOP_GDS ?= $(HANDOFF_TOP)/demod.gds
 HANDOFF_PINS ?= $(HANDOFF_TOP)/pins.csv
 HANDOFF := $(BUILD)/handoff/demod
 HANDOFF_WORK := $(BUILD)/handoff/work

@@ -90,6 +90,9 @@ set CLOCK_WIRE_LAYER M5
 set CTS_ROOT_BUFFER BUFx16f_ASAP7_75t_L
 set CTS_BUFFERS {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set CTS_MAX_SKEW 30
+# Clusters of up to 60 um keep the tree at seven levels. With the default of 50 the 1.1 lane's tree
+# took an eighth and reached its registers about 20 ps later.
+set CTS_CLUSTER_DIAMETER 60
 set HOLD_MARGIN 20
 
 # routing

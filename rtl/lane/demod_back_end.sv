@@ -58,8 +58,9 @@ module demod_back_end (
   logic [5:0]  read_position;
   logic [5:0]  newest_position;
 
-  logic [5:0]  record_newest;
-  logic [5:0]  record_older;
+  logic [6:0]  record_newest;
+  logic [6:0]  record_older;
+  logic        relock;
 
   logic signed [31:0] ffe_sum_i;
   logic signed [31:0] ffe_sum_q;
@@ -135,11 +136,14 @@ module demod_back_end (
   // back word arrives in cycle 3
   assign word_epoch = cfg_data[2:1];
   assign keep = cfg_data[0] && (word_epoch == entry_epoch);
-  assign fresh = keep && (word_epoch != channel_epochs[2 * entry_chan +: 2]);
+  assign fresh = keep && (word_epoch != channel_epochs[2 * entry_chan +: 2] || relock);
   assign entry_pointer = pointer[entry_chan];
 
   // the previous slot's decision stage has not yet stored its error record
   assign pending = phase[19] && (slot_chan == entry_chan);
+
+  // a channel that lost lock two symbols ago starts again
+  assign relock = pending ? record_newest[6] : record_older[6];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -169,7 +173,7 @@ module demod_back_end (
       if (fresh)
         slot_record <= 6'd0;
       else
-        slot_record <= pending ? record_newest : record_older;
+        slot_record <= pending ? record_newest[5:0] : record_older[5:0];
     end
   end
 
@@ -241,7 +245,7 @@ module demod_back_end (
     .clk              (clk),
     .rst_n            (rst_n),
     .capture          (phase[18]),
-    .phase            (phase[27:20]),
+    .phase            (phase[27:19]),
     .slot_chan        (slot_chan),
     .slot_epoch       (slot_epoch),
     .slot_position    (slot_position),
@@ -260,6 +264,7 @@ module demod_back_end (
     .dfe_sum_q        (dfe_sum_q),
     .first_tap        (first_tap),
     .restart          (phase[3] && fresh),
+    .restart_relock   (word_epoch == channel_epochs[2 * entry_chan +: 2]),
     .restart_chan     (entry_chan),
     .record_chan      (entry_chan),
     .record_newest    (record_newest),
