@@ -176,6 +176,8 @@ $(PNR_DIR)/demod/floorplan.tcl: $(NETLIST_demod) $(LANE_DIR)/demod_lane.lef $(LA
 	python3 flow/floorplan.py top flow/settings/demod.tcl $< $(LANE_DIR)/demod_lane.lef \
 		$(LANE_DIR)/floorplan.json $(@D) > $(@D)/floorplan.log
 
+$(PNR_DIR)/demod_lane/1_floorplan.odb: $(NETLIST_demod_lane)
+$(PNR_DIR)/demod/1_floorplan.odb: $(NETLIST_demod)
 $(PNR_DIR)/%/1_floorplan.odb: $(PNR_DIR)/%/floorplan.tcl flow/1_floorplan.tcl $(PNR_SCRIPTS) flow/settings/%.tcl constraints/%.sdc
 	$(call pnr_stage,$*,1_floorplan)
 
