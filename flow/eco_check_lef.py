@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a partition's new LEF abstract to the old one: the same outline, pins and pin shapes."""
+"""A partition's new LEF abstract against the old: same outline, pins and pin shapes."""
 
 import argparse
 import re
@@ -13,9 +13,16 @@ def outline_and_pins(path):
     if not macro:
         sys.exit(f"eco_check_lef: no MACRO in {path}")
     body = macro.group(2)
-    header = {key: re.search(rf"^\s*{key}\s+(.*?)\s*;", body, re.M).group(1) for key in ("CLASS", "FOREIGN", "SIZE")}
+    header = {}
+    for key in ("CLASS", "FOREIGN", "SIZE"):
+        found = re.search(rf"^\s*{key}\s+(.*?)\s*;", body, re.M)
+        if not found:
+            sys.exit(f"eco_check_lef: no {key} in {path}")
+        header[key] = found.group(1)
     pins = {name: re.sub(r"\s+", " ", block).strip()
             for name, block in re.findall(r"^\s*PIN (\S+)$(.*?)^\s*END \1$", body, re.M | re.S)}
+    if not pins:
+        sys.exit(f"eco_check_lef: no pins in {path}")
     return macro.group(1), header, pins
 
 

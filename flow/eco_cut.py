@@ -31,7 +31,7 @@ INSTANCE = re.compile(r"^  (\w+) (\\\S+ |\S+)\s*\(\n((?:    .*\n)*?)  \);\n", re
 
 
 def split_point(point):
-    """A comparison's point as (register or box, pin), or ("port", name) for an output."""
+    """(register or box, pin), or ("port", name) for an output"""
     if ":" in point:
         owner, _, pin = point.rpartition(":")
         return owner, {"data": "D", "input": "ENA"}.get(pin, pin)
@@ -42,10 +42,10 @@ def split_point(point):
 
 
 def cut_point(text, point, port):
-    """The netlist with the compare point driven by the input port."""
+    """the netlist with the point driven by the input port"""
     owner, pin = split_point(point)
     if owner == "port":
-        # an output: its net is renamed inside, and the port reads the input
+        # output: renamed inside, driven from the port
         inner = f"eco_drop_{port}"
         name = re.escape(point)
         text, count = re.subn(r"\((\s*)" + name + r"(\s*)\)", f"({inner})", text)
@@ -74,9 +74,11 @@ def cut_point(text, point, port):
 
 
 def add_points(args):
-    """Adds the points that a comparison found different to the list; exit 3 if it found none new."""
+    """exit 3 if the comparison found no new point"""
     report = json.loads(Path(args.report).read_text())
-    found = {item["golden"] for item in report.get("comparison", {}).get("differences", [])}
+    if "comparison" not in report:
+        raise SystemExit(f"eco_cut: no comparison in {args.report}")
+    found = {item["golden"] for item in report["comparison"].get("differences", [])}
     found |= {item["golden"] for item in (report.get("diagnosis") or {}).get("failing", [])}
     path = Path(args.points)
     known = path.read_text().split() if path.exists() else []
@@ -88,7 +90,7 @@ def add_points(args):
 
 
 def cut(args):
-    """Copies of both netlists with the same registers: those of one side only become inputs of both."""
+    """both netlists with the same registers: one side's own registers and known points become inputs"""
     texts = {side: Path(path).read_text() for side, path in (("old", args.old), ("new", args.new))}
     tables = {"old": register_table(args.old_registers), "new": register_table(args.new_registers)}
     registers = {}
@@ -98,7 +100,7 @@ def cut(args):
             if match.group(1).startswith(SEQUENTIAL):
                 name = unescape(match.group(2))
                 registers[side][tables[side].get(name, name)] = match
-    # a register keeps the old instance name where synthesis renamed it
+    # registers keep their old instance names
     renamed = 0
     for source, match in registers["new"].items():
         old_match = registers["old"].get(source)
@@ -109,12 +111,12 @@ def cut(args):
     for side, other in (("new", "old"), ("old", "new")):
         for source in sorted(set(registers[side]) - set(registers[other])):
             match = registers[side][source]
-            output = re.search(r"\.QN\((\\\S+ |[^()\s]+)\s*\)", match.group(3))
+            output = re.search(r"\.QN?\((\\\S+ |[^()\s]+)\s*\)", match.group(3))
             texts[side] = texts[side].replace(match.group(0), "")
             if output:
                 ports.append((side, f"eco_cut_{len(ports)}", output.group(1)))
-    # points already found different take one shared input in both netlists
-    points = Path(args.points).read_text().split() if args.points and Path(args.points).exists() else []
+    # known points: one shared input
+    points = Path(args.points).read_text().split() if args.points else []
     for point in points:
         port = f"eco_cut_{len(ports)}"
         for side in texts:

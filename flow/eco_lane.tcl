@@ -1,6 +1,14 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/corners.tcl
 
+foreach name {ECO_START ECO_PATCH ECO_MAX_SHARE ECO_REROUTE} {
+    if {![info exists ::env($name)]} {
+        error "eco: $name is not set"
+    }
+}
+if {$::env(ECO_REROUTE) ni {touched all}} {
+    error "eco: ECO_REROUTE is $::env(ECO_REROUTE), not touched or all"
+}
 # the signed-off lane, timed as after its final stage
 set ::clock_tree_built 1
 set corners [list $CORNER_SLOW $CORNER_FAST]
@@ -16,24 +24,29 @@ set_wire_rc -clock -layer $CLOCK_WIRE_LAYER
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 set_propagated_clock [all_clocks]
 
-set db [ord::get_db]
 set block [ord::get_db_block]
 set masters_before [dict create]
 foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
-# edits of the patch, in the order the patch script lists them
+# the patch script's edits
 set eco_cells {}
 set eco_removed {}
 set eco_touched {}
 
 proc eco_net {name} {
-    odb::dbNet_create [ord::get_db_block] $name
+    if {[odb::dbNet_create [ord::get_db_block] $name] eq "NULL"} {
+        error "eco: cannot make net $name"
+    }
 }
 
 proc eco_cell {name master x y} {
-    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    set lib_master [[ord::get_db] findMaster $master]
+    if {$lib_master eq "NULL"} {
+        error "eco: no master $master for $name"
+    }
+    set inst [odb::dbInst_create [ord::get_db_block] $lib_master $name]
     if {$inst eq "NULL"} {
         error "eco: cannot make $name ($master)"
     }
@@ -59,6 +72,9 @@ proc eco_connect {name pin net_name} {
         error "eco: no cell $name or net $net_name"
     }
     set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "eco: $name has no pin $pin"
+    }
     if {[$iterm getNet] ne "NULL"} {
         $iterm disconnect
     }
@@ -68,8 +84,12 @@ proc eco_connect {name pin net_name} {
 proc eco_port {port net_name} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $port]
+    set net [$block findNet $net_name]
+    if {$bterm eq "NULL" || $net eq "NULL"} {
+        error "eco: no port $port or net $net_name"
+    }
     $bterm disconnect
-    $bterm connect [$block findNet $net_name]
+    $bterm connect $net
 }
 
 proc eco_touched {net_name} {
@@ -80,12 +100,12 @@ remove_fillers
 global_route -start_incremental
 source $::env(ECO_PATCH)
 
-# nets the patch left empty go; the rest lose their wires and are routed again
+# touched nets: empty ones go, the rest are routed again
 set rerouted {}
 foreach name [lsort -unique $eco_touched] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
-        continue
+        error "eco: no net $name"
     }
     if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
         odb::dbNet_destroy $net
@@ -96,8 +116,7 @@ foreach name [lsort -unique $eco_touched] {
 global_connect
 puts "eco: [llength $eco_cells] cells added, [llength $eco_removed] removed, [llength $rerouted] nets to route"
 
-# Only the new cells move: the others stay locked through legalization and repair, and are placed
-# again before the database is saved.
+# only the new cells move; the rest are locked until fill
 set fresh [dict create]
 foreach name $eco_cells {
     dict set fresh $name 1
@@ -131,20 +150,22 @@ proc signal_nets {} {
 
 detailed_placement
 check_placement -verbose
-set reroute_all [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "all"}]
+set reroute_all [expr {$::env(ECO_REROUTE) eq "all"}]
 if {$reroute_all} {
     set rerouted [lsort -unique [concat $rerouted [signal_nets]]]
 }
 destroy_wires $rerouted
 global_route -end_incremental -congestion_report_file $results/reports/congestion_eco.rpt
 
-# timing on the global routes; repair touches only the patch's cells and nets
+# timing on the global routes
 proc worst_slacks {corners} {
     set slacks {}
     foreach corner $corners {
         foreach kind {max min} {
             tee -quiet -variable text [list report_checks -path_delay $kind -scenes $corner -format slack_only -digits 1]
-            set value [lindex [regexp -all -inline {core_clk\s+(-?[0-9.]+)} $text] 1]
+            if {![regexp {core_clk\s+(-?[0-9.]+)} $text -> value]} {
+                error "eco: no core_clk slack at $corner $kind"
+            }
             dict set slacks "$corner $kind" $value
         }
     }
@@ -163,7 +184,7 @@ set repair_cells {}
 if {[dict get $slacks "$CORNER_SLOW max"] < 0 || [dict get $slacks "$CORNER_SLOW min"] < 0
         || [dict get $slacks "$CORNER_FAST min"] < 0} {
     puts "eco: repair on the patch's cells"
-    # every other cell and net is held, so that repair can only size and buffer the patch
+    # all else held
     set held_cells {}
     foreach inst [$block getInsts] {
         if {![dict exists $fresh [$inst getName]] && ![$inst isDoNotTouch]} {
@@ -191,8 +212,8 @@ if {[dict get $slacks "$CORNER_SLOW max"] < 0 || [dict get $slacks "$CORNER_SLOW
         dict set names_before [$inst getName] 1
     }
     global_route -start_incremental
-    repair_timing -setup -setup_margin $SETUP_MARGIN -skip_cell_moves -skip_placing_again
-    repair_timing -hold -hold_margin $HOLD_MARGIN -skip_cell_moves -skip_placing_again
+    repair_timing -setup -setup_margin $SETUP_MARGIN
+    repair_timing -hold -hold_margin $HOLD_MARGIN
     foreach inst [$block getInsts] {
         if {![dict exists $names_before [$inst getName]]} {
             lappend repair_cells [$inst getName]
@@ -226,7 +247,7 @@ if {[dict get $slacks "$CORNER_SLOW max"] < 0 || [dict get $slacks "$CORNER_SLOW
     }
 }
 
-# the patch with its repair against the lane: past the limit, stop
+# share with repair
 set lane_cells 0
 dict for {name master} $masters_before {
     if {![regexp {^(FILLER|DECAP|TAPCELL)} $master]} {
@@ -235,7 +256,7 @@ dict for {name master} $masters_before {
 }
 set share [expr {100.0 * ([llength $eco_cells] + [llength $eco_removed]) / $lane_cells}]
 puts [format "eco: the patch with its repair takes %.2f%% of the lane's %d cells" $share $lane_cells]
-set max_share [expr {[info exists ::env(ECO_MAX_SHARE)] ? $::env(ECO_MAX_SHARE) : 3.0}]
+set max_share $::env(ECO_MAX_SHARE)
 if {$share > $max_share} {
     error [format "eco: the patch takes %.2f%% of the lane's cells, over %s%%: stop, and lay the lane out again" \
         $share $max_share]
@@ -259,33 +280,28 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Where the router stops short around the patch, every signal net loses its wires and is routed again
-# on its guides, clock nets aside: routing only the touched nets between the old wires left thousands
-# of violations around a patch of some hundred cells. Later rounds take off the wires of the nets at
-# the violations left.
+# detailed route: after violations, all signal nets but clocks are routed again, then the nets at
+# the violations
 proc route_violations {file} {
-    set nets {}
-    set count 0
-    if {[file exists $file]} {
-        set channel [open $file]
-        set text [read $channel]
-        close $channel
-        set count [regexp -all -line {^\s*violation type} $text]
-        foreach {match name} [regexp -all -inline -line {net:(\S+)} $text] {
-            lappend nets $name
-        }
+    if {![file exists $file]} {
+        error "eco: detailed route wrote no $file"
     }
-    return [list $count [lsort -unique $nets]]
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set nets {}
+    foreach {match name} [regexp -all -inline -line {net:(\S+)} $text] {
+        lappend nets $name
+    }
+    return [list [regexp -all -line {^\s*violation type} $text] [lsort -unique $nets]]
 }
 
 set drc_file $results/reports/eco_route_drc.rpt
 set route_rounds {}
 for {set round 1} {$round <= 4} {incr round} {
     file delete -force $drc_file
-    if {[catch {detailed_route -output_drc $drc_file -bottom_routing_layer $MIN_ROUTING_LAYER \
-            -top_routing_layer $MAX_ROUTING_LAYER -verbose 1} message]} {
-        puts "eco: detailed route stopped: $message"
-    }
+    detailed_route -output_drc $drc_file -bottom_routing_layer $MIN_ROUTING_LAYER \
+        -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
     lassign [route_violations $drc_file] count nets
     lappend route_rounds $count
     puts "eco: detailed route round $round leaves $count violations on [llength $nets] nets"
@@ -319,7 +335,7 @@ foreach net $SUPPLY_NETS {
     report_to eco.rpt [list check_power_grid -net $net {*}$PDN_CHECK_OPTIONS]
 }
 
-# the database and DEF go out before extraction, which drops the router's patches
+# saved before extraction, which drops the router's patches
 save_stage 14_eco
 write_verilog $results/14_eco.v
 
@@ -346,7 +362,7 @@ puts $channel "cells added [llength $eco_cells] (repair [llength $repair_cells])
 puts $channel "cells removed [llength $eco_removed]"
 puts $channel "cells resized [llength $resized]"
 puts $channel "nets rerouted [llength $rerouted]"
-puts $channel "cells after [expr {$cells}]"
+puts $channel "cells after $cells"
 puts $channel "route violations $drc (after each route: $route_rounds)"
 puts $channel "worst slack extracted (corner, max or min, ps) $slacks"
 puts $channel "\nadded"

@@ -1,12 +1,11 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/corners.tcl
 
-# One corner a session, because a model written with several corners loaded
-# takes the slow clock-to-output at every corner.
+# one corner a session: with several loaded, the model takes the slow clock-to-output at each
 set corner $::env(VIEW_CORNER)
 set suffix [string tolower $corner]
 
-# Port drivers are left out of the views, because the top would count them into every arc.
+# no port drivers: the top would count them into every arc
 set views_sdc $results/views_$suffix.sdc
 set input [open $sdc_file]
 set output [open $views_sdc w]
