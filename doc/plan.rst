@@ -1515,14 +1515,44 @@ Before the tree, every input and output port gets a ``BUFx2`` of its own
 beside its pin. ``scan_en`` and ``test_mode`` are held by case analysis, so
 their buffers are inserted one by one and kept out of later repairs.
 
+The lane's clock insertion is an interface figure, because the top's tree
+reaches each lane clock pin early by the insertion that the lane's timing
+view gives. Every register and macro clock pin of a lane layout must be
+clocked within these ranges after the lane's clock pin, counted on the
+extracted layout without a port driver (``CLOCK_INSERTION_SS`` and
+``CLOCK_INSERTION_FF`` in the lane's settings, checked by ``make
+check-lane-clock``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Range
+     - Release 1.1 lane
+   * - SS
+     - 210 to 245 ps
+     - 218.5 to 235.1 ps, mean 223.8 ps
+   * - FF
+     - 128 to 155 ps
+     - 134.5 to 147.7 ps, mean 141.3 ps
+
+The ranges leave about 10 ps on each side of the 1.1 lane's spread. A lane
+whose tree takes one more level (about 30 ps later at SS) falls outside
+them.
+
 Once the tree stands, the constraints are read again, so the port delays
 count from the mean arrival at the registers. Setup is then repaired at SS
-with 20 ps of margin and hold at SS and FF together with 20 ps of margin,
-and both again on the global routes. The hold margin covers the change from
-estimated to extracted wires (up to 8 ps at FF) and the 4 to 6 ps by which
-hold inside a block reads worse in flat timing of the top. The fakeregfile
-macros need 50 ps of hold on every input at every corner, so many hold
-buffers stand at the macro inputs.
+with 20 ps of margin and hold at SS and FF together with 11 ps of margin,
+and both again on the global routes. The hold margin is the 10 ps of hold
+uncertainty, which covers the change from estimated to extracted wires (up
+to 8 ps at FF), plus 1 ps for the boundary registers. In release 1.1 flat
+timing of the top read hold at most 0.9 ps worse than the lane alone
+(+11.0 ps against +11.9 ps at FF), because the top's tree is balanced to
+the lane's own insertion. A uniform margin of 20 ps, set for a 4 to 6 ps
+difference that the runs did not show, took 2,801 hold buffers, 78% of
+them on scan shift paths. The fakeregfile macros need 50 ps of hold on
+every input at every corner, so many hold buffers stand at the macro
+inputs.
 
 Signals are routed on M2 to M5, and the clock on the same layers. Global
 routing must end without overflow, and it is repeated after the repair on
@@ -1591,9 +1621,8 @@ After the tree the constraints are read again, so that the port delays
 count from the tree's mean arrival at the registers. Timing is then
 repaired in this order, once on the placement and once on the global
 routes: slew and capacitance with a 20 % margin, setup at SS with 20 ps,
-and hold at SS and FF with 20 ps. The slew margin covers the ``scan_en``
-tree, whose leaves read up to 15 % slower once extracted, and the hold
-margin the loss of up to 8 ps at FF from estimated to extracted wires. The
+and hold at SS and FF with 11 ps, as in the lane. The slew margin covers
+the ``scan_en`` tree, whose leaves read up to 15 % slower once extracted. The
 lanes are timed by their views, so the repair sees each boundary path up
 to the lane pin and the lane's own setup or clock-to-output arc behind
 it.

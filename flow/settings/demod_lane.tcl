@@ -93,7 +93,11 @@ set CTS_MAX_SKEW 30
 # Clusters of up to 60 um keep the tree at seven levels. With the default of 50 the 1.1 lane's tree
 # took an eighth and reached its registers about 20 ps later.
 set CTS_CLUSTER_DIAMETER 60
-set HOLD_MARGIN 20
+# Clock arrival at every register and macro clock pin, from the lane's clock pin (ps). The top's tree is
+# balanced to the lane's timing views, and every lane layout must stay inside these ranges.
+set CLOCK_INSERTION_SS {210 245}
+set CLOCK_INSERTION_FF {128 155}
+set HOLD_MARGIN 11
 
 # routing
 set MACRO_PIN_COVER_LAYER M5
