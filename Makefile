@@ -356,10 +356,14 @@ CHECKS_FROM ?= $(BUILD)/signoff
 CHECK_LANE = $(CHECKS_FROM)/demod_lane
 CHECK_TOP = $(CHECKS_FROM)/demod
 CHECK_UPF ?= power/demod.upf
-CHECK_STEPS := check-scan-shift check-four-state check-lane1-unknown check-upf check-flat-timing check-targets \
-	report-clamp-paths report-worst-paths
+CHECK_STEPS := check-scan-shift check-four-state check-lane1-unknown check-upf check-flat-timing check-lane-clock \
+	check-targets report-clamp-paths report-worst-paths
 
 .PHONY: checks checks-placed $(CHECK_STEPS) check-four-state-single-write
+
+# the lane's clock insertion against the range that the top is balanced to
+check-lane-clock:
+	python3 checks/lane_clock.py --lane $(CHECK_LANE) --work $(CHECKS)/lane_clock --timer '$(TIMER)'
 
 check-scan-shift:
 	python3 checks/scan_shift.py --lane $(CHECK_LANE)/layout/final.v --top $(CHECK_TOP)/layout/final.v \
@@ -407,9 +411,29 @@ checks-placed:
 		CHECK_BLOCK_LIBS=$(LANE_DIR)/demod_lane_ss.lib \
 		$(PNR) checks/placed_views.tcl > $(CHECKS)/placed/demod.log 2>&1 || { tail -5 $(CHECKS)/placed/demod.log; false; }
 
+# Release 1.1's final layouts, the [frozen] starts of both levels, are built by that release's own make
+# from its commit and held to their recorded hashes. Its steps run as the release's own sign-off ran them,
+# one make each, because the top's synthesis looks for the lane's views when make starts.
+START11_COMMIT := bc52714
+START11 := $(BUILD)/start11
+START11_RECORD := flow/starts/release_11.sha256
+
+.PHONY: start11
+start11: $(START11)/checked
+
+$(START11)/checked: $(START11_RECORD)
+	rm -rf $(START11)/src && mkdir -p $(START11)/src $(START11)/build && rm -f $(START11)/build.log
+	git archive $(START11_COMMIT) | tar -x -C $(START11)/src
+	for step in gds-lane views-lane final-top relayout-lane; do \
+		$(MAKE) --no-print-directory -C $(START11)/src BUILD=$(abspath $(START11)/build) $$step \
+			>> $(START11)/build.log 2>&1 || { tail -20 $(START11)/build.log; exit 1; }; \
+	done
+	cd $(START11)/build && sha256sum --check $(abspath $(START11_RECORD))
+	cp $(START11_RECORD) $@
+
 # sign-off of the whole slice: both levels to GDS, the sign-off command on the lane and then the top, and
 # the project checks. Every step runs, and any failure fails the target.
-SIGNOFF_STEPS := gds-lane views-lane gds-top signoff-lane signoff-top checks
+SIGNOFF_STEPS := start11 gds-lane views-lane gds-top signoff-lane signoff-top checks
 
 .PHONY: signoff
 signoff:
