@@ -5,6 +5,7 @@ module demod_fifo #(
   parameter int COUNT_BITS = 6
 ) (
   input  logic             clk,
+  input  logic             test_mode,
   input  logic             rst_n,
   input  logic             clear,
   input  logic             push,
@@ -57,10 +58,19 @@ module demod_fifo #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      store[write_index] <= push_data;
-    end
+  // one clock gate per entry, open only for the push that writes it
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_clk;
+
+    demod_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (push && write_index == INDEX_BITS'(entry)),
+      .test_mode (test_mode),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk)
+      store[entry] <= push_data;
   end
 
   assign head = store[read_index];

@@ -1,5 +1,6 @@
 module demod_front_end (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        rst_n,
   input  logic        init_active,
   input  logic [6:0]  init_addr,
@@ -301,6 +302,7 @@ module demod_front_end (
     .COUNT_BITS (3)
   ) u_symbol_queue (
     .clk       (clk),
+    .test_mode (test_mode),
     .rst_n     (rst_n),
     .clear     (1'b0),
     .push      (queue_push),

@@ -149,6 +149,7 @@ module demod_lane (
   // sample input
   demod_lane_input u_lane_input (
     .clk          (clk),
+    .test_mode    (test_mode),
     .rst_n        (datapath_rst_n),
     .run          (run),
     .smp_valid    (smp_valid),
@@ -164,6 +165,7 @@ module demod_lane (
   // datapath
   demod_front_end u_front_end (
     .clk             (clk),
+    .test_mode       (test_mode),
     .rst_n           (datapath_rst_n),
     .init_active     (init_active),
     .init_addr       (init_addr),

@@ -1,5 +1,6 @@
 module demod_lane_input (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        rst_n,
   input  logic        run,
   input  logic        smp_valid,
@@ -66,6 +67,7 @@ module demod_lane_input (
     .COUNT_BITS (4)
   ) u_fifo (
     .clk       (clk),
+    .test_mode (test_mode),
     .rst_n     (rst_n),
     .clear     (1'b0),
     .push      (beat_valid),

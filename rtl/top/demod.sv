@@ -151,6 +151,7 @@ module demod (
   // input stream
   demod_input_hub u_input_hub (
     .clk(core_clk),
+    .test_mode(test_mode),
     .rst_n(core_rst_sync_n),
     .s_axis_tdata(s_axis_tdata),
     .s_axis_tid(s_axis_tid),
@@ -235,6 +236,7 @@ module demod (
   // output stream
   demod_output_merge u_output_merge (
     .clk(core_clk),
+    .test_mode(test_mode),
     .rst_n(core_rst_sync_n),
     .sym_valid(sym_valid),
     .sym_data(sym_data),

@@ -1,5 +1,6 @@
 module demod_input_hub (
   input  logic            clk,
+  input  logic            test_mode,
   input  logic            rst_n,
 
   input  logic [23:0]     s_axis_tdata,
@@ -124,6 +125,7 @@ module demod_input_hub (
       .COUNT_BITS(6)
     ) u_buffer (
       .clk(clk),
+      .test_mode(test_mode),
       .rst_n(rst_n),
       .clear(!lane_running[lane]),
       .push(push[lane]),

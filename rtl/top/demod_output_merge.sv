@@ -1,5 +1,6 @@
 module demod_output_merge (
   input  logic             clk,
+  input  logic             test_mode,
   input  logic             rst_n,
 
   input  logic [1:0]       sym_valid,
@@ -116,6 +117,7 @@ module demod_output_merge (
     .COUNT_BITS(5)
   ) u_buffer (
     .clk(clk),
+    .test_mode(test_mode),
     .rst_n(rst_n),
     .clear(1'b0),
     .push(push),
