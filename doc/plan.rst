@@ -815,6 +815,234 @@ change together with its fall. Both clear at the next start and at lane reset.
 ``lane_run`` rises 131 cycles after ``rst_n`` rises at the lane port, and
 after a BIST run 129 cycles after ``bist_busy`` falls.
 
+Clock gating
+------------
+
+Every bank of flops that is written less often than every cycle takes its
+clock from its own gate, an instance of ``demod_clock_gate`` named
+``u_<bank>_gate``. A gate drives at least 8 flops. Pipeline registers that
+load every cycle are clocked directly. A per-channel array has one gate per
+channel and bank, opened by that channel's write.
+
+The enable of a gate is the bank's write condition, ORed with the module's
+synchronous reset where the bank has reset values. Every bank therefore
+loads its reset values in every reset cycle, lane 1's power-up reset
+included. The reset stays in the bank's D logic, and D holds the next value
+without the write condition, so the bank takes exactly the value it took
+with a free-running clock. The enable is combinational and is decided in
+the cycle of the write, for example ``phase[3] && keep`` with ``keep`` from
+the back word of that cycle. Its path is timed to the gate's own clock
+arrival. In test mode every gate is transparent, so scan shift clocks every
+flop.
+
+In the table, "restart of c" is a restart of channel ``c`` in that module
+(``start && restart`` in P0, or the module's ``restart`` for ``restart_chan
+= c``), and a write "of c" carries the channel's current epoch where the
+module checks it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 12 8 30
+
+   * - Module
+     - Bank
+     - Flops
+     - Gates
+     - Enable
+   * - ``demod_front_end``
+     - waiting sample and its channel
+     - 27
+     - 1
+     - ``sample_take``
+   * - ``demod_front_end``
+     - ``epoch``, NCO count and output parity of c
+     - 8 x 15
+     - 8
+     - ``advance`` and ``chan = c``
+   * - ``demod_front_end``
+     - two pending steps and their count of c
+     - 8 x 26
+     - 8
+     - ``advance`` for c with a restart or a centre output, or
+       ``step_push`` for c
+   * - ``demod_agc``
+     - ``p`` of c
+     - 8 x 24
+     - 8
+     - P4 write of c, or restart of c
+   * - ``demod_agc``
+     - ``g`` and the gain before it, of c
+     - 8 x 28
+     - 8
+     - P5 write of c, or restart of c
+   * - ``demod_interpolator``
+     - ``h1..h3`` of c
+     - 8 x 72
+     - 8
+     - P2 write of c, or restart of c
+   * - ``demod_interpolator``
+     - ``mid`` of c
+     - 8 x 24
+     - 8
+     - mid-symbol output of c in P5
+   * - ``demod_matched_filter``
+     - token queue entry
+     - 3 x 15
+     - 3
+     - ``token_push`` to that entry
+   * - ``demod_matched_filter``
+     - pair register entry
+     - 3 x 48
+     - 3
+     - ``pair_push`` to that entry
+   * - ``demod_matched_filter``
+     - engine's symbol fields
+     - 18
+     - 1
+     - ``start``
+   * - ``demod_matched_filter``
+     - next slot and valid bits of c
+     - 8 x 11
+     - 8
+     - step-8 write of c, or restart of c
+   * - ``demod_matched_filter``
+     - four accumulators
+     - 104
+     - 1
+     - ``valid_3``
+   * - ``demod_timing_loop``
+     - ``prev`` of c
+     - 8 x 20
+     - 8
+     - stage 1 write of c, or restart of c
+   * - ``demod_timing_loop``
+     - ``f`` of c
+     - 8 x 9
+     - 8
+     - stage 3 write of c, or restart of c
+   * - ``demod_back_end``
+     - queue entry fields
+     - 42
+     - 1
+     - ``start`` (cycle 0)
+   * - ``demod_back_end``
+     - back-end epoch and ring position of c
+     - 8 x 8
+     - 8
+     - ``phase[3] && keep`` and ``entry_chan = c``
+   * - ``demod_back_end``
+     - slot context and chosen record
+     - 18
+     - 1
+     - ``phase[3]``
+   * - ``demod_feedforward_filter``
+     - L1 word and its held half
+     - 100
+     - 1
+     - ``line_capture``
+   * - ``demod_feedforward_filter``
+     - ``X[26..27]`` of c
+     - 8 x 40
+     - 8
+     - ``phase[17]`` and ``slot_chan = c``
+   * - ``demod_feedforward_filter``
+     - feedforward sums
+     - 64
+     - 1
+     - ``product_valid``
+   * - ``demod_feedback_filter``
+     - decision buffer
+     - 128
+     - 1
+     - ``phase[4]`` or ``group_valid``
+   * - ``demod_feedback_filter``
+     - staged ring words
+     - 128
+     - 1
+     - ``phase[5]``, ``phase[10]`` or ``phase[15]``
+   * - ``demod_feedback_filter``
+     - tap words, levels and steps
+     - 304
+     - 1
+     - ``group_valid``
+   * - ``demod_feedback_filter``
+     - ``b[1]``
+     - 32
+     - 1
+     - ``tap_valid`` and ``tap_group = 0``
+   * - ``demod_feedback_filter``
+     - feedback sums
+     - 58
+     - 1
+     - ``product_valid``
+   * - ``demod_decision_stage``
+     - ``theta``, ``fc``, state, count, ``avg``, ``d(n)``, symbol count,
+       ``q0`` and ``g`` of c
+     - 8 x 99
+     - 8
+     - restart of c, or ``commit`` of c without a restart
+   * - ``demod_decision_stage``
+     - two error records of c
+     - 8 x 14
+     - 8
+     - restart of c, or ``commit`` or ``drop`` of c without a restart
+   * - ``demod_decision_stage``
+     - symbol context and word fields
+     - 74
+     - 1
+     - ``capture`` (cycle 18)
+   * - ``demod_decision_stage``
+     - cycle 20 registers
+     - 71
+     - 1
+     - ``phase[20]``
+   * - ``demod_decision_stage``
+     - rotator operands
+     - 24
+     - 1
+     - ``phase[20]`` or ``phase[25]``
+   * - ``demod_decision_stage``
+     - rotator products
+     - 96
+     - 1
+     - ``phase[21]`` or ``phase[26]``
+   * - ``demod_decision_stage``
+     - ``fb``, ``zr``, ``z``, decision and ``r``
+     - 46, 30, 20, 28
+     - 4
+     - ``phase[21]`` to ``phase[24]``, one each
+   * - ``demod_decision_stage``
+     - detector and loop filter registers
+     - 58, 32
+     - 2
+     - ``phase[25]``, ``phase[26]``
+   * - ``demod_mbist``
+     - sequencer, check stages, ``done`` and ``fail``
+     - 36
+     - 1
+     - ``start``, ``stepping`` or a running drain
+   * - ``demod_lane``
+     - ``sts_data``
+     - 20
+     - 1
+     - ``sts_req_q``
+   * - ``demod_fifo``
+     - input FIFO and symbol queue entries
+     - 8 x 27, 4 x 45
+     - 12
+     - push to that entry
+
+The lane has 146 gates on 5,263 of its 7,742 flops, 104 of them on the 3,120
+flops of per-channel state. The five memory wrappers add 10 gates on the
+macro ports. In the decision stage a restart has priority over a commit or
+drop in the same cycle, even one of another channel, so the commit terms of
+its channel enables are held off while a restart is present.
+
+The flops left on the free-running clock are pipeline registers, the lane's
+port registers (``cfg_fe_data`` and ``cfg_be_data`` included, which follow
+the hub's word every cycle) and banks under 8 flops. The BIST compare stage
+``mismatch_2`` loads the macros' read data every cycle and is not gated.
+
 Size
 ----
 

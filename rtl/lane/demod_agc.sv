@@ -1,5 +1,6 @@
 module demod_agc (
   input  logic               clk,
+  input  logic               test_mode,
   input  logic               rst_n,
   input  logic               start,
   input  logic               restart,
@@ -17,6 +18,8 @@ module demod_agc (
   logic [7:0][13:0]         gain;
   logic [7:0][13:0]         gain_before;
   logic [7:0][23:0]         power;
+  logic                     power_write;
+  logic                     gain_write;
 
   logic                     valid_1;
   logic [2:0]               chan_1;
@@ -186,27 +189,46 @@ module demod_agc (
       gain_next = gain_sum[13:0];
   end
 
-  // channel state, start values last so that a restart wins over a late write
-  always_ff @(posedge clk)
-    if (!rst_n) begin
-      for (int c = 0; c < 8; c++) begin
+  assign power_write = valid_4 && epoch_4 == current_epoch[chan_4];
+  assign gain_write = valid_5 && epoch_5 == current_epoch[chan_5];
+
+  // channel state, start values first so that a restart wins over a late write
+  for (genvar c = 0; c < 8; c++) begin : g_chan
+    logic restart_here;
+    logic power_clk;
+    logic gain_clk;
+
+    assign restart_here = start && restart && chan == 3'(c);
+
+    demod_clock_gate u_power_gate (
+      .clk       (clk),
+      .enable    (!rst_n || restart_here || (power_write && chan_4 == 3'(c))),
+      .test_mode (test_mode),
+      .gated_clk (power_clk)
+    );
+
+    always_ff @(posedge power_clk)
+      if (!rst_n || restart_here)
+        power[c] <= '0;
+      else
+        power[c] <= power_sum[27:4];
+
+    demod_clock_gate u_gain_gate (
+      .clk       (clk),
+      .enable    (!rst_n || restart_here || (gain_write && chan_5 == 3'(c))),
+      .test_mode (test_mode),
+      .gated_clk (gain_clk)
+    );
+
+    always_ff @(posedge gain_clk)
+      if (!rst_n || restart_here) begin
         gain[c] <= 14'd1024;
         gain_before[c] <= 14'd1024;
-        power[c] <= '0;
+      end else begin
+        gain[c] <= gain_next;
+        gain_before[c] <= gain[c];
       end
-    end else begin
-      if (valid_4 && epoch_4 == current_epoch[chan_4])
-        power[chan_4] <= power_sum[27:4];
-      if (valid_5 && epoch_5 == current_epoch[chan_5]) begin
-        gain[chan_5] <= gain_next;
-        gain_before[chan_5] <= gain[chan_5];
-      end
-      if (start && restart) begin
-        gain[chan] <= 14'd1024;
-        gain_before[chan] <= 14'd1024;
-        power[chan] <= '0;
-      end
-    end
+  end
 
   assign sts_gain = gain[sts_chan];
 

@@ -1,5 +1,6 @@
 module demod_back_end (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        rst_n,
   input  logic        init_active,
   input  logic [6:0]  init_addr,
@@ -49,6 +50,8 @@ module demod_back_end (
   logic [15:0] channel_epochs;
   logic [5:0]  pointer [8];
   logic [5:0]  entry_pointer;
+  logic        entry_clk;
+  logic        slot_clk;
 
   logic [2:0]  slot_chan;
   logic [1:0]  slot_epoch;
@@ -125,12 +128,17 @@ module demod_back_end (
       entry_chan <= queue_data[42:40];
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      entry_epoch <= queue_data[44:43];
-      entry_middle <= queue_data[39:20];
-      entry_centre <= queue_data[19:0];
-    end
+  demod_clock_gate u_entry_gate (
+    .clk       (clk),
+    .enable    (start),
+    .test_mode (test_mode),
+    .gated_clk (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    entry_epoch <= queue_data[44:43];
+    entry_middle <= queue_data[39:20];
+    entry_centre <= queue_data[19:0];
   end
 
   // back word arrives in cycle 3
@@ -145,36 +153,47 @@ module demod_back_end (
   // a channel that lost lock two symbols ago starts again
   assign relock = pending ? record_newest[6] : record_older[6];
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      channel_epochs <= 16'd0;
-      for (int c = 0; c < 8; c++)
+  // epoch and ring position of each channel, written in cycle 3 of a kept symbol
+  for (genvar c = 0; c < 8; c++) begin : g_chan
+    logic channel_clk;
+
+    demod_clock_gate u_channel_gate (
+      .clk       (clk),
+      .enable    (!rst_n || (phase[3] && keep && entry_chan == 3'(c))),
+      .test_mode (test_mode),
+      .gated_clk (channel_clk)
+    );
+
+    always_ff @(posedge channel_clk) begin
+      if (!rst_n) begin
+        channel_epochs[2 * c +: 2] <= 2'd0;
         pointer[c] <= 6'd0;
-    end else if (phase[3] && keep) begin
-      // Write each slice under a constant index. A variable part-select on
-      // the left becomes a shift by a negative offset in Yosys's Verilog,
-      // which Verilator takes as zero.
-      for (int c = 0; c < 8; c++)
-        if (entry_chan == 3'(c))
-          channel_epochs[2 * c +: 2] <= word_epoch;
-      if (fresh)
-        pointer[entry_chan] <= 6'd1;
-      else
-        pointer[entry_chan] <= (entry_pointer == 6'd47) ? 6'd0 : entry_pointer + 6'd1;
+      end else begin
+        channel_epochs[2 * c +: 2] <= word_epoch;
+        if (fresh)
+          pointer[c] <= 6'd1;
+        else
+          pointer[c] <= (entry_pointer == 6'd47) ? 6'd0 : entry_pointer + 6'd1;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase[3]) begin
-      slot_chan <= entry_chan;
-      slot_epoch <= entry_epoch;
-      slot_fresh <= fresh;
-      slot_position <= fresh ? 6'd0 : entry_pointer;
-      if (fresh)
-        slot_record <= 6'd0;
-      else
-        slot_record <= pending ? record_newest[5:0] : record_older[5:0];
-    end
+  demod_clock_gate u_slot_gate (
+    .clk       (clk),
+    .enable    (phase[3]),
+    .test_mode (test_mode),
+    .gated_clk (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    slot_chan <= entry_chan;
+    slot_epoch <= entry_epoch;
+    slot_fresh <= fresh;
+    slot_position <= fresh ? 6'd0 : entry_pointer;
+    if (fresh)
+      slot_record <= 6'd0;
+    else
+      slot_record <= pending ? record_newest[5:0] : record_older[5:0];
   end
 
   assign read_position = phase[3] ? entry_pointer : slot_position;
@@ -182,6 +201,7 @@ module demod_back_end (
 
   demod_feedforward_filter u_feedforward (
     .clk           (clk),
+    .test_mode     (test_mode),
     .rst_n         (rst_n),
     .phase         (phase[19:3]),
     .entry_chan    (entry_chan),
@@ -213,6 +233,7 @@ module demod_back_end (
     .TAPS_PER_CYCLE (FEEDBACK_MULTS)
   ) u_feedback (
     .clk             (clk),
+    .test_mode       (test_mode),
     .rst_n           (rst_n),
     .phase           (phase[16:3]),
     .entry_chan      (entry_chan),
@@ -243,6 +264,7 @@ module demod_back_end (
 
   demod_decision_stage u_decision (
     .clk              (clk),
+    .test_mode        (test_mode),
     .rst_n            (rst_n),
     .capture          (phase[18]),
     .phase            (phase[27:19]),

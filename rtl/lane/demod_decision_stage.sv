@@ -1,5 +1,6 @@
 module demod_decision_stage (
   input  logic               clk,
+  input  logic               test_mode,
   input  logic               rst_n,
   input  logic               capture,
   input  logic [27:19]       phase,
@@ -131,6 +132,17 @@ module demod_decision_stage (
   logic [1:0]         mode_next;
   logic [13:0]        count_next;
 
+  logic               context_clk;
+  logic               lookup_clk;
+  logic               operand_clk;
+  logic               product_clk;
+  logic               feedback_clk;
+  logic               rotated_clk;
+  logic               slicer_clk;
+  logic               decision_clk;
+  logic               detector_clk;
+  logic               loop_clk;
+
   function automatic logic signed [5:0] level(input logic [3:0] index, input logic [4:0] bias);
     level = $signed({1'b0, index, 1'b0}) - $signed({1'b0, bias});
   endfunction
@@ -154,20 +166,25 @@ module demod_decision_stage (
   endfunction
 
   // symbol context, taken before the next slot's word arrives
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      chan <= slot_chan;
-      epoch <= slot_epoch;
-      position <= slot_position;
-      constellation <= word_constellation;
-      car_kp <= word_car_kp;
-      car_ki <= word_car_ki;
-      cma_r2 <= word_cma_r2;
-      corner_thr <= word_corner_thr;
-      cma_len <= word_cma_len;
-      acq_min <= word_acq_min;
-      lock_thr <= word_lock_thr;
-    end
+  demod_clock_gate u_context_gate (
+    .clk       (clk),
+    .enable    (capture),
+    .test_mode (test_mode),
+    .gated_clk (context_clk)
+  );
+
+  always_ff @(posedge context_clk) begin
+    chan <= slot_chan;
+    epoch <= slot_epoch;
+    position <= slot_position;
+    constellation <= word_constellation;
+    car_kp <= word_car_kp;
+    car_ki <= word_car_ki;
+    cma_r2 <= word_cma_r2;
+    corner_thr <= word_corner_thr;
+    cma_len <= word_cma_len;
+    acq_min <= word_acq_min;
+    lock_thr <= word_lock_thr;
   end
 
   assign theta_now = theta[chan];
@@ -199,68 +216,105 @@ module demod_decision_stage (
   end
 
   // carrier lookup, first feedback tap, equalizer output (cycle 20)
-  always_ff @(posedge clk) begin
+  demod_clock_gate u_lookup_gate (
+    .clk       (clk),
+    .enable    (phase[20]),
+    .test_mode (test_mode),
+    .gated_clk (lookup_clk)
+  );
+
+  always_ff @(posedge lookup_clk) begin
+    logic signed [15:0] b_i;
+    logic signed [15:0] b_q;
+    logic signed [5:0]  l_i;
+    logic signed [5:0]  l_q;
+    b_i = first_tap[15:0];
+    b_q = first_tap[31:16];
+    l_i = level(newest_now[3:0], level_bias);
+    l_q = level(newest_now[7:4], level_bias);
+    alive <= epoch == channel_epochs[2 * chan +: 2];
+    case (theta_now[15:14])
+      2'd0: begin cosine <= quarter_cosine; sine <= quarter_sine; end
+      2'd1: begin cosine <= -quarter_sine; sine <= quarter_cosine; end
+      2'd2: begin cosine <= -quarter_cosine; sine <= -quarter_sine; end
+      default: begin cosine <= quarter_sine; sine <= -quarter_cosine; end
+    endcase
+    first_i <= 23'(b_i * l_i) - 23'(b_q * l_q);
+    first_q <= 23'(b_i * l_q) + 23'(b_q * l_i);
+  end
+
+  demod_clock_gate u_operand_gate (
+    .clk       (clk),
+    .enable    (phase[20] || phase[25]),
+    .test_mode (test_mode),
+    .gated_clk (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
     if (phase[20]) begin
-      logic signed [15:0] b_i;
-      logic signed [15:0] b_q;
-      logic signed [5:0]  l_i;
-      logic signed [5:0]  l_q;
-      b_i = first_tap[15:0];
-      b_q = first_tap[31:16];
-      l_i = level(newest_now[3:0], level_bias);
-      l_q = level(newest_now[7:4], level_bias);
-      alive <= epoch == channel_epochs[2 * chan +: 2];
-      case (theta_now[15:14])
-        2'd0: begin cosine <= quarter_cosine; sine <= quarter_sine; end
-        2'd1: begin cosine <= -quarter_sine; sine <= quarter_cosine; end
-        2'd2: begin cosine <= -quarter_cosine; sine <= -quarter_sine; end
-        default: begin cosine <= quarter_sine; sine <= -quarter_cosine; end
-      endcase
-      first_i <= 23'(b_i * l_i) - 23'(b_q * l_q);
-      first_q <= 23'(b_i * l_q) + 23'(b_q * l_i);
       operand_i <= saturate12(18'((ffe_sum_i + 32'sd8192) >>> 14));
       operand_q <= saturate12(18'((ffe_sum_q + 32'sd8192) >>> 14));
-    end else if (phase[25]) begin
+    end else begin
       operand_i <= error_i;
       operand_q <= error_q;
     end
   end
 
   // rotation by the carrier phase, forward for y and back for e (cycles 21, 26)
-  always_ff @(posedge clk) begin
-    if (phase[21] | phase[26]) begin
-      product_ic <= 24'(operand_i * cosine);
-      product_qs <= 24'(operand_q * sine);
-      product_qc <= 24'(operand_q * cosine);
-      product_is <= 24'(operand_i * sine);
-    end
+  demod_clock_gate u_product_gate (
+    .clk       (clk),
+    .enable    (phase[21] || phase[26]),
+    .test_mode (test_mode),
+    .gated_clk (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    product_ic <= 24'(operand_i * cosine);
+    product_qs <= 24'(operand_q * sine);
+    product_qc <= 24'(operand_q * cosine);
+    product_is <= 24'(operand_i * sine);
   end
 
-  always_ff @(posedge clk) begin
-    if (phase[21]) begin
-      logic signed [36:0] total_i;
-      logic signed [36:0] total_q;
-      total_i = 37'(dfe_sum_i + 29'(first_i)) <<< unit_shift;
-      total_q = 37'(dfe_sum_q + 29'(first_q)) <<< unit_shift;
-      feedback_i <= 23'((total_i + 37'sd8192) >>> 14);
-      feedback_q <= 23'((total_q + 37'sd8192) >>> 14);
-    end
+  demod_clock_gate u_feedback_gate (
+    .clk       (clk),
+    .enable    (phase[21]),
+    .test_mode (test_mode),
+    .gated_clk (feedback_clk)
+  );
+
+  always_ff @(posedge feedback_clk) begin
+    logic signed [36:0] total_i;
+    logic signed [36:0] total_q;
+    total_i = 37'(dfe_sum_i + 29'(first_i)) <<< unit_shift;
+    total_q = 37'(dfe_sum_q + 29'(first_q)) <<< unit_shift;
+    feedback_i <= 23'((total_i + 37'sd8192) >>> 14);
+    feedback_q <= 23'((total_q + 37'sd8192) >>> 14);
   end
 
   // derotated output (cycle 22)
-  always_ff @(posedge clk) begin
-    if (phase[22]) begin
-      rotated_i <= 15'((25'(product_ic) + 25'(product_qs) + 25'sd512) >>> 10);
-      rotated_q <= 15'((25'(product_qc) - 25'(product_is) + 25'sd512) >>> 10);
-    end
+  demod_clock_gate u_rotated_gate (
+    .clk       (clk),
+    .enable    (phase[22]),
+    .test_mode (test_mode),
+    .gated_clk (rotated_clk)
+  );
+
+  always_ff @(posedge rotated_clk) begin
+    rotated_i <= 15'((25'(product_ic) + 25'(product_qs) + 25'sd512) >>> 10);
+    rotated_q <= 15'((25'(product_qc) - 25'(product_is) + 25'sd512) >>> 10);
   end
 
   // slicer input (cycle 23)
-  always_ff @(posedge clk) begin
-    if (phase[23]) begin
-      z_i <= saturate10(24'(rotated_i) - 24'(feedback_i));
-      z_q <= saturate10(24'(rotated_q) - 24'(feedback_q));
-    end
+  demod_clock_gate u_slicer_gate (
+    .clk       (clk),
+    .enable    (phase[23]),
+    .test_mode (test_mode),
+    .gated_clk (slicer_clk)
+  );
+
+  always_ff @(posedge slicer_clk) begin
+    z_i <= saturate10(24'(rotated_i) - 24'(feedback_i));
+    z_q <= saturate10(24'(rotated_q) - 24'(feedback_q));
   end
 
   // decision and radius (cycle 24)
@@ -272,12 +326,17 @@ module demod_decision_stage (
     .d_q           (slice_q)
   );
 
-  always_ff @(posedge clk) begin
-    if (phase[24]) begin
-      d_i <= slice_i;
-      d_q <= slice_q;
-      radius <= 20'(z_i * z_i) + 20'(z_q * z_q);
-    end
+  demod_clock_gate u_decision_gate (
+    .clk       (clk),
+    .enable    (phase[24]),
+    .test_mode (test_mode),
+    .gated_clk (decision_clk)
+  );
+
+  always_ff @(posedge decision_clk) begin
+    d_i <= slice_i;
+    d_q <= slice_q;
+    radius <= 20'(z_i * z_i) + 20'(z_q * z_q);
   end
 
   // errors and phase detector (cycle 25)
@@ -304,81 +363,91 @@ module demod_decision_stage (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase[25]) begin
-      logic signed [5:0]  l_i;
-      logic signed [5:0]  l_q;
-      logic signed [11:0] a_i;
-      logic signed [11:0] a_q;
-      logic signed [11:0] miss_i;
-      logic signed [11:0] miss_q;
-      logic signed [12:0] distance;
-      logic signed [12:0] step;
-      logic signed [5:0]  reference_i;
-      logic signed [5:0]  reference_q;
-      logic               detect;
-      logic               square;
-      logic signed [10:0] place;
-      logic signed [11:0] change;
-      logic signed [11:0] corner;
-      l_i = level(d_i, level_bias);
-      l_q = level(d_q, level_bias);
-      a_i = 12'(l_i) <<< unit_shift;
-      a_q = 12'(l_q) <<< unit_shift;
-      miss_i = 12'(z_i) - a_i;
-      miss_q = 12'(z_q) - a_q;
-      // |edd.i| + |edd.q| stays below 1984, so the limit at 4095 is left out
-      distance = 13'(miss_i < 0 ? -miss_i : miss_i) + 13'(miss_q < 0 ? -miss_q : miss_q);
-      step = (distance - $signed({1'b0, average_now})) >>> 4;
+  demod_clock_gate u_detector_gate (
+    .clk       (clk),
+    .enable    (phase[25]),
+    .test_mode (test_mode),
+    .gated_clk (detector_clk)
+  );
 
-      // acquisition measures against the outer corner of the quadrant, not the decision
-      if (mode_now == DIRECTED) begin
-        reference_i = l_i;
-        reference_q = l_q;
-      end else begin
-        reference_i = z_i < 0 ? -$signed({1'b0, level_bias}) : $signed({1'b0, level_bias});
-        reference_q = z_q < 0 ? -$signed({1'b0, level_bias}) : $signed({1'b0, level_bias});
-      end
-      detect = (mode_now == DIRECTED) || (mode_now == ACQUISITION && radius > {corner_thr, 4'd0});
-      if (detect)
-        phase_error <= 22'(16'(z_q * reference_i) - 16'(z_i * reference_q)) <<< unit_shift;
-      else
-        phase_error <= 22'd0;
-      // frequency detector: the corner's position moves between hits that are
-      // at most GAP_LIMIT symbols apart; a larger move is a change of quadrant
-      square = constellation != 3'd1 && constellation != 3'd3;
-      place = (z_i < 0 ? -11'(z_q) : 11'(z_q)) - (z_q < 0 ? -11'(z_i) : 11'(z_i));
-      change = 12'(place) - 12'(corner_last[chan]);
-      corner = 12'($signed({1'b0, level_bias})) <<< unit_shift;
-      hit <= square && mode_now == ACQUISITION && radius > {corner_thr, 4'd0};
-      corner_position <= place;
-      if (square && mode_now == ACQUISITION && radius > {corner_thr, 4'd0} && corner_gap[chan] <= GAP_LIMIT
-          && change < corner && change > -corner)
-        frequency_step <= ((change >>> 3) + 12'sd1) >>> 1;
-      else
-        frequency_step <= 12'sd0;
+  always_ff @(posedge detector_clk) begin
+    logic signed [5:0]  l_i;
+    logic signed [5:0]  l_q;
+    logic signed [11:0] a_i;
+    logic signed [11:0] a_q;
+    logic signed [11:0] miss_i;
+    logic signed [11:0] miss_q;
+    logic signed [12:0] distance;
+    logic signed [12:0] step;
+    logic signed [5:0]  reference_i;
+    logic signed [5:0]  reference_q;
+    logic               detect;
+    logic               square;
+    logic signed [10:0] place;
+    logic signed [11:0] change;
+    logic signed [11:0] corner;
+    l_i = level(d_i, level_bias);
+    l_q = level(d_q, level_bias);
+    a_i = 12'(l_i) <<< unit_shift;
+    a_q = 12'(l_q) <<< unit_shift;
+    miss_i = 12'(z_i) - a_i;
+    miss_q = 12'(z_q) - a_q;
+    // |edd.i| + |edd.q| stays below 1984, so the limit at 4095 is left out
+    distance = 13'(miss_i < 0 ? -miss_i : miss_i) + 13'(miss_q < 0 ? -miss_q : miss_q);
+    step = (distance - $signed({1'b0, average_now})) >>> 4;
 
-      directed <= mode_now == DIRECTED;
-      negative_i <= error_i < 0;
-      negative_q <= error_q < 0;
-      average_next <= 12'($signed({1'b0, average_now}) + step);
+    // acquisition measures against the outer corner of the quadrant, not the decision
+    if (mode_now == DIRECTED) begin
+      reference_i = l_i;
+      reference_q = l_q;
+    end else begin
+      reference_i = z_i < 0 ? -$signed({1'b0, level_bias}) : $signed({1'b0, level_bias});
+      reference_q = z_q < 0 ? -$signed({1'b0, level_bias}) : $signed({1'b0, level_bias});
     end
+    detect = (mode_now == DIRECTED) || (mode_now == ACQUISITION && radius > {corner_thr, 4'd0});
+    if (detect)
+      phase_error <= 22'(16'(z_q * reference_i) - 16'(z_i * reference_q)) <<< unit_shift;
+    else
+      phase_error <= 22'd0;
+    // frequency detector: the corner's position moves between hits that are
+    // at most GAP_LIMIT symbols apart; a larger move is a change of quadrant
+    square = constellation != 3'd1 && constellation != 3'd3;
+    place = (z_i < 0 ? -11'(z_q) : 11'(z_q)) - (z_q < 0 ? -11'(z_i) : 11'(z_i));
+    change = 12'(place) - 12'(corner_last[chan]);
+    corner = 12'($signed({1'b0, level_bias})) <<< unit_shift;
+    hit <= square && mode_now == ACQUISITION && radius > {corner_thr, 4'd0};
+    corner_position <= place;
+    if (square && mode_now == ACQUISITION && radius > {corner_thr, 4'd0} && corner_gap[chan] <= GAP_LIMIT
+        && change < corner && change > -corner)
+      frequency_step <= ((change >>> 3) + 12'sd1) >>> 1;
+    else
+      frequency_step <= 12'sd0;
+
+    directed <= mode_now == DIRECTED;
+    negative_i <= error_i < 0;
+    negative_q <= error_q < 0;
+    average_next <= 12'($signed({1'b0, average_now}) + step);
   end
 
   // carrier loop filter (cycle 26)
-  always_ff @(posedge clk) begin
-    if (phase[26]) begin
-      logic signed [16:0] sum;
-      sum = 17'($signed(frequency_now)) + 17'(((phase_error >>> (5'd9 + 5'(car_ki))) + 22'sd1) >>> 1)
-          + 17'(frequency_step);
-      if (sum > 17'sd32767)
-        frequency_next <= 16'sh7fff;
-      else if (sum < -17'sd32768)
-        frequency_next <= 16'sh8000;
-      else
-        frequency_next <= sum[15:0];
-      proportional <= 16'(((phase_error >>> (5'd3 + 5'(car_kp))) + 22'sd1) >>> 1);
-    end
+  demod_clock_gate u_loop_gate (
+    .clk       (clk),
+    .enable    (phase[26]),
+    .test_mode (test_mode),
+    .gated_clk (loop_clk)
+  );
+
+  always_ff @(posedge loop_clk) begin
+    logic signed [16:0] sum;
+    sum = 17'($signed(frequency_now)) + 17'(((phase_error >>> (5'd9 + 5'(car_ki))) + 22'sd1) >>> 1)
+        + 17'(frequency_step);
+    if (sum > 17'sd32767)
+      frequency_next <= 16'sh7fff;
+    else if (sum < -17'sd32768)
+      frequency_next <= 16'sh8000;
+    else
+      frequency_next <= sum[15:0];
+    proportional <= 16'(((phase_error >>> (5'd3 + 5'(car_kp))) + 22'sd1) >>> 1);
   end
 
   // commit (cycle 27); the symbol after a loss of lock is dropped
@@ -411,55 +480,82 @@ module demod_decision_stage (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int c = 0; c < 8; c++) begin
+  // A fresh start in cycle 3 has priority over a commit or drop in the same cycle, even one
+  // of another channel, so the commit terms of the enables are held off during a restart.
+  for (genvar c = 0; c < 8; c++) begin : g_chan
+    logic state_write;
+    logic record_write;
+    logic state_clk;
+    logic record_clk;
+
+    assign state_write = restart ? restart_chan == 3'(c) : commit && chan == 3'(c);
+    assign record_write = restart ? restart_chan == 3'(c) : (commit || drop) && chan == 3'(c);
+
+    demod_clock_gate u_state_gate (
+      .clk       (clk),
+      .enable    (!rst_n || state_write),
+      .test_mode (test_mode),
+      .gated_clk (state_clk)
+    );
+
+    always_ff @(posedge state_clk) begin
+      if (!rst_n) begin
         theta[c] <= 16'd0;
         frequency[c] <= 16'd0;
         mode[c] <= BLIND;
         count[c] <= 14'd0;
         average[c] <= 12'd4095;
         newest[c] <= 8'd0;
-        record_a[c] <= 7'd0;
-        record_b[c] <= 7'd0;
         symbols[c] <= 16'd0;
         corner_last[c] <= 11'sd0;
         corner_gap[c] <= GAP_LIMIT + 4'd1;
-      end
-    end else if (restart) begin
-      theta[restart_chan] <= 16'd0;
-      if (!restart_relock)
-        frequency[restart_chan] <= 16'd0;
-      mode[restart_chan] <= BLIND;
-      count[restart_chan] <= 14'd0;
-      average[restart_chan] <= 12'd4095;
-      newest[restart_chan] <= 8'd0;
-      record_a[restart_chan] <= 7'd0;
-      record_b[restart_chan] <= 7'd0;
-      symbols[restart_chan] <= 16'd0;
-      corner_last[restart_chan] <= 11'sd0;
-      corner_gap[restart_chan] <= GAP_LIMIT + 4'd1;
-    end else if (commit) begin
-      theta[chan] <= theta_next;
-      frequency[chan] <= frequency_next;
-      mode[chan] <= mode_next;
-      count[chan] <= count_next;
-      average[chan] <= average_next;
-      newest[chan] <= {d_q, d_i};
-      record_a[chan] <= {relock, 1'b1, directed, negative_i, negative_q, rotated_back_i < 0, rotated_back_q < 0};
-      record_b[chan] <= record_a[chan];
-      symbols[chan] <= symbols[chan] + 16'd1;
-      if (hit) begin
-        corner_last[chan] <= corner_position;
-        corner_gap[chan] <= 4'd1;
-      end else if (mode_now == ACQUISITION) begin
-        corner_gap[chan] <= (corner_gap[chan] > GAP_LIMIT) ? GAP_LIMIT + 4'd1 : corner_gap[chan] + 4'd1;
+      end else if (restart) begin
+        theta[c] <= 16'd0;
+        if (!restart_relock)
+          frequency[c] <= 16'd0;
+        mode[c] <= BLIND;
+        count[c] <= 14'd0;
+        average[c] <= 12'd4095;
+        newest[c] <= 8'd0;
+        symbols[c] <= 16'd0;
+        corner_last[c] <= 11'sd0;
+        corner_gap[c] <= GAP_LIMIT + 4'd1;
       end else begin
-        corner_gap[chan] <= GAP_LIMIT + 4'd1;
+        theta[c] <= theta_next;
+        frequency[c] <= frequency_next;
+        mode[c] <= mode_next;
+        count[c] <= count_next;
+        average[c] <= average_next;
+        newest[c] <= {d_q, d_i};
+        symbols[c] <= symbols[c] + 16'd1;
+        if (hit) begin
+          corner_last[c] <= corner_position;
+          corner_gap[c] <= 4'd1;
+        end else if (mode_now == ACQUISITION) begin
+          corner_gap[c] <= (corner_gap[c] > GAP_LIMIT) ? GAP_LIMIT + 4'd1 : corner_gap[c] + 4'd1;
+        end else begin
+          corner_gap[c] <= GAP_LIMIT + 4'd1;
+        end
       end
-    end else if (drop) begin
-      record_a[chan] <= 7'd0;
-      record_b[chan] <= record_a[chan];
+    end
+
+    // a dropped symbol shifts a cleared record in
+    demod_clock_gate u_record_gate (
+      .clk       (clk),
+      .enable    (!rst_n || record_write),
+      .test_mode (test_mode),
+      .gated_clk (record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+      if (!rst_n || restart) begin
+        record_a[c] <= 7'd0;
+        record_b[c] <= 7'd0;
+      end else begin
+        record_a[c] <= commit ? {relock, 1'b1, directed, negative_i, negative_q, rotated_back_i < 0, rotated_back_q < 0}
+                              : 7'd0;
+        record_b[c] <= record_a[c];
+      end
     end
   end
 

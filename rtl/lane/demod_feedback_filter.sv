@@ -2,6 +2,7 @@ module demod_feedback_filter #(
   parameter int TAPS_PER_CYCLE = 4
 ) (
   input  logic               clk,
+  input  logic               test_mode,
   input  logic               rst_n,
   input  logic [16:3]        phase,
   input  logic [2:0]         entry_chan,
@@ -56,6 +57,10 @@ module demod_feedback_filter #(
   logic [3:0]  tap_group;
   logic [127:0] taps;
   logic [127:0] taps_updated;
+  logic        buffer_clk;
+  logic        staged_clk;
+  logic        group_clk;
+  logic        first_tap_clk;
 
   logic [4:0] level_bias;
   logic [2:0] unit_shift;
@@ -70,6 +75,7 @@ module demod_feedback_filter #(
   logic signed [22:0] product_q [TAPS_PER_CYCLE];
   logic signed [28:0] total_i;
   logic signed [28:0] total_q;
+  logic               sum_clk;
 
   function automatic logic signed [15:0] saturate16(input logic signed [17:0] value);
     if (value > 18'sd32767)
@@ -180,18 +186,33 @@ module demod_feedback_filter #(
   end
 
   // decision buffer moves by one group of taps a cycle
-  always_ff @(posedge clk) begin
+  demod_clock_gate u_buffer_gate (
+    .clk       (clk),
+    .enable    (phase[4] || group_valid),
+    .test_mode (test_mode),
+    .gated_clk (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
     if (phase[4]) begin
       buffer <= fetched;
-    end else if (group_valid) begin
+    end else begin
       for (int j = 0; j < 12; j++)
         buffer[j] <= buffer[j + 4];
       for (int j = 0; j < 4; j++)
         buffer[12 + j] <= staged[4 * group_index[1:0] + j];
     end
-    if (phase[5] | phase[10] | phase[15])
-      staged <= fetched;
   end
+
+  demod_clock_gate u_staged_gate (
+    .clk       (clk),
+    .enable    (phase[5] || phase[10] || phase[15]),
+    .test_mode (test_mode),
+    .gated_clk (staged_clk)
+  );
+
+  always_ff @(posedge staged_clk)
+    staged <= fetched;
 
   always_comb begin
     for (int i = 0; i < WINDOW; i++)
@@ -199,38 +220,48 @@ module demod_feedback_filter #(
   end
 
   // levels of d(n - j) for the sum, steps from d(n - 2 - j) for the update
-  always_ff @(posedge clk) begin
-    if (group_valid) begin
-      if (slot_fresh)
-        taps <= 128'd0;
-      else
-        taps <= {t2_rdata, t1_rdata};
-      for (int i = 0; i < TAPS_PER_CYCLE; i++) begin
-        logic signed [12:0] a_i;
-        logic signed [12:0] a_q;
-        logic signed [13:0] step_i;
-        logic signed [13:0] step_q;
-        if (group_index == 4'd0 && i == 0) begin
-          level_i[i] <= 6'sd0;
-          level_q[i] <= 6'sd0;
-        end else begin
-          level_i[i] <= level(window[i][3:0], level_bias);
-          level_q[i] <= level(window[i][7:4], level_bias);
-        end
-        a_i = 13'(level(window[i + 2][3:0], level_bias)) <<< unit_shift;
-        a_q = 13'(level(window[i + 2][7:4], level_bias)) <<< unit_shift;
-        step_i = (sign_i ? -14'(a_i) : 14'(a_i)) + (sign_q ? -14'(a_q) : 14'(a_q));
-        step_q = (sign_q ? -14'(a_i) : 14'(a_i)) + (sign_i ? 14'(a_q) : -14'(a_q));
-        delta_i[i] <= update_enable ? 16'(round_shift(step_i, mu_dfe)) : 16'sd0;
-        delta_q[i] <= update_enable ? 16'(round_shift(step_q, mu_dfe)) : 16'sd0;
+  demod_clock_gate u_group_gate (
+    .clk       (clk),
+    .enable    (group_valid),
+    .test_mode (test_mode),
+    .gated_clk (group_clk)
+  );
+
+  always_ff @(posedge group_clk) begin
+    if (slot_fresh)
+      taps <= 128'd0;
+    else
+      taps <= {t2_rdata, t1_rdata};
+    for (int i = 0; i < TAPS_PER_CYCLE; i++) begin
+      logic signed [12:0] a_i;
+      logic signed [12:0] a_q;
+      logic signed [13:0] step_i;
+      logic signed [13:0] step_q;
+      if (group_index == 4'd0 && i == 0) begin
+        level_i[i] <= 6'sd0;
+        level_q[i] <= 6'sd0;
+      end else begin
+        level_i[i] <= level(window[i][3:0], level_bias);
+        level_q[i] <= level(window[i][7:4], level_bias);
       end
+      a_i = 13'(level(window[i + 2][3:0], level_bias)) <<< unit_shift;
+      a_q = 13'(level(window[i + 2][7:4], level_bias)) <<< unit_shift;
+      step_i = (sign_i ? -14'(a_i) : 14'(a_i)) + (sign_q ? -14'(a_q) : 14'(a_q));
+      step_q = (sign_q ? -14'(a_i) : 14'(a_i)) + (sign_i ? 14'(a_q) : -14'(a_q));
+      delta_i[i] <= update_enable ? 16'(round_shift(step_i, mu_dfe)) : 16'sd0;
+      delta_q[i] <= update_enable ? 16'(round_shift(step_q, mu_dfe)) : 16'sd0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tap_valid && tap_group == 4'd0)
-      first_tap <= taps[31:0];
-  end
+  demod_clock_gate u_first_tap_gate (
+    .clk       (clk),
+    .enable    (tap_valid && tap_group == 4'd0),
+    .test_mode (test_mode),
+    .gated_clk (first_tap_clk)
+  );
+
+  always_ff @(posedge first_tap_clk)
+    first_tap <= taps[31:0];
 
   // update and write back, and clear the ring of a fresh channel
   always_comb begin
@@ -287,11 +318,16 @@ module demod_feedback_filter #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (product_valid) begin
-      sum_i <= total_i;
-      sum_q <= total_q;
-    end
+  demod_clock_gate u_sum_gate (
+    .clk       (clk),
+    .enable    (product_valid),
+    .test_mode (test_mode),
+    .gated_clk (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    sum_i <= total_i;
+    sum_q <= total_q;
   end
 
 endmodule

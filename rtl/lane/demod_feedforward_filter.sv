@@ -1,5 +1,6 @@
 module demod_feedforward_filter (
   input  logic               clk,
+  input  logic               test_mode,
   input  logic               rst_n,
   input  logic [19:3]        phase,
   input  logic [2:0]         entry_chan,
@@ -37,6 +38,7 @@ module demod_feedforward_filter (
   logic        line_capture;
   logic [59:0] line_word;
   logic [39:0] line_hold;
+  logic        line_clk;
   logic [39:0] pair;
   logic [39:0] delay_1;
   logic [39:0] delay_2;
@@ -60,6 +62,7 @@ module demod_feedforward_filter (
   logic signed [25:0] product_qq [2];
   logic signed [25:0] product_iq [2];
   logic signed [25:0] product_qi [2];
+  logic               sum_clk;
 
   function automatic logic signed [15:0] saturate16(input logic signed [17:0] value);
     if (value > 18'sd32767)
@@ -97,11 +100,16 @@ module demod_feedforward_filter (
   assign l1_raddr = {phase[3] ? entry_chan : slot_chan, line_read_word};
   assign line_capture = phase[4] | phase[5] | phase[7] | phase[8] | phase[10] | phase[11] | phase[13] | phase[14];
 
-  always_ff @(posedge clk) begin
-    if (line_capture) begin
-      line_word <= slot_fresh ? 60'd0 : l1_rdata[59:0];
-      line_hold <= line_word[59:20];
-    end
+  demod_clock_gate u_line_gate (
+    .clk       (clk),
+    .enable    (line_capture),
+    .test_mode (test_mode),
+    .gated_clk (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
+    line_word <= slot_fresh ? 60'd0 : l1_rdata[59:0];
+    line_hold <= line_word[59:20];
   end
 
   always_comb begin
@@ -143,13 +151,21 @@ module demod_feedforward_filter (
   end
 
   // X[24], X[25] of this symbol are X[26], X[27] of the next
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int c = 0; c < 8; c++)
+  for (genvar c = 0; c < 8; c++) begin : g_chan
+    logic left_clk;
+
+    demod_clock_gate u_left_gate (
+      .clk       (clk),
+      .enable    (!rst_n || (phase[17] && slot_chan == 3'(c))),
+      .test_mode (test_mode),
+      .gated_clk (left_clk)
+    );
+
+    always_ff @(posedge left_clk)
+      if (!rst_n)
         left[c] <= 40'd0;
-    end else if (phase[17]) begin
-      left[slot_chan] <= line_word[59:20];
-    end
+      else
+        left[c] <= line_word[59:20];
   end
 
   // sign-error steps from X[i + 4]
@@ -240,13 +256,18 @@ module demod_feedforward_filter (
   end
 
   // accumulate
-  always_ff @(posedge clk) begin
-    if (product_valid) begin
-      sum_i <= (product_first ? 32'sd0 : sum_i) + 32'(product_ii[0]) - 32'(product_qq[0])
-               + 32'(product_ii[1]) - 32'(product_qq[1]);
-      sum_q <= (product_first ? 32'sd0 : sum_q) + 32'(product_iq[0]) + 32'(product_qi[0])
-               + 32'(product_iq[1]) + 32'(product_qi[1]);
-    end
+  demod_clock_gate u_sum_gate (
+    .clk       (clk),
+    .enable    (product_valid),
+    .test_mode (test_mode),
+    .gated_clk (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    sum_i <= (product_first ? 32'sd0 : sum_i) + 32'(product_ii[0]) - 32'(product_qq[0])
+             + 32'(product_ii[1]) - 32'(product_qq[1]);
+    sum_q <= (product_first ? 32'sd0 : sum_q) + 32'(product_iq[0]) + 32'(product_qi[0])
+             + 32'(product_iq[1]) + 32'(product_qi[1]);
   end
 
 endmodule

@@ -44,6 +44,7 @@ module demod_front_end (
   logic [1:0]        wait_cycles;
   logic [23:0]       sample;
   logic [2:0]        chan;
+  logic              sample_clk;
 
   logic              word_ready;
   logic              enable;
@@ -139,11 +140,17 @@ module demod_front_end (
       wait_cycles <= wait_cycles + 2'd1;
     end
 
-  always_ff @(posedge clk)
-    if (sample_take) begin
-      sample <= sample_data;
-      chan <= sample_chan;
-    end
+  demod_clock_gate u_sample_gate (
+    .clk       (clk),
+    .enable    (sample_take),
+    .test_mode (test_mode),
+    .gated_clk (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    sample <= sample_data;
+    chan <= sample_chan;
+  end
 
   // channel control state; each channel keeps the steps of its next two symbols
   always_comb
@@ -169,31 +176,56 @@ module demod_front_end (
       end
     end
 
-  always_ff @(posedge clk)
-    if (!rst_n) begin
-      epoch <= '0;
-      count <= {8{12'd3072}};
-      centre_next <= '0;
-      step_head <= {8{12'd2048}};
-      step_tail <= {8{12'd2048}};
-      step_count <= {8{2'd2}};
-    end else begin
-      step_head <= step_head_next;
-      step_tail <= step_tail_next;
-      step_count <= step_count_next;
-      if (advance) begin
-        epoch[chan] <= word_epoch;
-        count[chan] <= emit ? count_less + step : count_less;
+  for (genvar c = 0; c < 8; c++) begin : g_chan
+    logic control_clk;
+    logic step_clk;
+
+    demod_clock_gate u_control_gate (
+      .clk       (clk),
+      .enable    (!rst_n || (advance && chan == 3'(c))),
+      .test_mode (test_mode),
+      .gated_clk (control_clk)
+    );
+
+    always_ff @(posedge control_clk)
+      if (!rst_n) begin
+        epoch[c] <= '0;
+        count[c] <= 12'd3072;
+        centre_next[c] <= 1'b0;
+      end else begin
+        epoch[c] <= word_epoch;
+        count[c] <= emit ? count_less + step : count_less;
         if (restart)
-          centre_next[chan] <= 1'b0;
+          centre_next[c] <= 1'b0;
         else if (emit)
-          centre_next[chan] <= !centre;
+          centre_next[c] <= !centre;
       end
-    end
+
+    // pending steps, taken, pushed or reset
+    demod_clock_gate u_step_gate (
+      .clk       (clk),
+      .enable    (!rst_n || (advance && chan == 3'(c) && (restart || (emit && centre)))
+                  || (step_push && timing_chan == 3'(c))),
+      .test_mode (test_mode),
+      .gated_clk (step_clk)
+    );
+
+    always_ff @(posedge step_clk)
+      if (!rst_n) begin
+        step_head[c] <= 12'd2048;
+        step_tail[c] <= 12'd2048;
+        step_count[c] <= 2'd2;
+      end else begin
+        step_head[c] <= step_head_next[c];
+        step_tail[c] <= step_tail_next[c];
+        step_count[c] <= step_count_next[c];
+      end
+  end
 
   // datapath
   demod_agc u_agc (
     .clk           (clk),
+    .test_mode     (test_mode),
     .rst_n         (rst_n),
     .start         (advance),
     .restart       (restart),
@@ -210,6 +242,7 @@ module demod_front_end (
 
   demod_interpolator u_interpolator (
     .clk           (clk),
+    .test_mode     (test_mode),
     .rst_n         (rst_n),
     .start         (advance),
     .restart       (restart),
@@ -227,6 +260,7 @@ module demod_front_end (
 
   demod_matched_filter u_matched_filter (
     .clk           (clk),
+    .test_mode     (test_mode),
     .rst_n         (rst_n),
     .init_active   (init_active),
     .init_addr     (init_addr),
@@ -263,6 +297,7 @@ module demod_front_end (
 
   demod_timing_loop u_timing_loop (
     .clk           (clk),
+    .test_mode     (test_mode),
     .rst_n         (rst_n),
     .restart       (advance && restart),
     .restart_chan  (chan),

@@ -2,6 +2,7 @@ module demod_interpolator
   import demod_tables_pkg::*;
 (
   input  logic               clk,
+  input  logic               test_mode,
   input  logic               rst_n,
   input  logic               start,
   input  logic               restart,
@@ -20,6 +21,7 @@ module demod_interpolator
   // h1 (newest) in bits 23:0, h2 in 47:24, h3 in 71:48
   logic [7:0][71:0]          history;
   logic [7:0][23:0]          mid;
+  logic                      history_write;
   logic                      out_valid;
   logic                      out_centre;
   logic [2:0]                out_chan;
@@ -174,18 +176,41 @@ module demod_interpolator
   assign pair_mid = mid[out_chan];
   assign pair_cen = out_data;
 
-  // channel state, start values last so that a restart wins
-  always_ff @(posedge clk)
-    if (!rst_n) begin
-      history <= '0;
-      mid <= '0;
-    end else begin
-      if (valid_2 && epoch_2 == current_epoch[chan_2])
-        history[chan_2] <= {history_2[47:0], agc_data};
-      if (out_valid && !out_centre)
-        mid[out_chan] <= out_data;
-      if (start && restart)
-        history[chan] <= '0;
-    end
+  assign history_write = valid_2 && epoch_2 == current_epoch[chan_2];
+
+  // channel state, start values first so that a restart wins
+  for (genvar c = 0; c < 8; c++) begin : g_chan
+    logic restart_here;
+    logic history_clk;
+    logic mid_clk;
+
+    assign restart_here = start && restart && chan == 3'(c);
+
+    demod_clock_gate u_history_gate (
+      .clk       (clk),
+      .enable    (!rst_n || restart_here || (history_write && chan_2 == 3'(c))),
+      .test_mode (test_mode),
+      .gated_clk (history_clk)
+    );
+
+    always_ff @(posedge history_clk)
+      if (!rst_n || restart_here)
+        history[c] <= '0;
+      else
+        history[c] <= {history_2[47:0], agc_data};
+
+    demod_clock_gate u_mid_gate (
+      .clk       (clk),
+      .enable    (!rst_n || (out_valid && !out_centre && out_chan == 3'(c))),
+      .test_mode (test_mode),
+      .gated_clk (mid_clk)
+    );
+
+    always_ff @(posedge mid_clk)
+      if (!rst_n)
+        mid[c] <= '0;
+      else
+        mid[c] <= out_data;
+  end
 
 endmodule

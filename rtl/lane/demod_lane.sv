@@ -70,6 +70,7 @@ module demod_lane (
   logic [19:0] be_sts_symbols;
   logic [1:0]  be_sts_epoch;
   logic [19:0] sts_value;
+  logic        status_clk;
 
   logic        bist_start_q;
   logic        bist_go;
@@ -195,6 +196,7 @@ module demod_lane (
 
   demod_back_end u_back_end (
     .clk              (clk),
+    .test_mode        (test_mode),
     .rst_n            (datapath_rst_n),
     .init_active      (init_active),
     .init_addr        (init_addr),
@@ -343,23 +345,24 @@ module demod_lane (
 
   // bist and lane control
   demod_mbist u_mbist (
-    .clk      (clk),
-    .rst_n    (lane_rst_n),
-    .start    (bist_go),
-    .active   (bist_active),
-    .finish   (bist_finish),
-    .done     (mbist_done),
-    .fail     (mbist_fail),
-    .ren      (bist_ren),
-    .raddr    (bist_raddr),
-    .wen      (bist_wen),
-    .waddr    (bist_waddr),
-    .data     (bist_data),
-    .t0_rdata (t0_rdata),
-    .t1_rdata (t1_rdata),
-    .t2_rdata (t2_rdata),
-    .l0_rdata (l0_rdata),
-    .l1_rdata (l1_rdata)
+    .clk       (clk),
+    .test_mode (test_mode),
+    .rst_n     (lane_rst_n),
+    .start     (bist_go),
+    .active    (bist_active),
+    .finish    (bist_finish),
+    .done      (mbist_done),
+    .fail      (mbist_fail),
+    .ren       (bist_ren),
+    .raddr     (bist_raddr),
+    .wen       (bist_wen),
+    .waddr     (bist_waddr),
+    .data      (bist_data),
+    .t0_rdata  (t0_rdata),
+    .t1_rdata  (t1_rdata),
+    .t2_rdata  (t2_rdata),
+    .l0_rdata  (l0_rdata),
+    .l1_rdata  (l1_rdata)
   );
 
   demod_lane_control u_lane_control (
@@ -397,7 +400,6 @@ module demod_lane (
       cfg_fe_chan <= '0;
       cfg_be_req <= 1'b0;
       cfg_be_chan <= '0;
-      sts_data <= '0;
       lane_run <= 1'b0;
       lane_init <= 1'b0;
       bist_busy <= 1'b0;
@@ -413,13 +415,25 @@ module demod_lane (
       cfg_be_req <= be_cfg_req;
       if (be_cfg_req)
         cfg_be_chan <= be_cfg_chan;
-      if (sts_req_q)
-        sts_data <= sts_value;
       lane_run <= run;
       lane_init <= init_active;
       bist_busy <= bist_active || bist_go;
       bist_done <= mbist_done;
       bist_fail <= mbist_fail;
     end
+
+  // status word, loaded on request
+  demod_clock_gate u_status_gate (
+    .clk       (clk),
+    .enable    (!lane_rst_n || sts_req_q),
+    .test_mode (test_mode),
+    .gated_clk (status_clk)
+  );
+
+  always_ff @(posedge status_clk)
+    if (!lane_rst_n)
+      sts_data <= '0;
+    else
+      sts_data <= sts_value;
 
 endmodule

@@ -2,6 +2,7 @@ module demod_matched_filter
   import demod_tables_pkg::*;
 (
   input  logic               clk,
+  input  logic               test_mode,
   input  logic               rst_n,
   input  logic               init_active,
   input  logic [6:0]         init_addr,
@@ -68,6 +69,7 @@ module demod_matched_filter
   logic [1:0]                next_token;
   logic [2:0]                start_base;
   logic [2:0]                read_slot;
+  logic                      engine_clk;
 
   logic                      valid_1;
   logic [3:0]                step_1;
@@ -90,6 +92,7 @@ module demod_matched_filter
   logic signed [25:0]        acc_mid_q;
   logic signed [25:0]        acc_cen_i;
   logic signed [25:0]        acc_cen_q;
+  logic                      accumulator_clk;
 
   logic [2:0]                tail_chan [4];
   logic [1:0]                tail_epoch [4];
@@ -138,16 +141,34 @@ module demod_matched_filter
       token_count <= token_count + 2'(token_push) - 2'(finishing);
     end
 
-  always_ff @(posedge clk) begin
-    if (token_push) begin
-      token_chans[token_write] <= token_chan;
-      token_epochs[token_write] <= token_epoch;
-      token_rolloffs[token_write] <= token_rolloff;
-      token_kps[token_write] <= token_kp;
-      token_kis[token_write] <= token_ki;
+  for (genvar entry = 0; entry < 3; entry++) begin : g_entry
+    logic token_clk;
+    logic pair_clk;
+
+    demod_clock_gate u_token_gate (
+      .clk       (clk),
+      .enable    (token_push && token_write == 2'(entry)),
+      .test_mode (test_mode),
+      .gated_clk (token_clk)
+    );
+
+    always_ff @(posedge token_clk) begin
+      token_chans[entry] <= token_chan;
+      token_epochs[entry] <= token_epoch;
+      token_rolloffs[entry] <= token_rolloff;
+      token_kps[entry] <= token_kp;
+      token_kis[entry] <= token_ki;
     end
-    if (pair_push)
-      pairs[pair_write] <= {pair_cen, pair_mid};
+
+    demod_clock_gate u_pair_gate (
+      .clk       (clk),
+      .enable    (pair_push && pair_write == 2'(entry)),
+      .test_mode (test_mode),
+      .gated_clk (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk)
+      pairs[entry] <= {pair_cen, pair_mid};
   end
 
   // engine: steps 0 to 7 read the ring from the oldest word, step 8 takes the new pair
@@ -178,15 +199,21 @@ module demod_matched_filter
       step <= step + 4'd1;
     end
 
-  always_ff @(posedge clk)
-    if (start) begin
-      engine_chan <= token_chans[next_token];
-      engine_epoch <= token_epochs[next_token];
-      engine_rolloff <= token_rolloffs[next_token];
-      engine_kp <= token_kps[next_token];
-      engine_ki <= token_kis[next_token];
-      engine_base <= start_base;
-    end
+  demod_clock_gate u_engine_gate (
+    .clk       (clk),
+    .enable    (start),
+    .test_mode (test_mode),
+    .gated_clk (engine_clk)
+  );
+
+  always_ff @(posedge engine_clk) begin
+    engine_chan <= token_chans[next_token];
+    engine_epoch <= token_epochs[next_token];
+    engine_rolloff <= token_rolloffs[next_token];
+    engine_kp <= token_kps[next_token];
+    engine_ki <= token_kis[next_token];
+    engine_base <= start_base;
+  end
 
   assign read_slot = engine_base + step[2:0];
 
@@ -205,20 +232,28 @@ module demod_matched_filter
     end
   end
 
-  always_ff @(posedge clk)
-    if (!rst_n) begin
-      next_slot <= '0;
-      slot_valid <= '0;
-    end else begin
-      if (finishing && engine_current) begin
-        next_slot[engine_chan] <= engine_base + 3'd1;
-        slot_valid[engine_chan][engine_base] <= 1'b1;
+  for (genvar c = 0; c < 8; c++) begin : g_chan
+    logic restart_here;
+    logic ring_clk;
+
+    assign restart_here = restart && restart_chan == 3'(c);
+
+    demod_clock_gate u_ring_gate (
+      .clk       (clk),
+      .enable    (!rst_n || restart_here || (finishing && engine_current && engine_chan == 3'(c))),
+      .test_mode (test_mode),
+      .gated_clk (ring_clk)
+    );
+
+    always_ff @(posedge ring_clk)
+      if (!rst_n || restart_here) begin
+        next_slot[c] <= '0;
+        slot_valid[c] <= '0;
+      end else begin
+        next_slot[c] <= engine_base + 3'd1;
+        slot_valid[c] <= slot_valid[c] | (8'd1 << engine_base);
       end
-      if (restart) begin
-        next_slot[restart_chan] <= '0;
-        slot_valid[restart_chan] <= '0;
-      end
-    end
+  end
 
   // stage 1: read data arrives; words never written since the channel started read as zero
   always_ff @(posedge clk)
@@ -266,20 +301,26 @@ module demod_matched_filter
   end
 
   // stage 3: accumulate
-  always_ff @(posedge clk)
-    if (valid_3) begin
-      if (step_3 == 4'd0) begin
-        acc_mid_i <= 26'($signed(product_i_3[0])) + 26'($signed(product_i_3[2]));
-        acc_mid_q <= 26'($signed(product_q_3[0])) + 26'($signed(product_q_3[2]));
-        acc_cen_i <= 26'($signed(product_i_3[1])) + 26'($signed(product_i_3[3]));
-        acc_cen_q <= 26'($signed(product_q_3[1])) + 26'($signed(product_q_3[3]));
-      end else begin
-        acc_mid_i <= acc_mid_i + 26'($signed(product_i_3[0])) + 26'($signed(product_i_3[2]));
-        acc_mid_q <= acc_mid_q + 26'($signed(product_q_3[0])) + 26'($signed(product_q_3[2]));
-        acc_cen_i <= acc_cen_i + 26'($signed(product_i_3[1])) + 26'($signed(product_i_3[3]));
-        acc_cen_q <= acc_cen_q + 26'($signed(product_q_3[1])) + 26'($signed(product_q_3[3]));
-      end
+  demod_clock_gate u_accumulator_gate (
+    .clk       (clk),
+    .enable    (valid_3),
+    .test_mode (test_mode),
+    .gated_clk (accumulator_clk)
+  );
+
+  always_ff @(posedge accumulator_clk) begin
+    if (step_3 == 4'd0) begin
+      acc_mid_i <= 26'($signed(product_i_3[0])) + 26'($signed(product_i_3[2]));
+      acc_mid_q <= 26'($signed(product_q_3[0])) + 26'($signed(product_q_3[2]));
+      acc_cen_i <= 26'($signed(product_i_3[1])) + 26'($signed(product_i_3[3]));
+      acc_cen_q <= 26'($signed(product_q_3[1])) + 26'($signed(product_q_3[3]));
+    end else begin
+      acc_mid_i <= acc_mid_i + 26'($signed(product_i_3[0])) + 26'($signed(product_i_3[2]));
+      acc_mid_q <= acc_mid_q + 26'($signed(product_q_3[0])) + 26'($signed(product_q_3[2]));
+      acc_cen_i <= acc_cen_i + 26'($signed(product_i_3[1])) + 26'($signed(product_i_3[3]));
+      acc_cen_q <= acc_cen_q + 26'($signed(product_q_3[1])) + 26'($signed(product_q_3[3]));
     end
+  end
 
   // token fields follow the last step down the pipeline
   always_ff @(posedge clk) begin

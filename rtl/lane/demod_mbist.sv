@@ -1,5 +1,6 @@
 module demod_mbist (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        rst_n,
   input  logic        start,
   output logic        active,
@@ -39,6 +40,7 @@ module demod_mbist (
   logic [4:0]  check_2;
   logic [4:0][7:0] mismatch_2;
   logic [4:0][63:0] read_data;
+  logic        engine_clk;
 
   assign descending = element == 3'd3 || element == 3'd4;
   assign reads = element != 3'd0;
@@ -61,17 +63,30 @@ module demod_mbist (
   assign raddr = read_address;
   assign waddr = write_address;
 
+  // The engine's registers are clocked only from a start to the end of the drain. Two
+  // cycles after the last read the check stages are clear, and the drain covers those.
+  demod_clock_gate u_engine_gate (
+    .clk       (clk),
+    .enable    (!rst_n || start || stepping || drain != 2'd0),
+    .test_mode (test_mode),
+    .gated_clk (engine_clk)
+  );
+
   // sequencer
   always_ff @(posedge clk)
+    if (!rst_n)
+      finish <= 1'b0;
+    else
+      finish <= drain == 2'd1 && !start && !stepping;
+
+  always_ff @(posedge engine_clk)
     if (!rst_n) begin
       active <= 1'b0;
       stepping <= 1'b0;
-      finish <= 1'b0;
       element <= '0;
       index <= '0;
       drain <= '0;
     end else begin
-      finish <= 1'b0;
       if (start) begin
         active <= 1'b1;
         stepping <= 1'b1;
@@ -89,17 +104,15 @@ module demod_mbist (
         end
       end else if (drain != 2'd0) begin
         drain <= drain - 1'b1;
-        if (drain == 2'd1) begin
+        if (drain == 2'd1)
           active <= 1'b0;
-          finish <= 1'b1;
-        end
       end
     end
 
   // compare, in two steps after the macro output
   assign read_data = {l1_rdata, l0_rdata, t2_rdata, t1_rdata, t0_rdata};
 
-  always_ff @(posedge clk)
+  always_ff @(posedge engine_clk)
     if (!rst_n) begin
       check_1 <= '0;
       check_2 <= '0;
@@ -115,7 +128,7 @@ module demod_mbist (
       for (int group = 0; group < 8; group++)
         mismatch_2[unit][group] <= |(read_data[unit][group*8 +: 8] ^ {8{expect_1}});
 
-  always_ff @(posedge clk)
+  always_ff @(posedge engine_clk)
     if (!rst_n) begin
       done <= '0;
       fail <= '0;

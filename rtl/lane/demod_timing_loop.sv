@@ -1,5 +1,6 @@
 module demod_timing_loop (
   input  logic               clk,
+  input  logic               test_mode,
   input  logic               rst_n,
   input  logic               restart,
   input  logic [2:0]         restart_chan,
@@ -23,6 +24,8 @@ module demod_timing_loop (
 
   logic [7:0][19:0]          previous;
   logic [7:0][8:0]           freq;
+  logic                      previous_write;
+  logic                      freq_write;
 
   logic                      valid_1;
   logic [2:0]                chan_1;
@@ -152,21 +155,43 @@ module demod_timing_loop (
       out_step <= step_sum[11:0];
   end
 
-  // channel state, start values last so that a restart wins
-  always_ff @(posedge clk)
-    if (!rst_n) begin
-      previous <= '0;
-      freq <= '0;
-    end else begin
-      if (valid_1 && epoch_1 == current_epoch[chan_1])
-        previous[chan_1] <= cen_1;
-      if (valid_3 && epoch_3 == current_epoch[chan_3])
-        freq[chan_3] <= freq_next;
-      if (restart) begin
-        previous[restart_chan] <= '0;
-        freq[restart_chan] <= '0;
-      end
-    end
+  assign previous_write = valid_1 && epoch_1 == current_epoch[chan_1];
+  assign freq_write = valid_3 && epoch_3 == current_epoch[chan_3];
+
+  // channel state, start values first so that a restart wins
+  for (genvar c = 0; c < 8; c++) begin : g_chan
+    logic restart_here;
+    logic previous_clk;
+    logic freq_clk;
+
+    assign restart_here = restart && restart_chan == 3'(c);
+
+    demod_clock_gate u_previous_gate (
+      .clk       (clk),
+      .enable    (!rst_n || restart_here || (previous_write && chan_1 == 3'(c))),
+      .test_mode (test_mode),
+      .gated_clk (previous_clk)
+    );
+
+    always_ff @(posedge previous_clk)
+      if (!rst_n || restart_here)
+        previous[c] <= '0;
+      else
+        previous[c] <= cen_1;
+
+    demod_clock_gate u_freq_gate (
+      .clk       (clk),
+      .enable    (!rst_n || restart_here || (freq_write && chan_3 == 3'(c))),
+      .test_mode (test_mode),
+      .gated_clk (freq_clk)
+    );
+
+    always_ff @(posedge freq_clk)
+      if (!rst_n || restart_here)
+        freq[c] <= '0;
+      else
+        freq[c] <= freq_next;
+  end
 
   assign sts_freq = freq[sts_chan];
 
