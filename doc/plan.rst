@@ -1117,6 +1117,124 @@ beat. The pass-through stages reset their valid flops from
 ``adc_rst_sync_n`` in the same way, and ``adc_out_valid`` is ANDed with it.
 Their data flops have no reset and load every cycle.
 
+Clock gating
+~~~~~~~~~~~~
+
+Every bank of hub flops on ``core_clk`` that is loaded less often than every
+cycle is clocked through a gate of its own, an instance of
+``demod_clock_gate`` named ``u_<bank>_gate``. A gate drives one bank of at
+least 8 flops. Its enable is the bank's load condition, ORed with
+``!rst_n`` where the bank has a synchronous reset, so the bank still takes
+its reset value. The reset stays in the D logic, and every register takes
+the same value in every cycle as it would on the free-running clock. The
+enables are decided in the cycle of the load and are not registered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 32 8 8 32
+
+   * - Module
+     - Bank
+     - Flops
+     - Gates
+     - Enable
+   * - ``demod_input_hub``
+     - lane buffer entries, one gate per entry
+     - 1,728
+     - 64
+     - ``push`` to that entry
+   * - ``demod_input_hub``
+     - sample ports ``smp_data``, ``smp_chan``, one gate per lane
+     - 54
+     - 2
+     - ``pop`` of the lane's buffer
+   * - ``demod_packet_decoder``
+     - ``write_address``, ``write_allowed``
+     - 12
+     - 1
+     - ``taken & state == IDLE``
+   * - ``demod_regs``
+     - ``CH_CTRL`` to ``CH_ACQ``, one gate per word and channel
+     - 1,600
+     - 128
+     - write of that word, or reset
+   * - ``demod_regs``
+     - ``DROP0``, ``DROP1``, ``BAD_PACKETS``, one gate each
+     - 60
+     - 3
+     - clearing write, registered event, or reset
+   * - ``demod_regs``
+     - ``OVERFLOW``
+     - 20
+     - 1
+     - clearing write, ``overflow`` of either lane, or reset
+   * - ``demod_regs``
+     - read selects ``read_global``, ``read_channel``, ``read_offset``,
+       ``read_known``
+     - 32
+     - 1
+     - ``read``
+   * - ``demod_status``
+     - ``read_address_q``, ``lane_off``, ``answer_lane``
+     - 14
+     - 1
+     - ``read``
+   * - ``demod_status``
+     - holding register ``held_address``, ``held_value``, ``held_code``
+     - 34
+     - 1
+     - ``local_pending | lane_wait[3]``
+   * - ``demod_output_merge``
+     - holding registers ``hold_data``, ``hold_chan``, one gate per lane
+     - 46
+     - 2
+     - ``arrive & !keep`` of the lane
+   * - ``demod_output_merge``
+     - output buffer entries, one gate per entry
+     - 780
+     - 30
+     - ``push`` to that entry
+   * - ``demod_output_merge``
+     - first output register ``out_beat``
+     - 26
+     - 1
+     - ``out_load & (spare_valid | pop)``, or reset
+   * - ``demod_tap``
+     - controller ``state``, ``ir``, ``ir_shift``
+     - 12
+     - 1
+     - ``tck`` rise, fall in Update-IR, reload in Test-Logic-Reset, or reset
+   * - ``demod_tap``
+     - data register ``dr``
+     - 32
+     - 1
+     - ``tck`` rise in Capture-DR or Shift-DR
+   * - Total
+     -
+     - 4,450
+     - 237
+     -
+
+The flop counts are those of the synthesized netlist, in which
+``write_address[3]`` and ``read_global[3]`` are removed because nothing uses
+them. With ``u_lane1_clock_gate`` the top holds 238 clock gates. In
+Test-Logic-Reset the instruction registers are reloaded only while they
+differ from their reset values, so an idle port that is not held in reset
+keeps its gate closed.
+
+The gates are transparent while ``test_mode`` is set. Scan shift then
+reaches every flop, and a capture cycle loads every bank.
+
+The other 517 flops on ``core_clk`` run on the free clock. The configuration
+response registers ``cfg_fe_data`` and ``cfg_be_data`` (206) and the
+pipeline registers for the symbol inputs, the status answer and
+``bist_result`` (106) load every cycle. The input stage's head and spare
+and the output spare (86) load in every cycle in which they are empty, which
+is every cycle except in a stall. The FIFO pointers and counts (53) change
+with each push or pop, and the remaining 66 are valid, handshake, lane
+control and synchronizer flops in groups of fewer than 8. The 388
+pass-through flops on ``adc_clk`` are not gated.
+
 Size
 ~~~~
 

@@ -174,6 +174,7 @@ module demod (
   // control packets, registers and status packets
   demod_packet_decoder u_packet_decoder (
     .clk(core_clk),
+    .test_mode(test_mode),
     .rst_n(core_rst_sync_n),
     .beat_valid(ctrl_valid),
     .beat_data(ctrl_data),
@@ -190,6 +191,7 @@ module demod (
 
   demod_regs u_regs (
     .clk(core_clk),
+    .test_mode(test_mode),
     .rst_n(core_rst_sync_n),
     .write(write),
     .write_address(write_address),
@@ -216,6 +218,7 @@ module demod (
 
   demod_status u_status (
     .clk(core_clk),
+    .test_mode(test_mode),
     .rst_n(core_rst_sync_n),
     .read(read),
     .read_address(read_address),
@@ -260,6 +263,7 @@ module demod (
 
   demod_tap u_tap (
     .clk(core_clk),
+    .test_mode(test_mode),
     .rst_n(tap_rst_n),
     .tck(tck_sync),
     .tms(tms_sync),

@@ -148,11 +148,18 @@ module demod_input_hub (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (pop[lane]) begin
-        smp_chan[lane] <= buffer_head[lane][26:24];
-        smp_data[lane] <= buffer_head[lane][23:0];
-      end
+    logic sample_clk;
+
+    demod_clock_gate u_sample_gate (
+      .clk(clk),
+      .enable(pop[lane]),
+      .test_mode(test_mode),
+      .gated_clk(sample_clk)
+    );
+
+    always_ff @(posedge sample_clk) begin
+      smp_chan[lane] <= buffer_head[lane][26:24];
+      smp_data[lane] <= buffer_head[lane][23:0];
     end
   end
 

@@ -46,6 +46,7 @@ module demod_output_merge (
   logic             out_valid;
   logic [25:0]      out_beat;
   logic             out_load;
+  logic             out_clk;
   logic             spare_valid;
   logic [25:0]      spare_beat;
 
@@ -100,12 +101,19 @@ module demod_output_merge (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 2; lane++) begin
-      if (arrive[lane] && !keep[lane]) begin
-        hold_data[lane] <= in_data[lane];
-        hold_chan[lane] <= in_chan[lane];
-      end
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    logic hold_clk;
+
+    demod_clock_gate u_hold_gate (
+      .clk(clk),
+      .enable(arrive[lane] && !keep[lane]),
+      .test_mode(test_mode),
+      .gated_clk(hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+      hold_data[lane] <= in_data[lane];
+      hold_chan[lane] <= in_chan[lane];
     end
   end
 
@@ -136,18 +144,29 @@ module demod_output_merge (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      out_beat <= '0;
       spare_valid <= 1'b0;
     end else begin
       if (out_load) begin
         out_valid <= spare_valid || pop;
-        if (spare_valid) begin
-          out_beat <= spare_beat;
-        end else if (pop) begin
-          out_beat <= buffer_head;
-        end
       end
       spare_valid <= !out_load && (spare_valid || pop);
+    end
+  end
+
+  demod_clock_gate u_out_gate (
+    .clk(clk),
+    .enable(!rst_n || (out_load && (spare_valid || pop))),
+    .test_mode(test_mode),
+    .gated_clk(out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    if (!rst_n) begin
+      out_beat <= '0;
+    end else if (spare_valid) begin
+      out_beat <= spare_beat;
+    end else begin
+      out_beat <= buffer_head;
     end
   end
 

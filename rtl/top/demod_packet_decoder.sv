@@ -1,5 +1,6 @@
 module demod_packet_decoder (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        rst_n,
 
   input  logic        beat_valid,
@@ -33,6 +34,7 @@ module demod_packet_decoder (
   logic        first_read;
   logic        taken;
   logic [3:0]  operation;
+  logic        address_clk;
 
   function automatic logic writable(input logic [11:0] address);
     logic global_rw;
@@ -86,11 +88,16 @@ module demod_packet_decoder (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (taken && state == IDLE) begin
-      write_address <= beat_data[11:0];
-      write_allowed <= writable(beat_data[11:0]);
-    end
+  demod_clock_gate u_address_gate (
+    .clk(clk),
+    .enable(taken && state == IDLE),
+    .test_mode(test_mode),
+    .gated_clk(address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    write_address <= beat_data[11:0];
+    write_allowed <= writable(beat_data[11:0]);
   end
 
 endmodule

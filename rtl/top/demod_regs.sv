@@ -1,5 +1,6 @@
 module demod_regs (
   input  logic             clk,
+  input  logic             test_mode,
   input  logic             rst_n,
 
   input  logic             write,
@@ -48,6 +49,15 @@ module demod_regs (
   logic [19:0] drop1_count;
   logic [19:0] overflow_count;
   logic [19:0] bad_count;
+  logic        drop0_clear;
+  logic        drop1_clear;
+  logic        overflow_clear;
+  logic [1:0]  overflow_events;
+  logic        bad_clear;
+  logic        drop0_clk;
+  logic        drop1_clk;
+  logic        overflow_clk;
+  logic        bad_clk;
 
   logic        global_write;
   logic        channel_write;
@@ -55,6 +65,7 @@ module demod_regs (
   logic [15:0] read_channel;
   logic [7:0]  read_offset;
   logic [19:0] global_value [8];
+  logic        read_clk;
 
   logic        enable [16];
   logic [1:0]  epoch [16];
@@ -139,98 +150,234 @@ module demod_regs (
     if (!rst_n) begin
       drop_event <= 2'b00;
       bad_event <= 1'b0;
-      drop0_count <= '0;
-      drop1_count <= '0;
-      overflow_count <= '0;
-      bad_count <= '0;
     end else begin
-      logic [1:0] overflow_events;
-      overflow_events = {1'b0, overflow[0]} + {1'b0, overflow[1]};
       drop_event <= drop;
       bad_event <= bad_packet;
-      if (global_write && write_address[2:0] == 3'd4) begin
-        drop0_count <= '0;
-      end else begin
-        drop0_count <= drop0_count + 20'(drop_event[0] && !(&drop0_count));
-      end
-      if (global_write && write_address[2:0] == 3'd5) begin
-        drop1_count <= '0;
-      end else begin
-        drop1_count <= drop1_count + 20'(drop_event[1] && !(&drop1_count));
-      end
-      if (global_write && write_address[2:0] == 3'd6) begin
-        overflow_count <= {18'd0, overflow_events};
-      end else begin
-        overflow_count <= saturating_add(overflow_count, overflow_events);
-      end
-      if (global_write && write_address[2:0] == 3'd7) begin
-        bad_count <= '0;
-      end else begin
-        bad_count <= bad_count + 20'(bad_event && !(&bad_count));
-      end
     end
   end
 
-  // channel configuration
-  always_ff @(posedge clk) begin
-    for (int ch = 0; ch < 16; ch++) begin
+  assign drop0_clear = global_write && write_address[2:0] == 3'd4;
+  assign drop1_clear = global_write && write_address[2:0] == 3'd5;
+  assign overflow_clear = global_write && write_address[2:0] == 3'd6;
+  assign bad_clear = global_write && write_address[2:0] == 3'd7;
+  assign overflow_events = {1'b0, overflow[0]} + {1'b0, overflow[1]};
+
+  demod_clock_gate u_drop0_gate (
+    .clk(clk),
+    .enable(!rst_n || drop0_clear || drop_event[0]),
+    .test_mode(test_mode),
+    .gated_clk(drop0_clk)
+  );
+
+  demod_clock_gate u_drop1_gate (
+    .clk(clk),
+    .enable(!rst_n || drop1_clear || drop_event[1]),
+    .test_mode(test_mode),
+    .gated_clk(drop1_clk)
+  );
+
+  demod_clock_gate u_overflow_gate (
+    .clk(clk),
+    .enable(!rst_n || overflow_clear || (|overflow)),
+    .test_mode(test_mode),
+    .gated_clk(overflow_clk)
+  );
+
+  demod_clock_gate u_bad_gate (
+    .clk(clk),
+    .enable(!rst_n || bad_clear || bad_event),
+    .test_mode(test_mode),
+    .gated_clk(bad_clk)
+  );
+
+  always_ff @(posedge drop0_clk) begin
+    if (!rst_n || drop0_clear) begin
+      drop0_count <= '0;
+    end else begin
+      drop0_count <= drop0_count + 20'(!(&drop0_count));
+    end
+  end
+
+  always_ff @(posedge drop1_clk) begin
+    if (!rst_n || drop1_clear) begin
+      drop1_count <= '0;
+    end else begin
+      drop1_count <= drop1_count + 20'(!(&drop1_count));
+    end
+  end
+
+  always_ff @(posedge overflow_clk) begin
+    if (!rst_n) begin
+      overflow_count <= '0;
+    end else if (overflow_clear) begin
+      overflow_count <= {18'd0, overflow_events};
+    end else begin
+      overflow_count <= saturating_add(overflow_count, overflow_events);
+    end
+  end
+
+  always_ff @(posedge bad_clk) begin
+    if (!rst_n || bad_clear) begin
+      bad_count <= '0;
+    end else begin
+      bad_count <= bad_count + 20'(!(&bad_count));
+    end
+  end
+
+  // channel configuration, one clock gate per register word
+  for (genvar ch = 0; ch < 16; ch++) begin : g_channel
+    logic [7:0] word_write;
+    logic       ctrl_clk;
+    logic       agc_clk;
+    logic       timing_clk;
+    logic       carrier_clk;
+    logic       step_clk;
+    logic       cma_clk;
+    logic       corner_clk;
+    logic       acq_clk;
+
+    for (genvar word = 0; word < 8; word++) begin : g_word
+      assign word_write[word] = channel_write && write_address[7:4] == 4'(ch) && write_address[2:0] == 3'(word);
+    end
+
+    demod_clock_gate u_ctrl_gate (
+      .clk(clk),
+      .enable(!rst_n || word_write[0]),
+      .test_mode(test_mode),
+      .gated_clk(ctrl_clk)
+    );
+
+    always_ff @(posedge ctrl_clk) begin
       if (!rst_n) begin
         enable[ch] <= 1'b0;
         epoch[ch] <= 2'd0;
         constellation[ch] <= 3'd4;
         rolloff[ch] <= 2'd0;
+      end else begin
+        // enable rising or restart with enable set starts a new epoch, once a write
+        if (write_data[0] && (!enable[ch] || write_data[1])) begin
+          epoch[ch] <= epoch[ch] + 2'd1;
+        end
+        enable[ch] <= write_data[0];
+        constellation[ch] <= write_data[6:4];
+        rolloff[ch] <= write_data[8:7];
+      end
+    end
+
+    demod_clock_gate u_agc_gate (
+      .clk(clk),
+      .enable(!rst_n || word_write[1]),
+      .test_mode(test_mode),
+      .gated_clk(agc_clk)
+    );
+
+    always_ff @(posedge agc_clk) begin
+      if (!rst_n) begin
         agc_target[ch] <= 12'h2D0;
         agc_shift[ch] <= 4'd10;
+      end else begin
+        agc_target[ch] <= write_data[11:0];
+        agc_shift[ch] <= write_data[15:12];
+      end
+    end
+
+    demod_clock_gate u_timing_gate (
+      .clk(clk),
+      .enable(!rst_n || word_write[2]),
+      .test_mode(test_mode),
+      .gated_clk(timing_clk)
+    );
+
+    always_ff @(posedge timing_clk) begin
+      if (!rst_n) begin
         tim_kp[ch] <= 4'd0;
         tim_ki[ch] <= 4'd4;
+      end else begin
+        tim_kp[ch] <= write_data[3:0];
+        tim_ki[ch] <= write_data[7:4];
+      end
+    end
+
+    demod_clock_gate u_carrier_gate (
+      .clk(clk),
+      .enable(!rst_n || word_write[3]),
+      .test_mode(test_mode),
+      .gated_clk(carrier_clk)
+    );
+
+    always_ff @(posedge carrier_clk) begin
+      if (!rst_n) begin
         car_kp[ch] <= 4'd2;
         car_ki[ch] <= 4'd2;
+      end else begin
+        car_kp[ch] <= write_data[3:0];
+        car_ki[ch] <= write_data[7:4];
+      end
+    end
+
+    demod_clock_gate u_step_gate (
+      .clk(clk),
+      .enable(!rst_n || word_write[4]),
+      .test_mode(test_mode),
+      .gated_clk(step_clk)
+    );
+
+    always_ff @(posedge step_clk) begin
+      if (!rst_n) begin
         mu_ffe[ch] <= 4'd8;
         mu_dfe[ch] <= 4'd5;
+      end else begin
+        mu_ffe[ch] <= write_data[3:0];
+        mu_dfe[ch] <= write_data[7:4];
+      end
+    end
+
+    demod_clock_gate u_cma_gate (
+      .clk(clk),
+      .enable(!rst_n || word_write[5]),
+      .test_mode(test_mode),
+      .gated_clk(cma_clk)
+    );
+
+    always_ff @(posedge cma_clk) begin
+      if (!rst_n) begin
         cma_r2[ch] <= 16'h0DA0;
+      end else begin
+        cma_r2[ch] <= write_data[15:0];
+      end
+    end
+
+    demod_clock_gate u_corner_gate (
+      .clk(clk),
+      .enable(!rst_n || word_write[6]),
+      .test_mode(test_mode),
+      .gated_clk(corner_clk)
+    );
+
+    always_ff @(posedge corner_clk) begin
+      if (!rst_n) begin
         corner_thr[ch] <= 16'h15E0;
+      end else begin
+        corner_thr[ch] <= write_data[15:0];
+      end
+    end
+
+    demod_clock_gate u_acq_gate (
+      .clk(clk),
+      .enable(!rst_n || word_write[7]),
+      .test_mode(test_mode),
+      .gated_clk(acq_clk)
+    );
+
+    always_ff @(posedge acq_clk) begin
+      if (!rst_n) begin
         cma_len[ch] <= 8'h03;
         acq_min[ch] <= 4'd15;
         lock_thr[ch] <= 8'h05;
-      end else if (channel_write && write_address[7:4] == 4'(ch)) begin
-        case (write_address[2:0])
-          3'd0: begin
-            // enable rising or restart with enable set starts a new epoch, once a write
-            if (write_data[0] && (!enable[ch] || write_data[1])) begin
-              epoch[ch] <= epoch[ch] + 2'd1;
-            end
-            enable[ch] <= write_data[0];
-            constellation[ch] <= write_data[6:4];
-            rolloff[ch] <= write_data[8:7];
-          end
-          3'd1: begin
-            agc_target[ch] <= write_data[11:0];
-            agc_shift[ch] <= write_data[15:12];
-          end
-          3'd2: begin
-            tim_kp[ch] <= write_data[3:0];
-            tim_ki[ch] <= write_data[7:4];
-          end
-          3'd3: begin
-            car_kp[ch] <= write_data[3:0];
-            car_ki[ch] <= write_data[7:4];
-          end
-          3'd4: begin
-            mu_ffe[ch] <= write_data[3:0];
-            mu_dfe[ch] <= write_data[7:4];
-          end
-          3'd5: begin
-            cma_r2[ch] <= write_data[15:0];
-          end
-          3'd6: begin
-            corner_thr[ch] <= write_data[15:0];
-          end
-          default: begin
-            cma_len[ch] <= write_data[7:0];
-            acq_min[ch] <= write_data[11:8];
-            lock_thr[ch] <= write_data[19:12];
-          end
-        endcase
+      end else begin
+        cma_len[ch] <= write_data[7:0];
+        acq_min[ch] <= write_data[11:8];
+        lock_thr[ch] <= write_data[19:12];
       end
     end
   end
@@ -261,22 +408,27 @@ module demod_regs (
   // register reads
   // The read address is decoded into one-hot selects before the cycle of the
   // multiplexer, which is an AND-OR tree over every register bit.
-  always_ff @(posedge clk) begin
-    if (read) begin
-      read_global <= '0;
-      read_channel <= '0;
-      read_offset <= '0;
-      read_known <= 1'b0;
-      if (read_address[11:8] == 4'h0 && read_address[7:3] == 5'd0 && read_address[2:0] != 3'd3) begin
-        read_global[read_address[2:0]] <= 1'b1;
-        read_known <= 1'b1;
-      end
-      if (read_address[11:8] == 4'h1) begin
-        read_known <= 1'b1;
-        if (!read_address[3]) begin
-          read_channel[read_address[7:4]] <= 1'b1;
-          read_offset[read_address[2:0]] <= 1'b1;
-        end
+  demod_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read),
+    .test_mode(test_mode),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_global <= '0;
+    read_channel <= '0;
+    read_offset <= '0;
+    read_known <= 1'b0;
+    if (read_address[11:8] == 4'h0 && read_address[7:3] == 5'd0 && read_address[2:0] != 3'd3) begin
+      read_global[read_address[2:0]] <= 1'b1;
+      read_known <= 1'b1;
+    end
+    if (read_address[11:8] == 4'h1) begin
+      read_known <= 1'b1;
+      if (!read_address[3]) begin
+        read_channel[read_address[7:4]] <= 1'b1;
+        read_offset[read_address[2:0]] <= 1'b1;
       end
     end
   end

@@ -1,5 +1,6 @@
 module demod_status (
   input  logic            clk,
+  input  logic            test_mode,
   input  logic            rst_n,
 
   input  logic            read,
@@ -35,12 +36,14 @@ module demod_status (
   logic            answer_lane;
   logic [1:0][19:0] answer;
   logic [11:0]     read_address_q;
+  logic            request_clk;
 
   logic            held_valid;
   logic            held_second;
   logic [1:0]      held_code;
   logic [11:0]     held_address;
   logic [19:0]     held_value;
+  logic            held_clk;
 
   assign read_ready = !busy;
   assign status_read = read_address[11:8] == 4'h1 && read_address[3];
@@ -69,11 +72,19 @@ module demod_status (
 
   always_ff @(posedge clk) begin
     answer <= sts_data;
-    if (read) begin
-      read_address_q <= read_address;
-      lane_off <= status_read;
-      answer_lane <= read_lane;
-    end
+  end
+
+  demod_clock_gate u_request_gate (
+    .clk(clk),
+    .enable(read),
+    .test_mode(test_mode),
+    .gated_clk(request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    read_address_q <= read_address;
+    lane_off <= status_read;
+    answer_lane <= read_lane;
   end
 
   // holding register
@@ -99,9 +110,16 @@ module demod_status (
     end
   end
 
-  always_ff @(posedge clk) begin
+  demod_clock_gate u_held_gate (
+    .clk(clk),
+    .enable(local_pending || lane_wait[3]),
+    .test_mode(test_mode),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_address <= read_address_q;
     if (local_pending) begin
-      held_address <= read_address_q;
       held_value <= register_value;
       if (lane_off) begin
         held_code <= CODE_LANE_OFF;
@@ -110,8 +128,7 @@ module demod_status (
       end else begin
         held_code <= CODE_NO_REGISTER;
       end
-    end else if (lane_wait[3]) begin
-      held_address <= read_address_q;
+    end else begin
       held_value <= answer[answer_lane];
       held_code <= CODE_VALUE;
     end

@@ -1,5 +1,6 @@
 module demod_tap (
   input  logic            clk,
+  input  logic            test_mode,
   input  logic            rst_n,
 
   input  logic            tck,
@@ -46,6 +47,9 @@ module demod_tap (
   logic [3:0]  ir_shift;
   logic [31:0] dr;
   logic [19:0] bist_result;
+  logic        ir_reload;
+  logic        control_clk;
+  logic        dr_clk;
 
   // tck edges seen in core_clk
   always_ff @(posedge clk) begin
@@ -77,7 +81,18 @@ module demod_tap (
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  // In Test-Logic-Reset the instruction registers are reloaded only while
+  // they differ from their reset values, so an idle port keeps its gate closed.
+  assign ir_reload = state == TEST_LOGIC_RESET && (ir != IR_IDCODE || ir_shift != 4'b0001);
+
+  demod_clock_gate u_control_gate (
+    .clk(clk),
+    .enable(!rst_n || rise || (fall && state == UPDATE_IR) || ir_reload),
+    .test_mode(test_mode),
+    .gated_clk(control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       state <= TEST_LOGIC_RESET;
     end else if (rise) begin
@@ -86,7 +101,7 @@ module demod_tap (
   end
 
   // instruction register
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_n || state == TEST_LOGIC_RESET) begin
       ir <= IR_IDCODE;
       ir_shift <= 4'b0001;
@@ -108,14 +123,21 @@ module demod_tap (
     bist_result <= {bist_fail[1], bist_done[1], bist_fail[0], bist_done[0]};
   end
 
-  always_ff @(posedge clk) begin
-    if (rise && state == CAPTURE_DR) begin
+  demod_clock_gate u_dr_gate (
+    .clk(clk),
+    .enable(rise && (state == CAPTURE_DR || state == SHIFT_DR)),
+    .test_mode(test_mode),
+    .gated_clk(dr_clk)
+  );
+
+  always_ff @(posedge dr_clk) begin
+    if (state == CAPTURE_DR) begin
       case (ir)
         IR_IDCODE: dr <= IDCODE;
         IR_MBIST_STATUS: dr <= {12'd0, bist_result};
         default: dr <= '0;
       endcase
-    end else if (rise && state == SHIFT_DR) begin
+    end else begin
       case (ir)
         IR_IDCODE: dr <= {tdi, dr[31:1]};
         IR_MBIST_STATUS: dr <= {12'd0, tdi, dr[19:1]};
