@@ -1693,7 +1693,11 @@ After the floorplan every ``DFFHQNx1`` to ``DFFHQNx3`` is replaced by
 (traced back to its port through buffers and clock gates) and by power
 domain, and each group is cut from south to north into bands of equal size,
 one band a chain. A chain walks its band in 5 um strips, first from east to
-west, where the lane's scan pins lie, then back. ``SDFH`` has only ``QN``, so a chain inverts at each flop. The last
+west, where the lane's scan pins lie, then back. Within a band the flops of
+one clock gate are taken as standing at their centroid, so that they follow
+each other in the chain. Two neighbours behind different gates can be
+clocked tens of ps apart, and each such link needs hold buffers in shift
+mode. ``SDFH`` has only ``QN``, so a chain inverts at each flop. The last
 flop drives ``scan_out`` through a ``BUFx2`` that replaces the RTL's tie
 cell. A flop whose ``D`` comes from a port, directly or through buffers, is
 the first stage of a synchronizer and never ends a chain.

@@ -65,32 +65,69 @@ proc center {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# bands from south to north, walked in strips east and west
+# Bands from south to north, walked in strips east and west. The flops of one clock gate in a band stand
+# at their centroid, so that they follow each other in the chain. Neighbours behind different gates can be
+# clocked tens of ps apart, and each such link needs hold buffers.
 proc order_chains {flops count strip} {
     set sorted [lsort -integer -index 2 $flops]
     set size [expr {int(ceil(double([llength $sorted]) / $count))}]
     set chains {}
     for {set chain 0} {$chain < $count} {incr chain} {
         set band [lrange $sorted [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]]
-        set low [lindex $band 0 2]
-        set high [lindex $band end 2]
+        set sums [dict create]
+        foreach flop $band {
+            lassign $flop inst x y gate
+            if {$gate ne ""} {
+                dict update sums $gate sum {
+                    if {![info exists sum]} {
+                        set sum {0 0 0}
+                    }
+                    lassign $sum sx sy n
+                    set sum [list [expr {$sx + $x}] [expr {$sy + $y}] [expr {$n + 1}]]
+                }
+            }
+        }
+        set anchored {}
+        foreach flop $band {
+            lassign $flop inst x y gate
+            set ax $x
+            set ay $y
+            if {$gate ne ""} {
+                lassign [dict get $sums $gate] sx sy n
+                set ax [expr {$sx / $n}]
+                set ay [expr {$sy / $n}]
+            }
+            lappend anchored [list $inst $x $y $ax $ay]
+        }
+        set low [lindex [lsort -integer -index 4 $anchored] 0 4]
+        set high [lindex [lsort -integer -index 4 $anchored] end 4]
         set strips [expr {max(2, 2 * int(round(($high - $low) / (2.0 * $strip))))}]
         set height [expr {max(1.0, double($high - $low + 1) / $strips)}]
         set order {}
         for {set index 0} {$index < $strips} {incr index} {
             set part {}
-            foreach flop $band {
-                set position [expr {min($strips - 1, int(([lindex $flop 2] - $low) / $height))}]
+            foreach flop $anchored {
+                set position [expr {min($strips - 1, int(([lindex $flop 4] - $low) / $height))}]
                 if {$position == $index} {
                     lappend part $flop
                 }
             }
             set direction [expr {$index % 2 == 0 ? "-decreasing" : "-increasing"}]
-            set order [concat $order [lsort -integer $direction -index 1 $part]]
+            set part [lsort -integer $direction -index 1 $part]
+            set order [concat $order [lsort -integer $direction -index 3 $part]]
         }
         lappend chains $order
     }
     return $chains
+}
+
+# clock gate that drives a flop, or nothing
+proc clock_gate {flop} {
+    set driver [driver_of [[$flop findITerm CLK] getNet]]
+    if {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        return [[$driver getInst] getName]
+    }
+    return ""
 }
 
 # scan flops by clock and power domain
@@ -105,7 +142,7 @@ foreach inst [$block getInsts] {
         set domain [$region getName]
     }
     lassign [center $inst] x y
-    dict lappend groups "[clock_source $inst] $domain" [list $inst $x $y]
+    dict lappend groups "[clock_source $inst] $domain" [list $inst $x $y [clock_gate $inst]]
 }
 
 set strip [ord::microns_to_dbu $SCAN_STRIP]
