@@ -15,6 +15,8 @@ foreach port $HELD_PORTS {
 }
 detailed_placement
 
+size_clock_gates
+
 # The macros' port clocks leave the wrappers' clock gates, whose CLK pins are
 # sinks of the register tree, so the macros are balanced with the flops.
 clock_tree_synthesis -root_buf $CTS_ROOT_BUFFER -buf_list $CTS_BUFFERS -max_skew $CTS_MAX_SKEW \

@@ -102,3 +102,25 @@ proc report_to {file command} {
     }
     tee -file $path -append $command
 }
+
+# Clock gates are sized by the flops behind them, so that a gate drives its bank as a leaf buffer would.
+proc size_clock_gates {} {
+    global CLOCK_GATE_SIZES
+    set sized 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set sinks [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
+        foreach {limit cell} $CLOCK_GATE_SIZES {
+            if {$sinks <= $limit} {
+                if {$cell ne [[$inst getMaster] getName]} {
+                    $inst swapMaster [[ord::get_db] findMaster $cell]
+                    incr sized
+                }
+                break
+            }
+        }
+    }
+    puts "flow: $sized clock gates sized"
+}

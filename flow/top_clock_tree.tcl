@@ -35,6 +35,8 @@ foreach bterm [$block getBTerms] {
 puts "flow: $buffered ports buffered, $kept port buffers kept"
 detailed_placement
 
+size_clock_gates
+
 # The lanes' clock pins are sinks like the hub's flops. The tree builder reads each lane's insertion delay
 # from the max_clock_tree_path arc of its timing view, so the lane pins are reached that much earlier.
 set_wire_rc -clock -layer $CTS_CLOCK_LAYER

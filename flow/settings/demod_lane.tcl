@@ -93,6 +93,8 @@ set CTS_MAX_SKEW 30
 # Clusters of up to 60 um keep the tree at seven levels. With the default of 50 the 1.1 lane's tree
 # took an eighth and reached its registers about 20 ps later.
 set CTS_CLUSTER_DIAMETER 60
+# clock gate cell by the most flops it drives
+set CLOCK_GATE_SIZES {4 ICGx1_ASAP7_75t_R 16 ICGx2_ASAP7_75t_R 1000000 ICGx4_ASAP7_75t_R}
 # Clock arrival at every register and macro clock pin, from the lane's clock pin (ps). The top's tree is
 # balanced to the lane's timing views, and every lane layout must stay inside these ranges.
 set CLOCK_INSERTION_SS {210 245}
