@@ -389,7 +389,7 @@ check-upf:
 
 check-flat-timing:
 	python3 checks/flat_timing.py --lane $(CHECK_LANE) --top $(CHECK_TOP) --work $(CHECKS)/flat_timing \
-		--timer '$(TIMER)'
+		--timer '$(TIMER)' --setup-goal 20
 
 # The clock arrivals at the port registers come from the flat timing run.
 check-targets:

@@ -53,6 +53,7 @@ def main():
     parser.add_argument("--sdc", default="constraints/demod.sdc")
     parser.add_argument("--work", required=True)
     parser.add_argument("--timer", required=True, help="command that runs a timing script, which is appended")
+    parser.add_argument("--setup-goal", type=float, default=0.0, help="least setup slack in ps")
     args = parser.parse_args()
 
     work = Path(args.work)
@@ -87,8 +88,8 @@ def main():
             if code != 0 or setup is None or hold is None:
                 faults.append(f"{mode} {corner}: the timer ended with code {code}; see {log_path}")
                 continue
-            if setup < 0:
-                faults.append(f"{mode} {corner}: setup slack {setup:.1f} ps")
+            if setup < args.setup_goal:
+                faults.append(f"{mode} {corner}: setup slack {setup:.1f} ps, below {args.setup_goal:.0f}")
             if hold < 0:
                 faults.append(f"{mode} {corner}: hold slack {hold:.1f} ps")
             if not registers:

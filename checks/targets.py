@@ -18,6 +18,8 @@ HUB_SPARE_PS = 408.0
 IR_LIMIT_PCT = 3.0
 IR_SCALE = 1.25
 IR_NETS = {"VDD": "VDD", "VDD_L1": "VDD"}
+HOLD_BUFFER_GOAL = 1350
+HOLD_BUFFER = re.compile(r"^hold\d+$")
 MACRO_FLOOR_MW = {"fakeregfile_128x64": 4.0, "fakeregfile_64x64": 2.0}
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 FILL = re.compile(r"^(FILLER|DECAP)")
@@ -194,6 +196,12 @@ def ir_drop(lane, top, lane_config, faults):
     macro_power(lane, lane_config, faults)
 
 
+def hold_buffers(lane_def, faults):
+    components, _, _ = read_def(lane_def)
+    count = sum(1 for name, master, _ in components if HOLD_BUFFER.match(name))
+    faults.check(count <= HOLD_BUFFER_GOAL, f"lane hold buffers {count:,}, at most {HOLD_BUFFER_GOAL:,}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lane", required=True, help="sign-off folder of demod_lane")
@@ -208,6 +216,7 @@ def main():
         ("Vt mix and utilization", lambda: slvt_and_utilization(
             Path(args.lane) / "layout" / "final.def", Path(args.top) / "layout" / "final.def",
             lef_sizes([Path(os.environ["FLOW_HOME"]) / path for path in LEF_FILES]), faults)),
+        ("hold buffers", lambda: hold_buffers(Path(args.lane) / "layout" / "final.def", faults)),
         ("clocks at the port registers", lambda: clocks_at_ports(args.arrivals, args.limits, faults)),
         ("IR drop at 1.25 times the workload's power", lambda: ir_drop(args.lane, args.top, args.lane_config, faults)),
     ]

@@ -166,3 +166,22 @@ sources.VSS = [
     ["M9", 223.548, 91.110], ["M9", 223.548, 93.610], ["M9", 223.548, 96.110], ["M9", 223.548, 98.610],
     ["M9", 223.548, 101.110], ["M9", 223.548, 103.610], ["M9", 223.548, 106.110], ["M9", 223.548, 108.610],
 ]
+
+# The SoC's floorplan takes release 1.1's top, so the top keeps its ports, pins and outline.
+[frozen]
+start = "build/start11/build/pnr/demod/12_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.2 gates the hub's clocks and lays the top out again at the same function and pins; the start is release 1.1's top, built at its commit"
+
+# release 1.2 power recovery against release 1.1 (85.07 mW, +61.3 ps setup, +13.7 ps hold), lanes at their own figure
+[[goal]]
+figure = "power_mw"
+max = 75.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0001

@@ -47,3 +47,26 @@ reason = "the scan chains are stitched in layout; the RTL ties scan_out low and 
 [power]
 macro_mw.fakeregfile_128x64 = 0.6
 macro_mw.fakeregfile_64x64 = 0.7
+
+# The top is laid out around release 1.1's lane, so the lane keeps its ports, pins and outline.
+[frozen]
+start = "build/start11/build/eco/relayout/pnr/demod_lane/13_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.2 gates the lane's clocks at the same function and pins; the start is release 1.1's lane, built at its commit"
+
+# release 1.2 power and area recovery against release 1.1 (37.77 mW, 7,455 um2, +42.4 ps setup, +11.9 ps hold)
+[[goal]]
+figure = "power_mw"
+max = 33.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 7455
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0001
