@@ -16,7 +16,7 @@ module demod_fifo #(
   output logic             full
 );
 
-  logic [WIDTH-1:0]      store [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] store;
   logic [INDEX_BITS-1:0] write_index;
   logic [INDEX_BITS-1:0] read_index;
   logic [COUNT_BITS-1:0] count;

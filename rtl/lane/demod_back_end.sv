@@ -48,7 +48,7 @@ module demod_back_end (
   logic        fresh;
   logic        pending;
   logic [15:0] channel_epochs;
-  logic [5:0]  pointer [8];
+  logic [7:0][5:0] pointer;
   logic [5:0]  entry_pointer;
   logic        entry_clk;
   logic        slot_clk;

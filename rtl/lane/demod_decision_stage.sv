@@ -50,17 +50,17 @@ module demod_decision_stage (
   localparam logic [3:0] GAP_LIMIT   = 4'd8;
 
   // channel state
-  logic [15:0] theta [8];
-  logic [15:0] frequency [8];
-  logic [1:0]  mode [8];
-  logic [13:0] count [8];
-  logic [11:0] average [8];
-  logic [7:0]  newest [8];
-  logic [6:0]  record_a [8];
-  logic [6:0]  record_b [8];
-  logic [15:0] symbols [8];
-  logic signed [10:0] corner_last [8];
-  logic [3:0]  corner_gap [8];
+  logic [7:0][15:0] theta;
+  logic [7:0][15:0] frequency;
+  logic [7:0][1:0] mode;
+  logic [7:0][13:0] count;
+  logic [7:0][11:0] average;
+  logic [7:0][7:0] newest;
+  logic [7:0][6:0] record_a;
+  logic [7:0][6:0] record_b;
+  logic [7:0][15:0] symbols;
+  logic [7:0][10:0] corner_last;
+  logic [7:0][3:0] corner_gap;
 
   // symbol context
   logic [2:0]  chan;
@@ -413,7 +413,7 @@ module demod_decision_stage (
     // at most GAP_LIMIT symbols apart; a larger move is a change of quadrant
     square = constellation != 3'd1 && constellation != 3'd3;
     place = (z_i < 0 ? -11'(z_q) : 11'(z_q)) - (z_q < 0 ? -11'(z_i) : 11'(z_i));
-    change = 12'(place) - 12'(corner_last[chan]);
+    change = 12'(place) - 12'($signed(corner_last[chan]));
     corner = 12'($signed({1'b0, level_bias})) <<< unit_shift;
     hit <= square && mode_now == ACQUISITION && radius > {corner_thr, 4'd0};
     corner_position <= place;

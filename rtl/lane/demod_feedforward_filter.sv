@@ -43,7 +43,7 @@ module demod_feedforward_filter (
   logic [39:0] delay_1;
   logic [39:0] delay_2;
   logic [39:0] samples;
-  logic [39:0] left [8];
+  logic [7:0][39:0] left;
 
   logic signed [15:0] delta_i [2];
   logic signed [15:0] delta_q [2];
