@@ -29,12 +29,12 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
 if {$mode eq "shift"} {
     # every scan flop takes its scan input
     set_case_analysis 1 [get_ports scan_en]
-    # memory clock gates held transparent
+    # clock gates held transparent
     set_case_analysis 1 [get_ports test_mode]
 } else {
     # scan muxes select the functional data
     set_case_analysis 0 [get_ports scan_en]
-    # memory clock gates follow their enables
+    # clock gates follow their enables
     set_case_analysis 0 [get_ports test_mode]
 }
 
