@@ -1503,6 +1503,58 @@ clamps. ``scan_out[42:32]`` are tied to 0 in the RTL, and the chains of the
 hub's own flops (41:32 on ``core_clk``, 42 on ``adc_clk``) are stitched after
 synthesis.
 
+Power
+-----
+
+Power is judged at the peak workload (the bench run ``workload``) at the
+typical corner. Release 1.1 measured 37.77 mW a lane and 85.07 mW for the
+slice (runs/power_11.rst). Most of the flops' power was clock-pin power of
+banks written on a few percent of cycles, which the gates of `Clock
+gating`_ and the hub's own gates remove. The budget below follows that
+measurement. The register files stay at the requirement's floors, and
+leakage is under 2 % of a lane, so threshold voltage is no lever for power
+at the workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Lane, 1.1 measured
+     - Lane, budget
+     - Hub, 1.1 measured
+     - Hub, budget
+   * - Register files
+     - 17.66 mW
+     - 17.7 mW
+     - none
+     - none
+   * - Flops
+     - 10.27 mW
+     - 5.5 mW
+     - 6.04 mW
+     - 2.0 mW
+   * - Clock network
+     - 4.31 mW
+     - 3.0 mW
+     - 2.63 mW
+     - 2.0 mW
+   * - Other logic and hold buffers
+     - 5.52 mW
+     - 5.5 mW
+     - 0.80 mW
+     - 0.8 mW
+   * - Total
+     - 37.77 mW
+     - 31.7 mW, at most 33.0
+     - 9.47 mW
+     - 4.8 mW
+
+The slice's budget is 68.2 mW with each lane at its budget, against at most
+75.0 mW. Each lane's gates save the clock pins of the gated flops and the
+leaf buffers below the gates, less about 1.5 uW for each gate. The clock
+network keeps its root and trunk, and gains the gates and the buffers
+between a gate and its bank.
+
 Floorplan
 ---------
 

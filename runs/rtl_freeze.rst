@@ -28,3 +28,17 @@ outline was sized at 52% and places at 53.4% with its repair buffers.
 
 The figures come from the sign-off runs recorded in ``runs/signoff.csv``
 (lane) and the top's run of the same commit.
+
+Release 1.1 changed the decision stage and the back end to mend the 256-QAM
+blind start (runs/acquire_256.rst), with the failing acquisition sweep as its
+reason.
+
+Release 1.2 lifts the freeze for its power recovery. The measured release
+1.1 (runs/power_11.rst) showed the lane's per-channel state, FIFO stores and
+phase-loaded stage registers, and the hub's configuration words and FIFO
+stores, clocked every cycle and written on a few percent of them. The RTL
+now clocks each such bank through a gate opened by its write condition or
+its reset (the banks are listed in doc/plan.rst, Clock gating, for the lane
+and the hub). Function does not change: the locked testbench, the model's
+cases and the equivalence proofs of both levels pass on the gated RTL, and
+no port changed.
