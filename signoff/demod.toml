@@ -98,10 +98,10 @@ reason = "outside pin, sampled by a two-flop synchronizer in adc_clk"
 # IR drop at the real bumps: each net is fed at points 2.5 um apart over its pads' whole footprint, on its
 # own M9 straps, as the power grid stage writes them (power_sources.toml)
 [power]
-# Each lane draws the 37.8 mW that covers its own run at the workload (37.77 mW in release 1.1). Without
+# Each lane draws the 30.2 mW that covers its own run at the workload (30.19 mW in release 1.2). Without
 # this the lanes count with no power until the lane's whole run has passed on the merged GDS, and the drop
 # reads far too low.
-macro_mw.demod_lane = 37.8
+macro_mw.demod_lane = 30.2
 sources.VDD = [
     ["M9", 141.854, 36.110], ["M9", 141.854, 38.610], ["M9", 141.854, 41.110], ["M9", 141.854, 43.610],
     ["M9", 141.854, 46.110], ["M9", 141.854, 48.610], ["M9", 141.854, 51.110], ["M9", 141.854, 53.610],
