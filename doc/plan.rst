@@ -1032,6 +1032,11 @@ module checks it.
      - 12
      - push to that entry
 
+The banks with reset values open their gates on the module's reset too:
+every per-channel bank, the back end's epoch and ring position, the BIST
+engine and the status word. The stage registers, sums, FIFO, token and pair
+entries hold no reset values, and their gates open on a write only.
+
 The lane has 146 gates on 5,263 of its 7,742 flops, 104 of them on the 3,120
 flops of per-channel state. The five memory wrappers add 10 gates on the
 macro ports. In the decision stage a restart has priority over a commit or
@@ -1913,9 +1918,27 @@ sign-off allows a port register on ASAP7. Clock wires are estimated as M5
 (19 ohm per um), because the platform's default of 51 ohm per um makes the
 tree deeper than it is once routed.
 
+The 146 bank gates of `Clock gating`_ are sinks of the register tree in the
+same way, each with a tree of its own behind it. Before the tree is built
+each gate is sized by the flops it drives: ``ICGx1`` up to 4, ``ICGx2`` up
+to 16 and ``ICGx4`` above, so that a gate drives a small bank as a leaf
+buffer would. The tree builder counts the delay of the gate and of its own
+tree into the gate's arrival, so a gate is clocked up to about 140 ps before
+the registers at SS. This time is lost to the enable paths, which keep
+about 680 ps of logic at SS after the uncertainty, the derates, the gate's
+setup and the 70 ps clock-to-output of the launching register. Gated banks
+spread over the lane (the decision stage's state of one channel spans about
+100 um) take the longest trees, and the gated lane reaches its registers
+20 to 30 ps later than the release 1.1 lane.
+
 Before the tree, every input and output port gets a ``BUFx2`` of its own
 beside its pin. ``scan_en`` and ``test_mode`` are held by case analysis, so
-their buffers are inserted one by one and kept out of later repairs.
+their buffers are inserted one by one and kept out of later repairs. Case
+analysis also hides the slew of the ``test_mode`` nets from repair, so
+after placement the test inputs of the gates on each such net are split by
+position into groups of eight, each behind a ``BUFx4`` of its own. Without
+that one ``BUFx2`` drove 39 gates across the lane at 0.40 ns of slew, over
+the 0.32 ns limit at SS.
 
 The lane's clock insertion is an interface figure, because the top's tree
 reaches each lane clock pin early by the insertion that the lane's timing
@@ -1923,34 +1946,42 @@ view gives. Every register and macro clock pin of a lane layout must be
 clocked within these ranges after the lane's clock pin, counted on the
 extracted layout without a port driver (``CLOCK_INSERTION_SS`` and
 ``CLOCK_INSERTION_FF`` in the lane's settings, checked by ``make
-check-lane-clock``):
+check-lane-clock`` on the sign-off parasitics):
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
      - Range
+     - Release 1.2 lane
      - Release 1.1 lane
    * - SS
-     - 210 to 245 ps
+     - 220 to 270 ps
+     - 228.0 to 262.1 ps, mean 246.0 ps
      - 218.5 to 235.1 ps, mean 223.8 ps
    * - FF
-     - 128 to 155 ps
+     - 130 to 170 ps
+     - 139.1 to 163.3 ps, mean 152.1 ps
      - 134.5 to 147.7 ps, mean 141.3 ps
 
-The ranges leave about 10 ps on each side of the 1.1 lane's spread. A lane
-whose tree takes one more level (about 30 ps later at SS) falls outside
-them.
+The ranges are the gated lane's spread with 5 to 8 ps on each side, less
+than the top's hold margin at the lane's ports. The top's clock tree,
+repairs and flat timing are redone whenever the lane's views change (the
+top's tree stage depends on them), so the range guards against a lane that
+drifts from the views the top was built on, such as one whose tree takes
+one more level (about 30 ps at SS). The latest sinks are the 304 flops of
+the feedback filter's tap words behind one gate.
 
 Once the tree stands, the constraints are read again, so the port delays
 count from the mean arrival at the registers. Setup is then repaired at SS
 with 20 ps of margin and hold at SS and FF together with 11 ps of margin,
-and both again on the global routes. The hold margin is the 10 ps of hold
-uncertainty, which covers the change from estimated to extracted wires (up
-to 8 ps at FF), plus 1 ps for the boundary registers. In release 1.1 flat
-timing of the top read hold at most 0.9 ps worse than the lane alone
+and both again on the global routes. The constraints' 10 ps of hold
+uncertainty stands for the requirement's hold margin. The repair margin
+covers the change from estimated to extracted wires (up to 8 ps at FF)
+with 2 ps to spare, plus 1 ps for the boundary registers. In release 1.1
+flat timing of the top read hold at most 0.9 ps worse than the lane alone
 (+11.0 ps against +11.9 ps at FF), because the top's tree is balanced to
-the lane's own insertion. A uniform margin of 20 ps, set for a 4 to 6 ps
+the lane's own insertion. A margin of 20 ps, set for a 4 to 6 ps
 difference that the runs did not show, took 2,801 hold buffers, 78% of
 them on scan shift paths. The fakeregfile macros need 50 ps of hold on
 every input at every corner, so many hold buffers stand at the macro
