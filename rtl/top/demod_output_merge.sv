@@ -46,7 +46,6 @@ module demod_output_merge (
   logic             out_valid;
   logic [25:0]      out_beat;
   logic             out_load;
-  logic             out_clk;
   logic             spare_valid;
   logic [25:0]      spare_beat;
 
@@ -153,20 +152,17 @@ module demod_output_merge (
     end
   end
 
-  demod_clock_gate u_out_gate (
-    .clk(clk),
-    .enable(!rst_n || (out_load && (spare_valid || pop))),
-    .test_mode(test_mode),
-    .gated_clk(out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
+  // The output beat stays on the free clock, because its write follows m_axis_tready within the cycle, and
+  // a gate in front of it is clocked too early for the port's budget.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_beat <= '0;
-    end else if (spare_valid) begin
-      out_beat <= spare_beat;
-    end else begin
-      out_beat <= buffer_head;
+    end else if (out_load && (spare_valid || pop)) begin
+      if (spare_valid) begin
+        out_beat <= spare_beat;
+      end else begin
+        out_beat <= buffer_head;
+      end
     end
   end
 
