@@ -127,6 +127,10 @@ def summarise(block):
     required_at = next(index for index, row in enumerate(rows) if row["text"] == "data required time")
     slack = next(row["time"] for row in rows if row["text"] == "slack")
     launch, capture = rows[:arrival_at + 1], rows[arrival_at + 1:required_at + 1]
+    # a hardened block's header names the instance alone, and its paths end on different pins
+    last = rows[arrival_at - 1]["pin"] if arrival_at else None
+    if last and last.startswith(end + "/"):
+        end = last
 
     def owned(row):
         return row["pin"] is not None and (row["pin"].startswith(start + "/") or row["pin"] == start)
