@@ -1427,11 +1427,6 @@ enables are decided in the cycle of the load and are not registered.
      - 780
      - 30
      - ``push`` to that entry
-   * - ``demod_output_merge``
-     - first output register ``out_beat``
-     - 26
-     - 1
-     - ``out_load & (spare_valid | pop)``, or reset
    * - ``demod_tap``
      - controller ``state``, ``ir``, ``ir_shift``
      - 12
@@ -1444,13 +1439,17 @@ enables are decided in the cycle of the load and are not registered.
      - ``tck`` rise in Capture-DR or Shift-DR
    * - Total
      -
-     - 4,450
-     - 237
+     - 4,424
+     - 236
      -
 
 The flop counts are those of the synthesized netlist, in which
 ``write_address[3]`` and ``read_global[3]`` are removed because nothing uses
-them. With ``u_lane1_clock_gate`` the top holds 238 clock gates. In
+them. With ``u_lane1_clock_gate`` the top holds 237 clock gates. The output
+register ``out_beat`` (26 flops) stays on the free clock. Its write follows
+``m_axis_tready`` within the cycle, and a gate in front of it was clocked
+78.5 ps before the mean of the port registers at SS, past the 50 ps that
+the port budgets allow. In
 Test-Logic-Reset the instruction registers are reloaded only while they
 differ from their reset values, so an idle port that is not held in reset
 keeps its gate closed.
