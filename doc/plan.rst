@@ -815,6 +815,239 @@ change together with its fall. Both clear at the next start and at lane reset.
 ``lane_run`` rises 131 cycles after ``rst_n`` rises at the lane port, and
 after a BIST run 129 cycles after ``bist_busy`` falls.
 
+Clock gating
+------------
+
+Every bank of flops that is written less often than every cycle takes its
+clock from its own gate, an instance of ``demod_clock_gate`` named
+``u_<bank>_gate``. A gate drives at least 8 flops. Pipeline registers that
+load every cycle are clocked directly. A per-channel array has one gate per
+channel and bank, opened by that channel's write.
+
+The enable of a gate is the bank's write condition, ORed with the module's
+synchronous reset where the bank has reset values. Every bank therefore
+loads its reset values in every reset cycle, lane 1's power-up reset
+included. The reset stays in the bank's D logic, and D holds the next value
+without the write condition, so the bank takes exactly the value it took
+with a free-running clock. The enable is combinational and is decided in
+the cycle of the write, for example ``phase[3] && keep`` with ``keep`` from
+the back word of that cycle. Its path is timed to the gate's own clock
+arrival. In test mode every gate is transparent, so scan shift clocks every
+flop.
+
+In the table, "restart of c" is a restart of channel ``c`` in that module
+(``start && restart`` in P0, or the module's ``restart`` for ``restart_chan
+= c``), and a write "of c" carries the channel's current epoch where the
+module checks it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 12 8 30
+
+   * - Module
+     - Bank
+     - Flops
+     - Gates
+     - Enable
+   * - ``demod_front_end``
+     - waiting sample and its channel
+     - 27
+     - 1
+     - ``sample_take``
+   * - ``demod_front_end``
+     - ``epoch``, NCO count and output parity of c
+     - 8 x 15
+     - 8
+     - ``advance`` and ``chan = c``
+   * - ``demod_front_end``
+     - two pending steps and their count of c
+     - 8 x 26
+     - 8
+     - ``advance`` for c with a restart or a centre output, or
+       ``step_push`` for c
+   * - ``demod_agc``
+     - ``p`` of c
+     - 8 x 24
+     - 8
+     - P4 write of c, or restart of c
+   * - ``demod_agc``
+     - ``g`` and the gain before it, of c
+     - 8 x 28
+     - 8
+     - P5 write of c, or restart of c
+   * - ``demod_interpolator``
+     - ``h1..h3`` of c
+     - 8 x 72
+     - 8
+     - P2 write of c, or restart of c
+   * - ``demod_interpolator``
+     - ``mid`` of c
+     - 8 x 24
+     - 8
+     - mid-symbol output of c in P5
+   * - ``demod_matched_filter``
+     - token queue entry
+     - 3 x 15
+     - 3
+     - ``token_push`` to that entry
+   * - ``demod_matched_filter``
+     - pair register entry
+     - 3 x 48
+     - 3
+     - ``pair_push`` to that entry
+   * - ``demod_matched_filter``
+     - engine's symbol fields
+     - 18
+     - 1
+     - ``start``
+   * - ``demod_matched_filter``
+     - next slot and valid bits of c
+     - 8 x 11
+     - 8
+     - step-8 write of c, or restart of c
+   * - ``demod_matched_filter``
+     - four accumulators
+     - 104
+     - 1
+     - ``valid_3``
+   * - ``demod_timing_loop``
+     - ``prev`` of c
+     - 8 x 20
+     - 8
+     - stage 1 write of c, or restart of c
+   * - ``demod_timing_loop``
+     - ``f`` of c
+     - 8 x 9
+     - 8
+     - stage 3 write of c, or restart of c
+   * - ``demod_back_end``
+     - queue entry fields
+     - 42
+     - 1
+     - ``start`` (cycle 0)
+   * - ``demod_back_end``
+     - back-end epoch and ring position of c
+     - 8 x 8
+     - 8
+     - ``phase[3] && keep`` and ``entry_chan = c``
+   * - ``demod_back_end``
+     - slot context and chosen record
+     - 18
+     - 1
+     - ``phase[3]``
+   * - ``demod_feedforward_filter``
+     - L1 word and its held half
+     - 100
+     - 1
+     - ``line_capture``
+   * - ``demod_feedforward_filter``
+     - ``X[26..27]`` of c
+     - 8 x 40
+     - 8
+     - ``phase[17]`` and ``slot_chan = c``
+   * - ``demod_feedforward_filter``
+     - feedforward sums
+     - 64
+     - 1
+     - ``product_valid``
+   * - ``demod_feedback_filter``
+     - decision buffer
+     - 128
+     - 1
+     - ``phase[4]`` or ``group_valid``
+   * - ``demod_feedback_filter``
+     - staged ring words
+     - 128
+     - 1
+     - ``phase[5]``, ``phase[10]`` or ``phase[15]``
+   * - ``demod_feedback_filter``
+     - tap words, levels and steps
+     - 304
+     - 1
+     - ``group_valid``
+   * - ``demod_feedback_filter``
+     - ``b[1]``
+     - 32
+     - 1
+     - ``tap_valid`` and ``tap_group = 0``
+   * - ``demod_feedback_filter``
+     - feedback sums
+     - 58
+     - 1
+     - ``product_valid``
+   * - ``demod_decision_stage``
+     - ``theta``, ``fc``, state, count, ``avg``, ``d(n)``, symbol count,
+       ``q0`` and ``g`` of c
+     - 8 x 99
+     - 8
+     - restart of c, or ``commit`` of c without a restart
+   * - ``demod_decision_stage``
+     - two error records of c
+     - 8 x 14
+     - 8
+     - restart of c, or ``commit`` or ``drop`` of c without a restart
+   * - ``demod_decision_stage``
+     - symbol context and word fields
+     - 74
+     - 1
+     - ``capture`` (cycle 18)
+   * - ``demod_decision_stage``
+     - cycle 20 registers
+     - 71
+     - 1
+     - ``phase[20]``
+   * - ``demod_decision_stage``
+     - rotator operands
+     - 24
+     - 1
+     - ``phase[20]`` or ``phase[25]``
+   * - ``demod_decision_stage``
+     - rotator products
+     - 96
+     - 1
+     - ``phase[21]`` or ``phase[26]``
+   * - ``demod_decision_stage``
+     - ``fb``, ``zr``, ``z``, decision and ``r``
+     - 46, 30, 20, 28
+     - 4
+     - ``phase[21]`` to ``phase[24]``, one each
+   * - ``demod_decision_stage``
+     - detector and loop filter registers
+     - 58, 32
+     - 2
+     - ``phase[25]``, ``phase[26]``
+   * - ``demod_mbist``
+     - sequencer, check stages, ``done`` and ``fail``
+     - 36
+     - 1
+     - ``start``, ``stepping`` or a running drain
+   * - ``demod_lane``
+     - ``sts_data``
+     - 20
+     - 1
+     - ``sts_req_q``
+   * - ``demod_fifo``
+     - input FIFO and symbol queue entries
+     - 8 x 27, 4 x 45
+     - 12
+     - push to that entry
+
+The banks with reset values open their gates on the module's reset too:
+every per-channel bank, the back end's epoch and ring position, the BIST
+engine and the status word. The stage registers, sums, FIFO, token and pair
+entries hold no reset values, and their gates open on a write only.
+
+The lane has 146 gates on 5,263 of its 7,742 flops, 104 of them on the 3,120
+flops of per-channel state. The five memory wrappers add 10 gates on the
+macro ports. In the decision stage a restart has priority over a commit or
+drop in the same cycle, even one of another channel, so the commit terms of
+its channel enables are held off while a restart is present.
+
+The flops left on the free-running clock are pipeline registers, the lane's
+port registers (``cfg_fe_data`` and ``cfg_be_data`` included, which follow
+the hub's word every cycle) and banks under 8 flops. The BIST compare stage
+``mismatch_2`` loads the macros' read data every cycle and is not gated.
+
 Size
 ----
 
@@ -1117,6 +1350,123 @@ beat. The pass-through stages reset their valid flops from
 ``adc_rst_sync_n`` in the same way, and ``adc_out_valid`` is ANDed with it.
 Their data flops have no reset and load every cycle.
 
+Clock gating
+~~~~~~~~~~~~
+
+Every bank of hub flops on ``core_clk`` that is loaded less often than every
+cycle is clocked through a gate of its own, an instance of
+``demod_clock_gate`` named ``u_<bank>_gate``. A gate drives one bank of at
+least 8 flops. Its enable is the bank's load condition, ORed with
+``!rst_n`` where the bank has a synchronous reset, so the bank still takes
+its reset value. The reset stays in the D logic, and every register takes
+the same value in every cycle as it would on the free-running clock. The
+enables are decided in the cycle of the load and are not registered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 32 8 8 32
+
+   * - Module
+     - Bank
+     - Flops
+     - Gates
+     - Enable
+   * - ``demod_input_hub``
+     - lane buffer entries, one gate per entry
+     - 1,728
+     - 64
+     - ``push`` to that entry
+   * - ``demod_input_hub``
+     - sample ports ``smp_data``, ``smp_chan``, one gate per lane
+     - 54
+     - 2
+     - ``pop`` of the lane's buffer
+   * - ``demod_packet_decoder``
+     - ``write_address``, ``write_allowed``
+     - 12
+     - 1
+     - ``taken & state == IDLE``
+   * - ``demod_regs``
+     - ``CH_CTRL`` to ``CH_ACQ``, one gate per word and channel
+     - 1,600
+     - 128
+     - write of that word, or reset
+   * - ``demod_regs``
+     - ``DROP0``, ``DROP1``, ``BAD_PACKETS``, one gate each
+     - 60
+     - 3
+     - clearing write, registered event, or reset
+   * - ``demod_regs``
+     - ``OVERFLOW``
+     - 20
+     - 1
+     - clearing write, ``overflow`` of either lane, or reset
+   * - ``demod_regs``
+     - read selects ``read_global``, ``read_channel``, ``read_offset``,
+       ``read_known``
+     - 32
+     - 1
+     - ``read``
+   * - ``demod_status``
+     - ``read_address_q``, ``lane_off``, ``answer_lane``
+     - 14
+     - 1
+     - ``read``
+   * - ``demod_status``
+     - holding register ``held_address``, ``held_value``, ``held_code``
+     - 34
+     - 1
+     - ``local_pending | lane_wait[3]``
+   * - ``demod_output_merge``
+     - holding registers ``hold_data``, ``hold_chan``, one gate per lane
+     - 46
+     - 2
+     - ``arrive & !keep`` of the lane
+   * - ``demod_output_merge``
+     - output buffer entries, one gate per entry
+     - 780
+     - 30
+     - ``push`` to that entry
+   * - ``demod_tap``
+     - controller ``state``, ``ir``, ``ir_shift``
+     - 12
+     - 1
+     - ``tck`` rise, fall in Update-IR, reload in Test-Logic-Reset, or reset
+   * - ``demod_tap``
+     - data register ``dr``
+     - 32
+     - 1
+     - ``tck`` rise in Capture-DR or Shift-DR
+   * - Total
+     -
+     - 4,424
+     - 236
+     -
+
+The flop counts are those of the synthesized netlist, in which
+``write_address[3]`` and ``read_global[3]`` are removed because nothing uses
+them. With ``u_lane1_clock_gate`` the top holds 237 clock gates. The output
+register ``out_beat`` (26 flops) stays on the free clock. Its write follows
+``m_axis_tready`` within the cycle, and a gate in front of it was clocked
+78.5 ps before the mean of the port registers at SS, past the 50 ps that
+the port budgets allow. In
+Test-Logic-Reset the instruction registers are reloaded only while they
+differ from their reset values, so an idle port that is not held in reset
+keeps its gate closed.
+
+The gates are transparent while ``test_mode`` is set. Scan shift then
+reaches every flop, and a capture cycle loads every bank.
+
+The other 517 flops on ``core_clk`` run on the free clock. The configuration
+response registers ``cfg_fe_data`` and ``cfg_be_data`` (206) and the
+pipeline registers for the symbol inputs, the status answer and
+``bist_result`` (106) load every cycle. The input stage's head and spare
+and the output spare (86) load in every cycle in which they are empty, which
+is every cycle except in a stall. The FIFO pointers and counts (53) change
+with each push or pop, and the remaining 66 are valid, handshake, lane
+control and synchronizer flops in groups of fewer than 8. The 388
+pass-through flops on ``adc_clk`` are not gated.
+
 Size
 ~~~~
 
@@ -1156,6 +1506,58 @@ Scan
 clamps. ``scan_out[42:32]`` are tied to 0 in the RTL, and the chains of the
 hub's own flops (41:32 on ``core_clk``, 42 on ``adc_clk``) are stitched after
 synthesis.
+
+Power
+-----
+
+Power is judged at the peak workload (the bench run ``workload``) at the
+typical corner. Release 1.1 measured 37.77 mW a lane and 85.07 mW for the
+slice (runs/power_11.rst). Most of the flops' power was clock-pin power of
+banks written on a few percent of cycles, which the gates of `Clock
+gating`_ and the hub's own gates remove. The budget below follows that
+measurement. The register files stay at the requirement's floors, and
+leakage is under 2 % of a lane, so threshold voltage is no lever for power
+at the workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Lane, 1.1 measured
+     - Lane, budget
+     - Hub, 1.1 measured
+     - Hub, budget
+   * - Register files
+     - 17.66 mW
+     - 17.7 mW
+     - none
+     - none
+   * - Flops
+     - 10.27 mW
+     - 5.5 mW
+     - 6.04 mW
+     - 2.0 mW
+   * - Clock network
+     - 4.31 mW
+     - 3.0 mW
+     - 2.63 mW
+     - 2.0 mW
+   * - Other logic and hold buffers
+     - 5.52 mW
+     - 5.5 mW
+     - 0.80 mW
+     - 0.8 mW
+   * - Total
+     - 37.77 mW
+     - 31.7 mW, at most 33.0
+     - 9.47 mW
+     - 4.8 mW
+
+The slice's budget is 68.2 mW with each lane at its budget, against at most
+75.0 mW. Each lane's gates save the clock pins of the gated flops and the
+leaf buffers below the gates, less about 1.5 uW for each gate. The clock
+network keeps its root and trunk, and gains the gates and the buffers
+between a gate and its bank.
 
 Floorplan
 ---------
@@ -1347,7 +1749,11 @@ After the floorplan every ``DFFHQNx1`` to ``DFFHQNx3`` is replaced by
 (traced back to its port through buffers and clock gates) and by power
 domain, and each group is cut from south to north into bands of equal size,
 one band a chain. A chain walks its band in 5 um strips, first from east to
-west, where the lane's scan pins lie, then back. ``SDFH`` has only ``QN``, so a chain inverts at each flop. The last
+west, where the lane's scan pins lie, then back. Within a band the flops of
+one clock gate are taken as standing at their centroid, so that they follow
+each other in the chain. Two neighbours behind different gates can be
+clocked tens of ps apart, and each such link needs hold buffers in shift
+mode. ``SDFH`` has only ``QN``, so a chain inverts at each flop. The last
 flop drives ``scan_out`` through a ``BUFx2`` that replaces the RTL's tie
 cell. A flop whose ``D`` comes from a port, directly or through buffers, is
 the first stage of a synchronizer and never ends a chain.
@@ -1511,9 +1917,27 @@ sign-off allows a port register on ASAP7. Clock wires are estimated as M5
 (19 ohm per um), because the platform's default of 51 ohm per um makes the
 tree deeper than it is once routed.
 
+The 146 bank gates of `Clock gating`_ are sinks of the register tree in the
+same way, each with a tree of its own behind it. Before the tree is built
+each gate is sized by the flops it drives: ``ICGx1`` up to 4, ``ICGx2`` up
+to 16 and ``ICGx4`` above, so that a gate drives a small bank as a leaf
+buffer would. The tree builder counts the delay of the gate and of its own
+tree into the gate's arrival, so a gate is clocked up to about 140 ps before
+the registers at SS. This time is lost to the enable paths, which keep
+about 680 ps of logic at SS after the uncertainty, the derates, the gate's
+setup and the 70 ps clock-to-output of the launching register. Gated banks
+spread over the lane (the decision stage's state of one channel spans about
+100 um) take the longest trees, and the gated lane reaches its registers
+20 to 30 ps later than the release 1.1 lane.
+
 Before the tree, every input and output port gets a ``BUFx2`` of its own
 beside its pin. ``scan_en`` and ``test_mode`` are held by case analysis, so
-their buffers are inserted one by one and kept out of later repairs.
+their buffers are inserted one by one and kept out of later repairs. Case
+analysis also hides the slew of the ``test_mode`` nets from repair, so
+after placement the test inputs of the gates on each such net are split by
+position into groups of eight, each behind a ``BUFx4`` of its own. Without
+that one ``BUFx2`` drove 39 gates across the lane at 0.40 ns of slew, over
+the 0.32 ns limit at SS.
 
 The lane's clock insertion is an interface figure, because the top's tree
 reaches each lane clock pin early by the insertion that the lane's timing
@@ -1521,34 +1945,42 @@ view gives. Every register and macro clock pin of a lane layout must be
 clocked within these ranges after the lane's clock pin, counted on the
 extracted layout without a port driver (``CLOCK_INSERTION_SS`` and
 ``CLOCK_INSERTION_FF`` in the lane's settings, checked by ``make
-check-lane-clock``):
+check-lane-clock`` on the sign-off parasitics):
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
      - Range
+     - Release 1.2 lane
      - Release 1.1 lane
    * - SS
-     - 210 to 245 ps
+     - 220 to 270 ps
+     - 228.0 to 262.1 ps, mean 246.0 ps
      - 218.5 to 235.1 ps, mean 223.8 ps
    * - FF
-     - 128 to 155 ps
+     - 130 to 170 ps
+     - 139.1 to 163.3 ps, mean 152.1 ps
      - 134.5 to 147.7 ps, mean 141.3 ps
 
-The ranges leave about 10 ps on each side of the 1.1 lane's spread. A lane
-whose tree takes one more level (about 30 ps later at SS) falls outside
-them.
+The ranges are the gated lane's spread with 5 to 8 ps on each side, less
+than the top's hold margin at the lane's ports. The top's clock tree,
+repairs and flat timing are redone whenever the lane's views change (the
+top's tree stage depends on them), so the range guards against a lane that
+drifts from the views the top was built on, such as one whose tree takes
+one more level (about 30 ps at SS). The latest sinks are the 304 flops of
+the feedback filter's tap words behind one gate.
 
 Once the tree stands, the constraints are read again, so the port delays
 count from the mean arrival at the registers. Setup is then repaired at SS
 with 20 ps of margin and hold at SS and FF together with 11 ps of margin,
-and both again on the global routes. The hold margin is the 10 ps of hold
-uncertainty, which covers the change from estimated to extracted wires (up
-to 8 ps at FF), plus 1 ps for the boundary registers. In release 1.1 flat
-timing of the top read hold at most 0.9 ps worse than the lane alone
+and both again on the global routes. The constraints' 10 ps of hold
+uncertainty stands for the requirement's hold margin. The repair margin
+covers the change from estimated to extracted wires (up to 8 ps at FF)
+with 2 ps to spare, plus 1 ps for the boundary registers. In release 1.1
+flat timing of the top read hold at most 0.9 ps worse than the lane alone
 (+11.0 ps against +11.9 ps at FF), because the top's tree is balanced to
-the lane's own insertion. A uniform margin of 20 ps, set for a 4 to 6 ps
+the lane's own insertion. A margin of 20 ps, set for a 4 to 6 ps
 difference that the runs did not show, took 2,801 hold buffers, 78% of
 them on scan shift paths. The fakeregfile macros need 50 ps of hold on
 every input at every corner, so many hold buffers stand at the macro

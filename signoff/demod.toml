@@ -98,10 +98,10 @@ reason = "outside pin, sampled by a two-flop synchronizer in adc_clk"
 # IR drop at the real bumps: each net is fed at points 2.5 um apart over its pads' whole footprint, on its
 # own M9 straps, as the power grid stage writes them (power_sources.toml)
 [power]
-# Each lane draws the 37.8 mW that covers its own run at the workload (37.77 mW in release 1.1). Without
+# Each lane draws the 30.2 mW that covers its own run at the workload (30.19 mW in release 1.2). Without
 # this the lanes count with no power until the lane's whole run has passed on the merged GDS, and the drop
 # reads far too low.
-macro_mw.demod_lane = 37.8
+macro_mw.demod_lane = 30.2
 sources.VDD = [
     ["M9", 141.854, 36.110], ["M9", 141.854, 38.610], ["M9", 141.854, 41.110], ["M9", 141.854, 43.610],
     ["M9", 141.854, 46.110], ["M9", 141.854, 48.610], ["M9", 141.854, 51.110], ["M9", 141.854, 53.610],
@@ -166,3 +166,22 @@ sources.VSS = [
     ["M9", 223.548, 91.110], ["M9", 223.548, 93.610], ["M9", 223.548, 96.110], ["M9", 223.548, 98.610],
     ["M9", 223.548, 101.110], ["M9", 223.548, 103.610], ["M9", 223.548, 106.110], ["M9", 223.548, 108.610],
 ]
+
+# The SoC's floorplan takes release 1.1's top, so the top keeps its ports, pins and outline.
+[frozen]
+start = "build/start11/build/pnr/demod/12_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.2 gates the hub's clocks and lays the top out again at the same function and pins; the start is release 1.1's top, built at its commit"
+
+# release 1.2 power recovery against release 1.1 (85.07 mW, +61.3 ps setup, +13.7 ps hold), lanes at their own figure
+[[goal]]
+figure = "power_mw"
+max = 75.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0001

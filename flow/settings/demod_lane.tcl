@@ -69,6 +69,8 @@ set SCAN_MAX_LENGTH 500
 set SCAN_IN_PORT scan_in
 set SCAN_OUT_PORT scan_out
 set SCAN_ENABLE_PORT scan_en
+set TEST_GATE_GROUP 8
+set TEST_GATE_BUFFER BUFx4_ASAP7_75t_R
 set SCAN_STRIP 5.0
 set SCAN_OUT_BUFFER BUFx2_ASAP7_75t_R
 set SCAN_ENABLE_FANOUT 24
@@ -93,10 +95,12 @@ set CTS_MAX_SKEW 30
 # Clusters of up to 60 um keep the tree at seven levels. With the default of 50 the 1.1 lane's tree
 # took an eighth and reached its registers about 20 ps later.
 set CTS_CLUSTER_DIAMETER 60
+# clock gate cell by the most flops it drives
+set CLOCK_GATE_SIZES {4 ICGx1_ASAP7_75t_R 16 ICGx2_ASAP7_75t_R 1000000 ICGx4_ASAP7_75t_R}
 # Clock arrival at every register and macro clock pin, from the lane's clock pin (ps). The top's tree is
 # balanced to the lane's timing views, and every lane layout must stay inside these ranges.
-set CLOCK_INSERTION_SS {210 245}
-set CLOCK_INSERTION_FF {128 155}
+set CLOCK_INSERTION_SS {220 270}
+set CLOCK_INSERTION_FF {130 170}
 set HOLD_MARGIN 11
 
 # routing

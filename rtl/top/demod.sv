@@ -151,6 +151,7 @@ module demod (
   // input stream
   demod_input_hub u_input_hub (
     .clk(core_clk),
+    .test_mode(test_mode),
     .rst_n(core_rst_sync_n),
     .s_axis_tdata(s_axis_tdata),
     .s_axis_tid(s_axis_tid),
@@ -173,6 +174,7 @@ module demod (
   // control packets, registers and status packets
   demod_packet_decoder u_packet_decoder (
     .clk(core_clk),
+    .test_mode(test_mode),
     .rst_n(core_rst_sync_n),
     .beat_valid(ctrl_valid),
     .beat_data(ctrl_data),
@@ -189,6 +191,7 @@ module demod (
 
   demod_regs u_regs (
     .clk(core_clk),
+    .test_mode(test_mode),
     .rst_n(core_rst_sync_n),
     .write(write),
     .write_address(write_address),
@@ -215,6 +218,7 @@ module demod (
 
   demod_status u_status (
     .clk(core_clk),
+    .test_mode(test_mode),
     .rst_n(core_rst_sync_n),
     .read(read),
     .read_address(read_address),
@@ -235,6 +239,7 @@ module demod (
   // output stream
   demod_output_merge u_output_merge (
     .clk(core_clk),
+    .test_mode(test_mode),
     .rst_n(core_rst_sync_n),
     .sym_valid(sym_valid),
     .sym_data(sym_data),
@@ -258,6 +263,7 @@ module demod (
 
   demod_tap u_tap (
     .clk(core_clk),
+    .test_mode(test_mode),
     .rst_n(tap_rst_n),
     .tck(tck_sync),
     .tms(tms_sync),

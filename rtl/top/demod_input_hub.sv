@@ -1,5 +1,6 @@
 module demod_input_hub (
   input  logic            clk,
+  input  logic            test_mode,
   input  logic            rst_n,
 
   input  logic [23:0]     s_axis_tdata,
@@ -124,6 +125,7 @@ module demod_input_hub (
       .COUNT_BITS(6)
     ) u_buffer (
       .clk(clk),
+      .test_mode(test_mode),
       .rst_n(rst_n),
       .clear(!lane_running[lane]),
       .push(push[lane]),
@@ -146,11 +148,18 @@ module demod_input_hub (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (pop[lane]) begin
-        smp_chan[lane] <= buffer_head[lane][26:24];
-        smp_data[lane] <= buffer_head[lane][23:0];
-      end
+    logic sample_clk;
+
+    demod_clock_gate u_sample_gate (
+      .clk(clk),
+      .enable(pop[lane]),
+      .test_mode(test_mode),
+      .gated_clk(sample_clk)
+    );
+
+    always_ff @(posedge sample_clk) begin
+      smp_chan[lane] <= buffer_head[lane][26:24];
+      smp_data[lane] <= buffer_head[lane][23:0];
     end
   end
 

@@ -1,5 +1,6 @@
 module demod_output_merge (
   input  logic             clk,
+  input  logic             test_mode,
   input  logic             rst_n,
 
   input  logic [1:0]       sym_valid,
@@ -99,12 +100,19 @@ module demod_output_merge (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 2; lane++) begin
-      if (arrive[lane] && !keep[lane]) begin
-        hold_data[lane] <= in_data[lane];
-        hold_chan[lane] <= in_chan[lane];
-      end
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    logic hold_clk;
+
+    demod_clock_gate u_hold_gate (
+      .clk(clk),
+      .enable(arrive[lane] && !keep[lane]),
+      .test_mode(test_mode),
+      .gated_clk(hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+      hold_data[lane] <= in_data[lane];
+      hold_chan[lane] <= in_chan[lane];
     end
   end
 
@@ -116,6 +124,7 @@ module demod_output_merge (
     .COUNT_BITS(5)
   ) u_buffer (
     .clk(clk),
+    .test_mode(test_mode),
     .rst_n(rst_n),
     .clear(1'b0),
     .push(push),
@@ -134,18 +143,26 @@ module demod_output_merge (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      out_beat <= '0;
       spare_valid <= 1'b0;
     end else begin
       if (out_load) begin
         out_valid <= spare_valid || pop;
-        if (spare_valid) begin
-          out_beat <= spare_beat;
-        end else if (pop) begin
-          out_beat <= buffer_head;
-        end
       end
       spare_valid <= !out_load && (spare_valid || pop);
+    end
+  end
+
+  // The output beat stays on the free clock, because its write follows m_axis_tready within the cycle, and
+  // a gate in front of it is clocked too early for the port's budget.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_beat <= '0;
+    end else if (out_load && (spare_valid || pop)) begin
+      if (spare_valid) begin
+        out_beat <= spare_beat;
+      end else begin
+        out_beat <= buffer_head;
+      end
     end
   end
 
