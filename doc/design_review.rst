@@ -4,8 +4,10 @@ Design review
 The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Each row below is a fault
 that a case showed, the change made to the plan, and the test or run that
-covers it. Rows DR-1 to DR-13 come from the first review of the plan and rows
-R2-1 to R2-5 from a second one. The result column names the run that gave it.
+covers it. Rows DR-1 to DR-13 come from the first review of the plan, rows
+R2-1 to R2-5 from a second one, and the rows of `Release 1.2 review`_ from
+the review of the power recovery. The result column names the run that gave
+it.
 
 First review
 ------------
@@ -307,3 +309,167 @@ specification.
      - model cases ``restart_late1`` and ``restart_late2``; bench run
        ``config`` with restarts at gaps of 0, 1 and 2 cycles
      - passed (``config``, model test)
+
+Release 1.2 review
+------------------
+
+Release 1.2 gates the clocks of rarely written banks at both levels. Rows
+DR-14 to DR-17 were raised on the release plan before the change. Rows R3-1
+to R3-11 come from a review of the changed sections of this plan (`Clock
+gating`, the hub's clock gating, `Power`, the scan chain order and the
+clock tree's insertion and hold margin) against the requirements, by a
+reviewer who had no part in the change. Results name the run that gave
+them: the trial is the whole sign-off of the gated design before the
+release (runs/power_12.rst), and the release run is the clean sign-off of
+release 1.2 (runs/clean_signoff_12.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 27 8 26 22 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - DR-14
+     - The lane's power target rested on about 3,500 per-channel flops at
+       a duty of 1/128 and on savings in the enable multiplexers. Gating
+       the per-channel state alone leaves the lane at 33.0 to 33.3 mW.
+     - serious
+     - Measured first (runs/power_11.rst): 3,120 per-channel flops at
+       3.56 mW, written 1/155 and 1/39 of cycles, and 585 store flops.
+       Every bank written less often than every cycle is gated, 146 gates
+       in the lane and 237 in the hub.
+     - sign-off power at both levels against the goals (lane at most
+       33.0 mW, top at most 75.0 mW)
+     - passed: lane 30.19 mW, top 63.62 mW (release run)
+   * - DR-15
+     - A bank gated by its write enable alone never sees its synchronous
+       reset, so it stays unknown after reset and after lane 1's power-up.
+     - serious
+     - Each gate's enable is the write condition or the bank's reset, and
+       the reset stays in the D logic. Banks without reset values (stage
+       registers, FIFO, token and pair entries, sums) open on a write
+       only, as before.
+     - four-state netlist runs after reset and after lane 1 power-up;
+       bench runs ``resets`` and ``lane1``
+     - passed: four-state runs, ``resets`` and ``lane1`` (release run)
+   * - DR-16
+     - An enable taken from a register cannot serve writes decided in
+       their own cycle (``phase[3] && keep``).
+     - moderate
+     - The enable is combinational and timed to the gate's own clock
+       arrival, which the tree builder puts up to 140 ps before the
+       registers.
+     - setup at SS in ``func`` and ``shift`` (the gate enables are timed
+       like any register input)
+     - passed: setup +39.5 ps (lane) and +94.0 ps (top) at SS in every mode (release run)
+   * - DR-17
+     - The 20 ps hold margin rested on a 4 to 6 ps flat-versus-lane gap
+       that the runs do not show, and the one flat failure came from the
+       lane's insertion moving by 20 ps.
+     - moderate
+     - The lane's insertion is an interface range checked on every lane
+       layout, and hold is repaired at 11 ps.
+     - ``make check-lane-clock`` (seen failing on the 1.1 lane and on a
+       gated lane laid out before the test-input buffers); flat timing
+       hold at FF in every mode; hold buffer count
+     - passed: range check on the release lane, failing on both outside layouts; flat hold +8.7 ps at FF; 1,226 hold buffers (release run)
+   * - R3-1
+     - The top counted each lane at 37.8 mW, so the top's power could not
+       fall under 75.0 mW whatever the hub drew.
+     - serious
+     - The top counts each lane at the lane's own sign-off figure
+       rounded up (30.2 mW); ``check-lane-power`` stops the top's run if
+       the lane draws more.
+     - top sign-off power and goals; ``check-lane-power``
+     - passed: top 63.62 mW; the lane draws 30.190 mW against 30.2 (release run)
+   * - R3-2
+     - The gated lane's tree reaches its registers 20 to 30 ps later than
+       the 1.1 lane, outside the first insertion range, and the plan did
+       not say how the gates sit in the tree.
+     - serious
+     - `Clock tree and routing` describes the gated tree, the sizing of
+       the gates and the earlier arrival at each gate. The range is taken
+       from the gated lane with 5 to 8 ps to spare.
+     - ``make check-lane-clock`` on the release lane
+     - passed: 228.0 to 262.1 ps at SS, 139.1 to 163.3 ps at FF (release run)
+   * - R3-3
+     - ``test_mode`` drives the test inputs of 156 gates in the lane and
+       238 in the hub under case analysis, and sign-off read 0.40 ns of
+       slew at 41 of them.
+     - serious
+     - The gates' test inputs are split into local groups of eight behind
+       a buffer each after placement.
+     - sign-off electrical at both levels
+     - passed at both levels (release run); failed on the first gated lane
+   * - R3-4
+     - An insertion range wider than the top's hold margin lets a lane
+       change by more than the boundary paths can take while the top keeps
+       its tree.
+     - moderate
+     - The top's tree, repair and flat timing follow every change of the
+       lane's views (a make dependency), and the range is the release
+       lane's spread with 5 to 8 ps to spare.
+     - flat timing hold at FF in every mode
+     - passed: +8.7 ps in ``func``, ``func_l1off`` and ``shift`` (release run)
+   * - R3-5
+     - The bench does not reach every gate's enable. A mutant that drops
+       the restart term of one channel's interpolator gate survived, and
+       the equivalence proofs compare the 1.2 RTL only with its own
+       netlist.
+     - moderate
+     - The locked bench cannot be extended in this release, so the
+       survivors are listed (tb/README.rst). A register-by-register proof
+       of the 1.2 netlist against the 1.1 netlist was tried and does not
+       pair the decision stage's restructured registers.
+     - mutants at both levels; equivalence of the 1.2 lane against the
+       1.1 lane's netlist
+     - open: survivors listed; the proof against 1.1 was not achieved (2,263 next states unpaired or different)
+   * - R3-6
+     - Some port registers now sit behind gates (the output beat, the
+       lane's status word, the hub's sample registers), and a gate's
+       delay could move them away from the mean arrival that the port
+       budgets count from.
+     - moderate
+     - The tree balances them with the other registers; the port register
+       skew is measured.
+     - targets check of the clock at the port registers, func at SS and
+       FF
+     - passed after the output beat left its gate: port registers within 16.7 ps of the mean at SS; the gate was 78.5 ps early in the trial
+   * - R3-7
+     - The text spent the constraints' 10 ps of hold uncertainty on the
+       flow's wire drift.
+     - minor
+     - The text separates the uncertainty from the 11 ps repair margin.
+     - flat timing hold at FF
+     - corrected in `Clock tree and routing`
+   * - R3-8
+     - The enable budget of about 730 ps ignored the launching register's
+       clock-to-output and the gate's early arrival.
+     - minor
+     - About 680 ps is stated.
+     - setup at SS
+     - corrected
+   * - R3-9
+     - The first range text claimed 10 ps to spare on each side, while FF
+       left 6.5 and 7.3 ps.
+     - minor
+     - The ranges and the text were taken again from the gated lane.
+     - none
+     - corrected
+   * - R3-10
+     - The lane's gate table did not say which banks open on reset.
+     - minor
+     - `Clock gating` lists the banks with reset values.
+     - four-state runs after reset and after lane 1 power-up
+     - corrected
+   * - R3-11
+     - The power budget gave no measured figures, and leakage is no longer
+       under 2 % of a gated lane.
+     - minor
+     - `Power` gives the release's sign-off figures and the leakage share.
+     - sign-off power at both levels
+     - corrected

@@ -19,8 +19,12 @@ runs/runs.rst and in runs/signoff.csv. Release 1.1 changes the lane alone
 and keeps the top's layout, outline, pins and bumps. Its clean sign-off
 (runs/clean_signoff_11.rst, commit a97a3f1) moved the lane's power to 37.77
 mW, the top's to 85.07 mW, and the drop at 1.25 times the workload to
-1.65 % on ``VDD`` and 1.41 % on ``VDD_L1``. The hand-off views of release
-1.1 come from that run.
+1.65 % on ``VDD`` and 1.41 % on ``VDD_L1``. Release 1.2 gates the clocks of
+rarely written banks at both levels and lays both out again inside the
+same outline, pins and bumps. Its clean sign-off (runs/clean_signoff_12.rst,
+commit 6fcc68d) puts the lane at 30.19 mW, the slice at 63.62 mW and the
+drop at 1.25 times the workload at 1.38 % on ``VDD`` and 1.20 % on
+``VDD_L1``. The hand-off views of release 1.2 come from that run.
 
 Outline
 -------
@@ -207,10 +211,11 @@ its whole footprint.
 
 The currents below are the sign-off power of each net at the peak
 workload (16 channels of 256-QAM at 6.952 Mbaud), at TT, divided by
-0.7 V. Each lane counts with the 37.6 mW that its own run measured, and
-the hub draws 9.5 mW.
+0.7 V, from the clean sign-off of release 1.2. Each lane counts with 30.2
+mW, which covers the 30.19 mW that its own run measured, and the hub draws
+3.2 mW.
 
-.. list-table:: Supply current, clean sign-off
+.. list-table:: Supply current, release 1.2
    :header-rows: 1
 
    * - Net
@@ -219,22 +224,22 @@ the hub draws 9.5 mW.
      - Current (mA)
    * - ``VDD``
      - hub and lane 0
-     - 47.1
-     - 67.3
+     - 33.4
+     - 47.8
    * - ``VDD_L1``
      - lane 1
-     - 37.6
-     - 53.7
+     - 30.2
+     - 43.1
    * - ``VSS``
      - all
-     - 84.7
-     - 121.0
+     - 63.6
+     - 90.9
 
 The limit on static IR drop is 3 % at 1.25 times this power, counting the
 top's drop and the lane's drop on its own grid together. The lane dropped
-0.27 % in the ``clean sign-off``.
+0.31 % in release 1.2's sign-off.
 
-.. list-table:: Static IR drop, clean sign-off
+.. list-table:: Static IR drop, release 1.2
    :header-rows: 1
 
    * - Net
@@ -242,15 +247,15 @@ top's drop and the lane's drop on its own grid together. The lane dropped
      - Top and lane at 1.25 times
      - Limit
    * - ``VDD``
-     - 1.00 %
-     - 1.59 %
+     - 0.79 %
+     - 1.38 %
      - 3 %
    * - ``VDD_L1``
-     - 0.81 %
-     - 1.35 %
+     - 0.65 %
+     - 1.20 %
      - 3 %
    * - ``VSS``
-     - 1.04 %
+     - 0.82 %
      - not judged
      -
 
@@ -424,10 +429,17 @@ Clocks
        be high and low for at least 5 ``core_clk`` cycles each, and the
        test access port works only while ``core_clk`` runs.
 
+Each lane's own tree reaches its registers and register file clock pins
+between 220 and 270 ps after the lane's clock pin at SS, and between 130
+and 170 ps at FF (release 1.2's lane: 228.0 to 262.1 ps and 139.1 to 163.3
+ps). The top's tree is built to the lane's timing views, so it reaches the
+lane pins earlier by that much, and every lane layout is held to these
+ranges (doc/plan.rst, Clock tree and routing).
+
 The constraints derate early paths by 0.95 and late paths by 1.05. Timing
-was met in every mode at SS, TT and FF. The worst setup slack was +61.3 ps at
-SS in ``func`` and ``func_l1off`` and +4.600 ns at SS in ``shift``, and the
-worst hold slack +13.7 ps at FF.
+was met in every mode at SS, TT and FF. In release 1.2 the worst setup slack
+was +94.0 ps at SS in ``func`` (+96.1 ps in ``func_l1off``) and +4.594 ns at
+SS in ``shift``, and the worst hold slack +8.7 ps at FF.
 
 Resets
 ------

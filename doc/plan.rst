@@ -1516,8 +1516,8 @@ slice (runs/power_11.rst). Most of the flops' power was clock-pin power of
 banks written on a few percent of cycles, which the gates of `Clock
 gating`_ and the hub's own gates remove. The budget below follows that
 measurement. The register files stay at the requirement's floors, and
-leakage is under 2 % of a lane, so threshold voltage is no lever for power
-at the workload.
+leakage is 0.7 mW a lane (2.4 % of the gated lane), so threshold voltage is
+no lever for power at the workload.
 
 .. list-table::
    :header-rows: 1
@@ -1554,7 +1554,10 @@ at the workload.
      - 4.8 mW
 
 The slice's budget is 68.2 mW with each lane at its budget, against at most
-75.0 mW. Each lane's gates save the clock pins of the gated flops and the
+75.0 mW. The release 1.2 sign-off measured 30.19 mW a lane (register files
+17.59, flops 5.00, clock network 2.40, other logic 5.20) and 3.22 mW for the
+hub (flops 1.33, clock network 1.17, other logic 0.72), 63.62 mW for the
+slice with each lane counted at 30.2 mW (runs/clean_signoff_12.rst). Each lane's gates save the clock pins of the gated flops and the
 leaf buffers below the gates, less about 1.5 uW for each gate. The clock
 network keeps its root and trunk, and gains the gates and the buffers
 between a gate and its bank.

@@ -190,3 +190,66 @@ and extracted wires.
      - 0
      - 0
      - 41,888 (die)
+   * - main line rebuild (runs/main_11.rst)
+     - ``demod_lane``
+     - SIGNOFF PASS from one clean ``make signoff`` of 0d7f289, DEF equal to 1.1's
+     - +42.4
+     - 0
+     - +11.9 (FF)
+     - 0
+     - 0
+     - 16,740 (die)
+   * - main line rebuild (runs/main_11.rst)
+     - ``demod``
+     - SIGNOFF PASS, top laid out anew on the 1.1 lane's views
+     - +92.5
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 41,888 (die)
+   * - first gated lane (runs/power_12.rst)
+     - ``demod_lane``
+     - routed, whole sign-off: 30.09 mW; electrical failed on the gates' test inputs, rtl on arrays read as memories, mutants at 83.3 %
+     - +43.9
+     - 0
+     - +9.3 (FF)
+     - 0
+     - not run
+     - 6,867 (cells)
+   * - 1.2 trial (runs/power_12.rst)
+     - ``demod_lane``
+     - whole sign-off in the working build, only record failed
+     - +39.5
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 6,868 (cells)
+   * - 1.2 trial (runs/power_12.rst)
+     - ``demod``
+     - whole sign-off, levels and record failed; port register check failed on the output beat's gate
+     - +120.2
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 2,975 (cells)
+   * - 1.2 release sign-off
+     - ``demod_lane``
+     - SIGNOFF PASS from one clean ``make signoff`` of 6fcc68d, goals and frozen table passed
+     - +39.5
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 16,740 (die)
+   * - 1.2 release sign-off
+     - ``demod``
+     - SIGNOFF PASS, flat timing +40.2 and +8.7 ps; targets check failed on utilization (48.8 %)
+     - +94.0
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 41,888 (die)
