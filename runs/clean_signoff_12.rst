@@ -27,6 +27,10 @@ outline, which the frozen table forbids, or padding, which the project does not 
 
 The lane's DEF (f40a50ec...) equals the trial layout's (runs/power_12.rst), and the top's is 65ed7242....
 
+``make handoff check-views`` followed on the same outputs in 11.5 minutes and ended ``check-views: all
+passed``; the timing models lie within -23.1 ps of flat timing at the ports, the largest at ``tck``
+setup in ``func`` at SS (-18.1 ps at ``s_axis_tvalid`` in release 1.1).
+
 .. list-table::
    :header-rows: 1
 

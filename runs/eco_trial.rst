@@ -28,3 +28,17 @@ the trial is not part of the design.
 The repair steps inside the stage now use ``repair_timing`` with OpenROAD's own options. Before, they
 passed two options that only the layout tool's build knows, which keep the resizer from moving cells.
 The unchanged cells are locked during the ECO in either case, and the trial's patch moved none of them.
+
+On the release 1.2 lane
+-----------------------
+
+The same trial ran on the routed lane of the release 1.2 sign-off (the clean build of 6fcc68d), whose
+status word sits behind a clock gate. The stage took 75 seconds::
+
+   eco_patch: 1 changed ends, 0 new and 0 removed registers
+   eco_patch: cells added 66, removed 30, of 44507 (0.22%), nets touched 128
+   eco: detailed route round 1 leaves 0 violations on 0 nets
+   eco: worst slack extracted (corner, max or min, ps): {SS max} 33.2 {SS min} 29.4 {FF max} 177.8 {FF min} 7.8
+   eco_check_lef: 243 pins, outline 119.232 BY 140.4, as before; the files are equal
+
+As before, the worst slacks are the routed lane's own, and the patched lane was not signed off.
