@@ -1065,30 +1065,27 @@ minimum.
      - Planned, synthesis
      - Synthesis
      - Placed
-     - Routed
    * - ``demod_lane``
      - 21,000 cells, 2,900 flops
-     - 44,862 cells, 7,581 flops
-     - 47,153
-     - 50,501
+     - 40,326 cells, 7,742 flops
+     - 44,502
    * - ``demod`` own logic
      - 7,000 cells, 3,400 flops
-     - 18,953 cells, 5,355 flops
-     - 23,251
-     - 23,251
+     - 11,113 cells, 5,355 flops
+     - 14,288
    * - Whole slice
      - 60,000 as placed
      -
-     -
-     - 124,253 cells and ten macros
+     - 91,580 cells in sign-off's count, and ten macros
 
-The lane holds about 3,500 flops of per-channel state (interpolator
-history, loop states, the window tail, error records and counters of eight
-channels) and about 4,000 pipeline registers that the 1 GHz clock needs at
-the slow corner. The routed counts include 2,714 hold buffers and 240 port
-buffers in each lane. The figures come from the synthesis reports and the
-sign-off runs recorded in runs/. Both levels stay within the size check
-(1.5 times the limits' cells: 63,000 for the lane and 21,000 for the hub).
+The lane holds 3,120 flops of per-channel state (interpolator history,
+loop states, the window tail, error records and counters of eight
+channels) and about 3,600 pipeline registers that the 1 GHz clock needs at
+the slow corner. The placed count includes 1,226 hold buffers, 146 clock
+gates and 240 port buffers in each lane. The figures come from the
+synthesis reports and the release 1.2 sign-off (runs/clean_signoff_12.rst).
+Both levels stay within the size check (1.5 times the limits' cells: 63,000
+for the lane and 21,000 for the hub).
 
 Clocks, resets and modes
 ------------------------
