@@ -6,19 +6,10 @@ import re
 import statistics
 import sys
 
-# --------------------------------------------------------------------------------------------
-# Classification of flops by kind, from the RTL register name (bank = instance name less its
-# yosys suffix and bit indices). First match wins. Kinds:
-#   per-channel  per-channel state: arrays indexed by channel (8 in a lane, 16 in the hub)
-#   fifo         FIFO and queue stores (data words only)
-#   pipeline     datapath pipeline registers (every cycle or once a slot/sample)
-#   config       configuration copies, status and response registers
-#   control      valids, pointers, counters, sequencers, synchronizers
-#   bist         BIST and test (TAP) registers, idle in function
-#   passthru     pass-through flops (ADC path), random data every cycle
-# --------------------------------------------------------------------------------------------
+# flop kind by bank (the register name less its synthesis suffix and bit indices). the first
+# rule that matches wins, so narrow patterns must stay ahead of broad ones.
 RULES = [
-    # ---- lane ----------------------------------------------------------------------------
+    # lane
     ("per-channel", r"u_front_end\.(epoch|count|centre_next|step_head|step_tail|step_count)"),
     ("per-channel", r"u_front_end\.u_agc\.(gain|gain_before|power)"),
     ("per-channel", r"u_front_end\.u_interpolator\.(history|mid)"),
@@ -48,7 +39,7 @@ RULES = [
     ("pipeline", r"u_front_end\.u_(agc|interpolator|timing_loop|matched_filter)\..*"),
     ("pipeline", r"u_back_end\.(entry_|slot_).*"),
     ("pipeline", r"u_back_end\.u_(decision|feedback|feedforward)\..*"),
-    # ---- hub -----------------------------------------------------------------------------
+    # hub
     ("passthru", r"u_adc_(east|west)\.out_(data|valid)"),
     ("fifo", r"u_input_hub\.g_lane\[\]\.u_buffer\.store|u_output_merge\.u_buffer\.store"),
     ("bist", r"u_tap\..*|u_regs\.bist_in"),
@@ -67,10 +58,9 @@ RULES = [
 KINDS = ["per-channel", "fifo", "pipeline", "config", "control", "bist", "passthru"]
 RULES = [(kind, re.compile(pattern + r"$")) for kind, pattern in RULES]
 
-# Pins or ports whose high fraction marks one write of a bank's entry, and the entries that
-# share it: (bank pattern, activity name, entries). The lane's cfg_fe_req is one cycle per
-# sample taken (front end advance), cfg_be_req one cycle per symbol slot started (back end
-# start), sym_valid one cycle per committed symbol; channels are spread over 8 entries.
+# a pin or port whose high fraction counts the writes of a bank, and the entries that share them.
+# cfg_fe_req is high for one cycle per sample taken, cfg_be_req per symbol slot started and
+# sym_valid per symbol committed, and the channels are spread over 8 entries.
 PROXIES = [
     (r"u_front_end\.(epoch|count|centre_next)|u_front_end\.u_agc\.(gain|gain_before|power)"
      r"|u_front_end\.u_interpolator\.history", "cfg_fe_req", 8),
@@ -120,23 +110,18 @@ def read_instances(path):
 
 
 def read_netlist(path):
-    """{instance: (cell, {pin: [nets]})}, {port: direction}, alias map of assigned nets."""
+    """{instance: (cell, {pin: [nets]})}, {port: direction}, {assigned net: source net}"""
     text = open(need(path)).read()
     text = re.sub(r"//[^\n]*", "", text)
     instances, ports, alias = {}, {}, {}
-    ident = r"(?:\\\S+|[A-Za-z_][\w$]*)"
+    identifier = r"(?:\\\S+|[A-Za-z_][\w$]*)"
     for statement in text.split(";"):
         statement = statement.strip()
         if not statement or statement == "endmodule" or statement.startswith(("wire ", "module ")):
-            if statement.startswith("endmodule") and statement != "endmodule":
-                statement = statement[len("endmodule"):].strip()
-                if statement.startswith("module "):
-                    continue
-            else:
-                continue
+            continue
         head = statement.split(None, 1)[0]
         if head in ("input", "output", "inout"):
-            found = re.fullmatch(r"(input|output|inout)\s*(\[(\d+):(\d+)\])?\s*(" + ident + r")", statement)
+            found = re.fullmatch(r"(input|output|inout)\s*(\[(\d+):(\d+)\])?\s*(" + identifier + r")", statement)
             if not found:
                 raise Bad(f"{path}: unparsed port declaration {statement[:80]!r}")
             name = found[5].lstrip("\\")
@@ -148,12 +133,12 @@ def read_netlist(path):
                 ports[name] = found[1]
             continue
         if head == "assign":
-            found = re.fullmatch(r"assign\s+(" + ident + r"(?:\[\d+\])?)\s*=\s*(" + ident + r"(?:\[\d+\])?)", statement)
+            found = re.fullmatch(r"assign\s+(" + identifier + r"(?:\[\d+\])?)\s*=\s*(" + identifier + r"(?:\[\d+\])?)", statement)
             if not found:
                 raise Bad(f"{path}: unparsed assign {statement[:80]!r}")
             alias[found[1].replace("\\", "").strip()] = found[2].replace("\\", "").strip()
             continue
-        found = re.fullmatch(r"(" + ident + r")\s+(" + ident + r")\s*\((.*)\)", statement, re.S)
+        found = re.fullmatch(r"(" + identifier + r")\s+(" + identifier + r")\s*\((.*)\)", statement, re.S)
         if not found:
             raise Bad(f"{path}: unparsed statement {statement[:80]!r}")
         pins = {}
@@ -173,7 +158,7 @@ def read_netlist(path):
 
 
 def read_activity(path):
-    """{name: (toggles per second, high fraction)}; name is instance.pin or a port."""
+    """{instance.pin or port: (toggles per second, high fraction)}"""
     found = {}
     pattern = re.compile(r'set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$')
     with open(need(path)) as handle:
@@ -238,7 +223,7 @@ def main(argv):
     if missing:
         raise Bad(f"{len(missing)} netlist instances have no power row, e.g. {sorted(missing)[:3]}")
 
-    # ---- connectivity -------------------------------------------------------------------
+    # connectivity
     def net_of(net):
         seen = 0
         while net in alias and seen < 10:
@@ -269,7 +254,7 @@ def main(argv):
     def is_macro(name):
         return cell_of(name).startswith(("fakeregfile", "demod_lane"))
 
-    # ---- clock tree: from each clock port through buffers, inverters and ICGs -------------
+    # clock tree from each clock port through buffers, inverters and ICGs
     clock_ports = [port for port in ports if ports[port] == "input" and re.fullmatch(r"\w*clk", port)
                    and activity.get(port, (0, 0))[0] > 1e8]
     tree, sinks_of, gates = {}, collections.defaultdict(list), []
@@ -315,24 +300,24 @@ def main(argv):
     holds = [name for name in instances if HOLD.match(name)]
     macros = [name for name in instances if is_macro(name)]
 
-    # ---- groups ---------------------------------------------------------------------------
+    # groups
     def total(names, column=4):
         return sum(rows[name][column] for name in names)
 
-    # the sign-off adds to each macro the mW its configuration states (power.macro_mw), which the
-    # rows of instances.tsv do not hold; report.json's macro_power_mw has them
+    # the sign-off adds the power that its configuration gives each macro (power.macro_mw), which
+    # instances.tsv lacks, so the macros are taken from macro_power_mw in report.json
     macro_extra = figures["macro_power_mw"] / 1e3 - total(macros)
     if macro_extra < -1e-6:
         raise Bad(f"macro rows ({total(macros) * 1e3:.3f} mW) exceed report.json macro_power_mw")
-    seq_set, tree_set, hold_set, macro_set = set(flops), set(tree), set(holds), set(macros)
-    comb = [name for name in placed if name not in seq_set | tree_set | hold_set | macro_set]
+    flop_set, tree_set, hold_set, macro_set = set(flops), set(tree), set(holds), set(macros)
+    combinational = [name for name in placed if name not in flop_set | tree_set | hold_set | macro_set]
     grand = total(placed) + macro_extra
     print(f"== {level}: {folder}")
     print(f"   workload {figures.get('workload_ns')} ns; clock ports {', '.join(clock_ports)}; "
           f"{len(placed)} placed instances with power rows, {len(flops)} flops")
     print("\n-- power by group (mW)                         count     total  internal switching leakage")
     groups = [("macros", macros), ("sequential (flops)", flops), ("clock network", list(tree)),
-              ("combinational (less hold buffers)", comb), ("hold buffers", holds)]
+              ("combinational (less hold buffers)", combinational), ("hold buffers", holds)]
     for label, names in groups:
         extra = macro_extra if label == "macros" else 0.0
         print(f"   {label:40s} {len(names):7d}  {mw(total(names) + extra)}  {mw(total(names, 1))} "
@@ -347,14 +332,14 @@ def main(argv):
     print(f"   leakage total {total(placed, 3) * 1e3:.3f} mW = {100 * total(placed, 3) / grand:.2f} % of the level")
     checks = [("power_mw", grand), ("clock_power_mw", total(tree)), ("sequential_power_mw", total(flops)),
               ("macro_power_mw", total(macros) + macro_extra),
-              ("combinational_power_mw", total(comb) + total(holds))]
+              ("combinational_power_mw", total(combinational) + total(holds))]
     for key, watts in checks:
         stated = figures.get(key)
         if stated is None or abs(stated - watts * 1e3) > 0.002 * max(stated, 0.1):
             raise Bad(f"{key}: report.json states {stated}, the rows sum to {watts * 1e3:.4f} mW")
     print("   cross-check with report.json: power, clock, sequential, macro, combinational agree within 0.2 %")
 
-    # ---- by unit --------------------------------------------------------------------------
+    # power by unit
     print("\n-- power by unit (mW; top-level cells split by role)   cells    total   flops  flop mW")
     units = collections.defaultdict(list)
     for name in placed:
@@ -362,15 +347,15 @@ def main(argv):
         if unit is None:
             unit = ("(top) clock tree" if name in tree_set else "(top) hold buffers" if name in hold_set
                     else "(top) port buffers" if re.match(r"(input|output)\d+$", name)
-                    else "(top) flops" if name in seq_set else "(top) macros" if name in macro_set
+                    else "(top) flops" if name in flop_set else "(top) macros" if name in macro_set
                     else "(top) other cells")
         units[unit].append(name)
     for unit, names in sorted(units.items(), key=lambda item: -total(item[1])):
         extra = macro_extra if unit == "(top) macros" else 0.0
-        flop_names = [name for name in names if name in seq_set]
+        flop_names = [name for name in names if name in flop_set]
         print(f"   {unit:45s} {len(names):7d} {mw(total(names) + extra)} {len(flop_names):6d} {mw(total(flop_names))}")
 
-    # ---- flops: clock-pin power, banks, kinds ---------------------------------------------
+    # flops by clock-pin power, bank and kind
     clock_rate = max(activity[port][0] for port in clock_ports if port == "core_clk" or len(clock_ports) == 1) / 2
     quiet = collections.defaultdict(list)
     toggles = {}
@@ -403,7 +388,7 @@ def main(argv):
     for name in flops:
         banks[bank_of(name)].append(name)
     unclassified = []
-    by_kind = collections.defaultdict(lambda: collections.Counter())
+    by_kind = collections.defaultdict(collections.Counter)
     bank_rows = []
     icg_watts = [rows[name][4] for name in gates if re.search(r"u_(read|write)_gate", name)]
     for bank, names in sorted(banks.items()):
@@ -458,7 +443,7 @@ def main(argv):
     if len(unclassified) > 0.02 * len(flops):
         raise Bad(f"{len(unclassified)} flops unclassified; refine RULES")
 
-    # ---- clock network by subtree -------------------------------------------------------------
+    # clock network by subtree
     print("\n-- clock network by subtree                    count       mW   sinks")
     for label in ("root/trunk buffers", "leaf", "macro clock buffers", "clock gates (ICG)"):
         names = [name for name in tree if subtree[name] == label]
@@ -481,13 +466,13 @@ def main(argv):
                           f"{activity.get(name + '.ENA', (0, float('nan')))[1]:.4f}")
     print(f"   {'total':42s} {len(tree):6d} {mw(total(tree))}")
 
-    # ---- hold buffers by end point ------------------------------------------------------------
+    # hold buffers by end point
     def out_net_hold(name):
         return net_of(instances[name][1]["Y"][0])
 
     def hold_class(name):
-        """Start: through hold and port buffers back to an input port or a macro output.
-        End: forward through logic to the end points (output port, macro pin, flop pin)."""
+        """the start, back through hold and port buffers to an input port or a macro output, and the
+        ends, forward through logic to output ports, macro pins and flop pins"""
         net, start = net_of(instances[name][1]["A"][0]), None
         for _ in range(100):
             if ports.get(net) == "input":
@@ -541,7 +526,7 @@ def main(argv):
         print(f"   {label:42s} {len(names):6d} {mw(total(names))}")
     print(f"   {'total':42s} {len(holds):6d} {mw(total(holds))}")
 
-    # ---- gating estimate ------------------------------------------------------------------------
+    # gating estimate
     if icg_watts:
         icg = statistics.mean(icg_watts)
         print(f"\n-- ICG power: ICGx1 of the SRAM wrapper gates, {len(icg_watts)} instances, mean {icg * 1e6:.2f} uW "

@@ -280,8 +280,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-# detailed route: after violations, all signal nets but clocks are routed again, then the nets at
-# the violations
+# detailed route, up to four rounds. after the first round with violations every signal net is
+# routed again (unless ECO_REROUTE=all did so already), and after later ones only the nets at the
+# violations. clock nets keep their wires.
 proc route_violations {file} {
     if {![file exists $file]} {
         error "eco: detailed route wrote no $file"

@@ -93,11 +93,11 @@ class Library:
         return width * height * 1e6
 
     def kind(self, master):
-        cls = self.classes.get(master, "")
-        if cls.startswith("BLOCK"):
+        lef_class = self.classes.get(master, "")
+        if lef_class.startswith("BLOCK"):
             return "macro"
         name = function_of(master)
-        if name.startswith(PHYSICAL) or "WELLTAP" in cls or "SPACER" in cls:
+        if name.startswith(PHYSICAL) or "WELLTAP" in lef_class or "SPACER" in lef_class:
             return "physical"
         if name.startswith(SEQUENTIAL):
             return "sequential"
@@ -252,7 +252,7 @@ def read_def(path, library):
 
 
 class Structure:
-    """Numbers nets by function, shared between netlists."""
+    """net numbers by function, shared between netlists"""
 
     def __init__(self):
         self.table = {}
@@ -370,7 +370,7 @@ def differing_points(path, old_names, new_ends):
 
 
 class Cones:
-    """Copies of the new netlist's cones, ending on nets the database has."""
+    """copies of the new netlist's cones, ending on nets the database has"""
 
     def __init__(self, new, numbers, drivers, names, added_registers, base_nets):
         self.new = new
@@ -438,7 +438,7 @@ class Cones:
 
 
 class Edit:
-    """The database as it is patched: connections by cell and pin, with drivers and loads kept up to date."""
+    """the database as it is patched, with connections by cell and pin and their drivers and loads"""
 
     def __init__(self, database, cones, scan_out_port):
         self.library = library = database.library
