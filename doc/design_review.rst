@@ -316,7 +316,7 @@ Release 1.2 review
 Release 1.2 gates the clocks of rarely written banks at both levels. Rows
 DR-14 to DR-17 were raised on the release plan before the change. Rows R3-1
 to R3-11 come from a review of the changed sections of this plan (`Clock
-gating`, the hub's clock gating, `Power`, the scan chain order and the
+gating`, the hub's `Gated banks`, `Power`, the scan chain order and the
 clock tree's insertion and hold margin) against the requirements, by a
 reviewer who had no part in the change. Results name the run that gave
 them: the trial is the whole sign-off of the gated design before the

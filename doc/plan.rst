@@ -1347,8 +1347,8 @@ beat. The pass-through stages reset their valid flops from
 ``adc_rst_sync_n`` in the same way, and ``adc_out_valid`` is ANDed with it.
 Their data flops have no reset and load every cycle.
 
-Clock gating
-~~~~~~~~~~~~
+Gated banks
+~~~~~~~~~~~
 
 Every bank of hub flops on ``core_clk`` that is loaded less often than every
 cycle is clocked through a gate of its own, an instance of

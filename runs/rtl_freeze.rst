@@ -38,7 +38,7 @@ Release 1.2 lifts the freeze for its power recovery. The measured release
 phase-loaded stage registers, and the hub's configuration words and FIFO
 stores, clocked every cycle and written on a few percent of them. The RTL
 now clocks each such bank through a gate opened by its write condition or
-its reset (the banks are listed in doc/plan.rst, Clock gating, for the lane
-and the hub). Function does not change: the locked testbench, the model's
+its reset (the banks are listed in doc/plan.rst, Clock gating for the lane and
+Gated banks for the hub). Function does not change: the locked testbench, the model's
 cases and the equivalence proofs of both levels pass on the gated RTL, and
 no port changed.
