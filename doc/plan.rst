@@ -1573,56 +1573,73 @@ M7, so the top keeps M6 and M7 over the lanes.
 Outline
 ~~~~~~~
 
-The outline follows from the synthesized cell area of each level. The area
-of a lane as placed is taken as its standard cells, 2,300 ``BUFx2`` hold
-buffers, the growth of every ``DFFHQN`` flop into its ``SDFH`` scan twin,
-1,500 further buffers for scan, and its five macros. The hub's cells grow by
-the same share as the lane's. With these areas ``A_lane`` and ``A_hub``, the
-utilization ``U = 0.52`` and the lane's core margin ``m = 1.08 um``, a lane
-of height ``H`` is this wide:
+The requirement's 52 % utilization is the slice's: the cells and macros of
+both lanes and the hub, tap cells counted and fill left out, over the top's
+core, as the project's utilization check counts them. The outline is the
+2:1 rectangle whose flattened utilization is nearest 52 %, with no level
+above 54 % of its own core. The lane height ``H`` is a multiple of 2.16 um
+and the lane width a multiple of 1.728 um, so that sites, rows and the M4
+and M5 tracks line up in both lanes. The lane's core margin is 1.08 um and
+the top's 2.16 um, so the top core is ``2H + 4.32 um`` wide and ``H`` high,
+and the die is ``2H + 8.64`` by ``H + 4.32 um``.
+
+For each ``H`` the lane takes the least width that holds its area
+``A_lane`` within 54 % of its core, and the hub takes what the two lanes
+leave:
 
 ::
 
-   W_lane(H) = A_lane / (U * (H - 2m)) + 2m
+   W_lane(H) = A_lane / (0.54 * (H - 2.16)) + 2.16, rounded up to 1.728 um
+   W_hub(H)  = 2H + 4.32 - 2 W_lane(H)
 
-The lane is as high as the top core, whose die is twice as wide as high with
-a margin of 2.16 um, so the top core is ``2H + 4.32 um`` wide. ``H`` is the
-least multiple of 2.16 um at which two lanes and a hub of width
-``A_hub / (U * H)`` fit in that width, with the lane's width rounded up to
-1.728 um so that sites, rows and the M4 and M5 tracks line up in both lanes.
-The hub takes the width that the lanes leave.
+Of the heights at which the hub's area ``A_hub`` also stays within 54 % of
+``W_hub * H``, the one whose flattened utilization
+``(2 A_lane + A_hub) / ((2H + 4.32) H)`` is nearest 52 % is taken. The areas
+are those of release 1.2 as placed (``LANE_PLACED_AREA`` and
+``HUB_PLACED_AREA`` in the lane's settings), since the gated design no
+longer changes and hold buffers, scan and the clock tree are in them.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (first netlists)
-     - ``demod_lane``
-     - ``demod``
-   * - Standard cells at synthesis
-     - 44,910
-     - 18,954 (hub)
-   * - Standard-cell area (um2)
-     - 6,260
-     - 2,845 (hub)
-   * - Hold and scan reserve (um2)
-     - 830
-     - 377 (hub)
-   * - Macro area (um2)
-     - 1,311
-     - two lanes
-   * - Die (um)
-     - 119.232 x 140.400
-     - 289.440 x 144.720
-   * - Hub (um)
-     -
-     - 46.656 x 140.400
-   * - Utilization with reserves
-     - 51.9 %
-     - 50.0 %
+   * - ``H`` (um)
+     - Lane (um), utilization
+     - Hub (um), utilization
+     - Flattened
+     - Die (um)
+   * - 133.92
+     - 119.232, 53.5 %
+     - 33.696, 67.4 %
+     - 53.6 %
+     - no fit: the hub is over 54 %
+   * - 136.08
+     - 117.504, 53.4 %
+     - 41.472, 53.9 %
+     - 52.0 %
+     - 280.80 x 140.40 (39,425 um2)
+   * - 138.24
+     - 115.776, 53.4 %
+     - 49.248, 44.7 %
+     - 50.4 %
+     - 285.12 x 142.56
+   * - 140.40
+     - 114.048, 53.4 %
+     - 57.024, 38.0 %
+     - 48.8 %
+     - 289.44 x 144.72
 
-The outline is fixed at RTL freeze. Until then the hub's area enters the
-lane's outline as the setting ``HUB_STD_AREA``, which is updated from the
-top's synthesis.
+The release 1.2 areas are 8,254.8 um2 a lane (6,868 um2 of cells, 76 um2 of
+tap cells and 1,310.8 um2 of macros) and 3,041.1 um2 for the hub. The
+outline is 117.504 x 136.080 um a lane and 280.80 x 140.40 um for the die,
+which releases 1.0 to 1.2 had at 119.232 x 140.400 and 289.44 x 144.72 um.
+A sizing of each level at 52 % with every width rounded up overshoots by one
+2.16 um step (at ``H = 136.08`` it needs 284.36 um of a 276.48 um core), so
+the limit per level is 54 %, which release 1.1's lane held (54.2 %) while
+routing on M2 to M5 with every check passing. ``make
+propose-floorplan-lane`` prints the table from the settings and writes the
+lane's outline, macro places and pins, which are committed in
+``flow/floorplan/demod_lane``. The floorplan check holds the settings to
+52 % flattened and to 54 % a level, and each placed level to the same.
 
 Lane
 ~~~~

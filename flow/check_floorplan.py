@@ -15,7 +15,8 @@ import settings  # noqa: E402
 TARGETS = {
     "demod_lane": {
         "utilization_pct": 52.0,
-        "utilization_tolerance": 2.0,
+        "utilization_tolerance": 3.0,
+        "level_max_pct": 54.0,
         "pin_edges": {"right": ["*"]},
         "pin_layers": {"M4"},
         "supply_pin_layer": "M5",
@@ -27,6 +28,7 @@ TARGETS = {
     "demod": {
         "utilization_pct": 52.0,
         "utilization_tolerance": 3.0,
+        "level_max_pct": 54.0,
         "pin_edges": {
             "top": ["s_axis_*", "core_clk", "rst_n", "adc_clk", "adc_rst_n", "tck", "tms", "tdi", "trst_n",
                     "scan_en", "test_mode", "scan_in*"],
@@ -156,6 +158,9 @@ class Checker:
         if float(self.values["CORE_UTILIZATION"]) != self.targets["utilization_pct"]:
             self.miss(f"utilization: the settings aim at {self.values['CORE_UTILIZATION']}%, "
                       f"not {self.targets['utilization_pct']}%")
+        if float(self.values["LEVEL_UTILIZATION_MAX"]) > self.targets["level_max_pct"]:
+            self.miss(f"utilization: the settings allow a level at {self.values['LEVEL_UTILIZATION_MAX']}%, "
+                      f"over {self.targets['level_max_pct']}%")
         if float(self.values["TAP_DISTANCE"]) > float(self.values["TAP_RULE_UM"]):
             self.miss("taps: the tap distance exceeds the kit's rule")
         limit = int(self.values["SCAN_MAX_LENGTH"])
@@ -164,29 +169,49 @@ class Checker:
 
     def check_utilization(self):
         die = self.design.die
-        core = self.plan["core"]
-        core_area = (core[2] - core[0]) * (core[3] - core[1])
         if [round(v, 3) for v in die] != [round(v, 3) for v in self.plan["die"]]:
             self.miss(f"outline: the die {die} is not the planned {self.plan['die']}")
-        planned = self.plan["utilization_pct"]
         goal = self.targets["utilization_pct"]
         tolerance = self.targets["utilization_tolerance"]
-        if abs(planned - goal) > tolerance:
-            self.miss(f"utilization: the outline holds {planned}% with reserves, goal {goal} +- {tolerance}%")
+        level_max = self.targets["level_max_pct"]
+        margin = float(self.values["CORE_MARGIN"])
+        core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
+        core_area = (core[2] - core[0]) * (core[3] - core[1])
+
+        # cells as placed, tap cells counted; a hardened lane counts with the area it was sized for
         placed = 0.0
         for master, *_ in self.design.components.values():
-            width, height = self.sizes.get(master, (0.0, 0.0))
             if master.startswith(("FILLER", "DECAP")):
                 continue
             if master == "demod_lane":
-                # a hardened lane counts with what it holds, not its outline
-                placed += self.plan["lane_total_um2"]
+                placed += self.plan["lane_area_um2"]
                 continue
+            width, height = self.sizes.get(master, (0.0, 0.0))
             placed += width * height
-        placed_pct = 100 * placed / core_area
-        self.notes.append(f"utilization: {planned}% planned with reserves, {placed_pct:.1f}% placed")
-        if placed_pct > goal + tolerance:
-            self.miss(f"utilization: {placed_pct:.1f}% placed, over {goal + tolerance}% before the hold buffers")
+
+        if self.level == "demod_lane":
+            sized_pct = 100 * float(self.values["LANE_PLACED_AREA"]) / core_area
+            placed_pct = 100 * placed / core_area
+            self.notes.append(f"utilization: {sized_pct:.1f}% as sized, {placed_pct:.1f}% placed")
+            levels = {"sized for": sized_pct, "placed": placed_pct}
+        else:
+            hub = self.plan["hub"]
+            hub_area = (hub[2] - hub[0]) * (hub[3] - hub[1])
+            lanes = 2 * self.plan["lane_area_um2"]
+            sized_pct = 100 * (lanes + self.plan["hub_area_um2"]) / core_area
+            placed_pct = 100 * placed / core_area
+            hub_sized = 100 * self.plan["hub_area_um2"] / hub_area
+            hub_placed = 100 * (placed - lanes) / hub_area
+            self.notes.append(f"utilization: flattened {sized_pct:.1f}% as sized, {placed_pct:.1f}% placed; hub "
+                              f"{hub_sized:.1f}% as sized, {hub_placed:.1f}% placed")
+            levels = {"sized for": hub_sized, "placed": hub_placed}
+            for what, pct in (("as sized", sized_pct), ("placed", placed_pct)):
+                if abs(pct - goal) > tolerance:
+                    self.miss(f"utilization: flattened {pct:.1f}% {what}, goal {goal} +- {tolerance}%")
+        for what, pct in levels.items():
+            if pct > level_max:
+                self.miss(f"utilization: the {'lane' if self.level == 'demod_lane' else 'hub'} is {what} "
+                          f"{pct:.1f}% of its core, over {level_max}%")
 
     def check_macros(self):
         planned = {place["pattern"]: place for place in self.plan["macros"]}

@@ -158,40 +158,43 @@ def lane_plan(args):
     top = values["DESIGN_NAME"]
     counts = netlist.flat_counts(top)
     macro_cells = set(settings.words(values, "MACRO_CELLS"))
-    utilization = settings.number(values, "CORE_UTILIZATION") / 100
-    margin = settings.number(values, "CORE_MARGIN")
-    hold_area = math.prod(sizes[values["HOLD_BUF_CELL"]])
-
     std_area = cell_area(counts, sizes, skip=macro_cells)
     std_count = sum(count for master, count in counts.items() if master not in macro_cells)
     macro_area = cell_area({m: c for m, c in counts.items() if m in macro_cells}, sizes)
-    hold = settings.number(values, "HOLD_BUFFER_COUNT") * hold_area
-    scan = scan_growth(values, counts, sizes) + settings.number(values, "SCAN_BUFFER_COUNT") * hold_area
-    lane_total = std_area + hold + scan + macro_area
 
-    if args.hub_netlist:
-        hub = Netlist(args.hub_netlist)
-        hub_counts = hub.flat_counts("demod")
-        hub_std = cell_area({m: c for m, c in hub_counts.items() if m in sizes}, sizes)
-        hub_source = "top netlist"
-        print(f"floorplan: the hub's cells cover {hub_std:.0f} um2", file=sys.stderr)
-    else:
-        hub_std = settings.number(values, "HUB_STD_AREA")
-        hub_source = "settings"
-    hub_total = hub_std * (1 + (hold + scan) / std_area)
-
-    # the least lane height, on the row grid, at which two lanes and the hub fit a top core of 2H + 2m by H
+    goal = settings.number(values, "CORE_UTILIZATION")
+    level_max = settings.number(values, "LEVEL_UTILIZATION_MAX")
+    lane_area = settings.number(values, "LANE_PLACED_AREA")
+    hub_area = settings.number(values, "HUB_PLACED_AREA")
+    margin = settings.number(values, "CORE_MARGIN")
     top_margin = settings.number(values, "TOP_CORE_MARGIN")
     step_x = settings.number(values, "DIE_STEP_X")
     step_y = settings.number(values, "DIE_STEP_Y")
-    die_height = snap_up(math.sqrt((2 * lane_total + hub_total) / utilization / 2) - 2 * top_margin, step_y)
-    while True:
-        core_height = die_height - 2 * margin
-        die_width = snap_up(lane_total / utilization / core_height + 2 * margin, step_x)
-        hub_width = hub_total / utilization / die_height
-        if 2 * die_width + hub_width <= 2 * die_height + 2 * top_margin:
-            break
-        die_height = round(die_height + step_y, 4)
+
+    # Each lane height on the row grid gets the narrowest lane that holds its cells within the level limit,
+    # and the hub takes the rest of a top core 2H + 2m wide. Of the heights at which the hub stays within the
+    # limit too, the one whose flattened utilization is nearest the goal is taken.
+    square = math.sqrt((2 * lane_area + hub_area) / (goal / 100) / 2)
+    height = snap_down(0.9 * square, step_y)
+    candidates = []
+    print("floorplan: lane height, lane, hub width, hub, flattened (%)", file=sys.stderr)
+    while height < 1.15 * square:
+        core_height = height - 2 * margin
+        width = snap_up(lane_area / (level_max / 100) / core_height + 2 * margin, step_x)
+        top_width = 2 * height + 2 * top_margin
+        hub_width = top_width - 2 * width
+        lane_pct = 100 * lane_area / ((width - 2 * margin) * core_height)
+        hub_pct = 100 * hub_area / (hub_width * height) if hub_width > 0 else float("inf")
+        flat_pct = 100 * (2 * lane_area + hub_area) / (top_width * height)
+        fits = hub_pct <= level_max
+        print(f"floorplan: {height:.2f} {width:.3f} {lane_pct:.1f} {hub_width:.3f} {hub_pct:.1f} {flat_pct:.1f}"
+              f"{'' if fits else ' (hub over the limit)'}", file=sys.stderr)
+        if fits:
+            candidates.append((abs(flat_pct - goal), height, width, lane_pct, hub_width, hub_pct, flat_pct))
+        height = round(height + step_y, 4)
+    if not candidates:
+        raise SystemExit("floorplan: no lane height keeps both levels within the limit")
+    _, die_height, die_width, lane_pct, hub_width, hub_pct, flat_pct = min(candidates)
     core = (margin, margin, die_width - margin, die_height - margin)
 
     places = lane_macros(values, netlist, top, sizes, core)
@@ -202,29 +205,18 @@ def lane_plan(args):
         "std_cells": std_count,
         "std_area_um2": round(std_area, 1),
         "flops": sum(c for m, c in counts.items() if m.startswith("DFFHQN")),
-        "hold_reserve_um2": round(hold, 1),
-        "scan_reserve_um2": round(scan, 1),
         "macro_area_um2": round(macro_area, 1),
-        "lane_total_um2": round(lane_total, 1),
-        "hub_total_um2": round(hub_total, 1),
-        "hub_source": hub_source,
+        "lane_area_um2": lane_area,
+        "hub_area_um2": hub_area,
         "die": [0, 0, die_width, die_height],
         "core": list(core),
-        "utilization_pct": round(100 * lane_total / core_area, 1),
+        "utilization_pct": round(lane_pct, 1),
+        "hub_width_um": round(hub_width, 3),
+        "hub_utilization_pct": round(hub_pct, 1),
+        "flattened_utilization_pct": round(flat_pct, 1),
         "start_utilization_pct": round(100 * (std_area + macro_area) / core_area, 1),
     }
     write_outputs(args.outdir, figures, core, (0, 0, die_width, die_height), places, pins, values)
-
-
-def scan_growth(values, counts, sizes):
-    mapping = settings.words(values, "SCAN_FLOP_MAP")
-    growth = 0.0
-    for plain, scan in zip(mapping[0::2], mapping[1::2]):
-        for master, count in counts.items():
-            if master.startswith(plain + "_"):
-                suffix = master[len(plain):]
-                growth += count * (math.prod(sizes[scan + suffix]) - math.prod(sizes[master]))
-    return growth
 
 
 def find_instance(netlist, top, master_names, pattern):
@@ -294,8 +286,6 @@ def top_plan(args):
 
     hub_std = cell_area({m: c for m, c in counts.items() if m in sizes}, sizes)
     hub_count = sum(c for m, c in counts.items() if m in sizes)
-    growth = (lane["hold_reserve_um2"] + lane["scan_reserve_um2"]) / lane["std_area_um2"]
-    hub_total = hub_std * (1 + growth)
 
     die_height = snap_up(lane_height + 2 * margin, settings.number(values, "DIE_STEP_Y"))
     die_width = 2 * die_height
@@ -310,7 +300,8 @@ def top_plan(args):
         {"role": "lane1", "pattern": "u_lane1", "instance": "u_lane1", "x": lane1[0], "y": lane1[1], "orient": "MY",
          "width": lane_width, "height": lane_height},
     ]
-    total = 2 * lane["lane_total_um2"] + hub_total
+    # utilization as the lane's outline was sized, from the placed areas it was sized for
+    total = 2 * lane["lane_area_um2"] + lane["hub_area_um2"]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
 
     pins = top_pins(values, netlist, top, core, (0, 0, die_width, die_height), hub)
@@ -320,13 +311,13 @@ def top_plan(args):
         "bump_offset_x": round(bumps[0]["x"] - (die_width / 2 - 1.5 * settings.number(values, "BUMP_PITCH")), 3),
         "hub_cells": hub_count,
         "hub_std_area_um2": round(hub_std, 1),
-        "hub_total_um2": round(hub_total, 1),
-        "lane_total_um2": lane["lane_total_um2"],
-        "all_total_um2": round(total, 1),
+        "hub_area_um2": lane["hub_area_um2"],
+        "lane_area_um2": lane["lane_area_um2"],
+        "all_area_um2": round(total, 1),
         "die": [0, 0, die_width, die_height],
         "core": list(core),
         "hub": [hub[0], core[1], hub[1], core[3]],
-        "hub_utilization_pct": round(100 * hub_total / ((hub[1] - hub[0]) * (core[3] - core[1])), 1),
+        "hub_utilization_pct": round(100 * lane["hub_area_um2"] / ((hub[1] - hub[0]) * (core[3] - core[1])), 1),
         "utilization_pct": round(100 * total / core_area, 1),
         "utilization_goal_pct": utilization_goal,
         "domain_l1": [lane1[0], lane1[1], lane1[0] + lane_width, lane1[1] + lane_height],
@@ -446,7 +437,6 @@ def main():
     lane.add_argument("settings")
     lane.add_argument("netlist")
     lane.add_argument("outdir")
-    lane.add_argument("--hub-netlist")
     top = sub.add_parser("top")
     top.add_argument("settings")
     top.add_argument("netlist")

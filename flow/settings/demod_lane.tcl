@@ -12,13 +12,13 @@ set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFL* DFFASRHQN
 # floorplan
 set PLACE_SITE asap7sc7p5t
 set CORE_UTILIZATION 52
+set LEVEL_UTILIZATION_MAX 54
+# cells and macros of each level as release 1.2 placed them, tap cells counted and fill left out (um2)
+set LANE_PLACED_AREA 8254.8
+set HUB_PLACED_AREA 3041.1
 set CORE_MARGIN 1.08
 set DIE_STEP_X 1.728
 set DIE_STEP_Y 2.16
-set HOLD_BUFFER_COUNT 2300
-set HOLD_BUF_CELL BUFx2_ASAP7_75t_R
-set SCAN_BUFFER_COUNT 1500
-set HUB_STD_AREA 2850
 set TOP_CORE_MARGIN 2.16
 
 # macros: role, instance, orientation and edge
