@@ -167,7 +167,7 @@ $(PNR_DIR)/demod_lane/floorplan.tcl: $(LANE_FLOORPLAN)
 .PHONY: propose-floorplan-lane
 propose-floorplan-lane: $(NETLIST_demod_lane) flow/floorplan.py flow/settings.py flow/settings/demod_lane.tcl
 	mkdir -p $(BUILD)/floorplan/demod_lane
-	python3 flow/floorplan.py lane flow/settings/demod_lane.tcl $< $(BUILD)/floorplan/demod_lane \
+	python3 flow/floorplan.py lane flow/settings/demod_lane.tcl $< $(BUILD)/floorplan/demod_lane 2>&1 \
 		| tee $(BUILD)/floorplan/demod_lane/floorplan.log
 
 $(PNR_DIR)/demod/floorplan.tcl: $(NETLIST_demod) $(LANE_DIR)/demod_lane.lef $(LANE_DIR)/demod_lane_ss.lib \
@@ -357,9 +357,15 @@ CHECK_LANE = $(CHECKS_FROM)/demod_lane
 CHECK_TOP = $(CHECKS_FROM)/demod
 CHECK_UPF ?= power/demod.upf
 CHECK_STEPS := check-scan-shift check-four-state check-lane1-unknown check-upf check-flat-timing check-lane-clock \
-	check-targets report-clamp-paths report-worst-paths
+	check-targets report-clamp-paths report-worst-paths report-hold-buffers
 
 .PHONY: checks checks-placed $(CHECK_STEPS) check-four-state-single-write
+
+# the lane's hold buffers by the end points they serve and the gates that clock them
+report-hold-buffers:
+	mkdir -p $(CHECKS)
+	python3 checks/hold_buffers.py $(CHECK_LANE)/layout/final.def > $(CHECKS)/hold_buffers.txt; \
+		status=$$?; cat $(CHECKS)/hold_buffers.txt; exit $$status
 
 # the lane's clock insertion against the range that the top is balanced to
 check-lane-clock:
@@ -411,29 +417,29 @@ checks-placed:
 		CHECK_BLOCK_LIBS=$(LANE_DIR)/demod_lane_ss.lib \
 		$(PNR) checks/placed_views.tcl > $(CHECKS)/placed/demod.log 2>&1 || { tail -5 $(CHECKS)/placed/demod.log; false; }
 
-# Release 1.1's final layouts, the [frozen] starts of both levels, are built by that release's own make
-# from its commit and held to their recorded hashes. Its steps run as the release's own sign-off ran them,
-# one make each, because the top's synthesis looks for the lane's views when make starts.
-START11_COMMIT := bc52714
-START11 := $(BUILD)/start11
-START11_RECORD := flow/starts/release_11.sha256
+# Release 1.2's final layouts, the [frozen] starts of both levels, are built by that release's own make
+# from its commit and held to their recorded hashes. Its steps run one make each, as its own sign-off ran
+# them, because the top's synthesis looks for the lane's views when make starts.
+START12_COMMIT := 6fcc68d
+START12 := $(BUILD)/start12
+START12_RECORD := flow/starts/release_12.sha256
 
-.PHONY: start11
-start11: $(START11)/checked
+.PHONY: start12
+start12: $(START12)/checked
 
-$(START11)/checked: $(START11_RECORD)
-	rm -rf $(START11)/src && mkdir -p $(START11)/src $(START11)/build && rm -f $(START11)/build.log
-	git archive $(START11_COMMIT) | tar -x -C $(START11)/src
-	for step in gds-lane views-lane final-top relayout-lane; do \
-		$(MAKE) --no-print-directory -C $(START11)/src BUILD=$(abspath $(START11)/build) $$step \
-			>> $(START11)/build.log 2>&1 || { tail -20 $(START11)/build.log; exit 1; }; \
+$(START12)/checked: $(START12_RECORD)
+	rm -rf $(START12)/src && mkdir -p $(START12)/src $(START12)/build && rm -f $(START12)/build.log
+	git archive $(START12_COMMIT) | tar -x -C $(START12)/src
+	for step in gds-lane views-lane final-top; do \
+		$(MAKE) --no-print-directory -C $(START12)/src BUILD=$(abspath $(START12)/build) $$step \
+			>> $(START12)/build.log 2>&1 || { tail -20 $(START12)/build.log; exit 1; }; \
 	done
-	cd $(START11)/build && sha256sum --check $(abspath $(START11_RECORD))
-	cp $(START11_RECORD) $@
+	cd $(START12)/build && sha256sum --check $(abspath $(START12_RECORD))
+	cp $(START12_RECORD) $@
 
 # sign-off of the whole slice: both levels to GDS, the sign-off command on the lane and then the top, and
 # the project checks. Every step runs, and any failure fails the target.
-SIGNOFF_STEPS := start11 gds-lane views-lane gds-top signoff-lane signoff-top checks
+SIGNOFF_STEPS := start12 gds-lane views-lane gds-top signoff-lane signoff-top checks
 
 .PHONY: signoff
 signoff:

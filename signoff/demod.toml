@@ -103,80 +103,84 @@ reason = "outside pin, sampled by a two-flop synchronizer in adc_clk"
 # reads far too low.
 macro_mw.demod_lane = 30.2
 sources.VDD = [
-    ["M9", 141.854, 36.110], ["M9", 141.854, 38.610], ["M9", 141.854, 41.110], ["M9", 141.854, 43.610],
-    ["M9", 141.854, 46.110], ["M9", 141.854, 48.610], ["M9", 141.854, 51.110], ["M9", 141.854, 53.610],
-    ["M9", 141.854, 56.110], ["M9", 141.854, 58.610], ["M9", 132.660, 36.110], ["M9", 132.660, 38.610],
-    ["M9", 132.660, 41.110], ["M9", 132.660, 43.610], ["M9", 132.660, 46.110], ["M9", 132.660, 48.610],
-    ["M9", 132.660, 51.110], ["M9", 132.660, 53.610], ["M9", 132.660, 56.110], ["M9", 132.660, 58.610],
-    ["M9", 122.660, 36.110], ["M9", 122.660, 38.610], ["M9", 122.660, 41.110], ["M9", 122.660, 43.610],
-    ["M9", 122.660, 46.110], ["M9", 122.660, 48.610], ["M9", 122.660, 51.110], ["M9", 122.660, 53.610],
-    ["M9", 122.660, 56.110], ["M9", 122.660, 58.610], ["M9", 91.854, 86.110], ["M9", 91.854, 88.610],
-    ["M9", 91.854, 91.110], ["M9", 91.854, 93.610], ["M9", 91.854, 96.110], ["M9", 91.854, 98.610],
-    ["M9", 91.854, 101.110], ["M9", 91.854, 103.610], ["M9", 91.854, 106.110], ["M9", 91.854, 108.610],
-    ["M9", 82.660, 86.110], ["M9", 82.660, 88.610], ["M9", 82.660, 91.110], ["M9", 82.660, 93.610],
-    ["M9", 82.660, 96.110], ["M9", 82.660, 98.610], ["M9", 82.660, 101.110], ["M9", 82.660, 103.610],
-    ["M9", 82.660, 106.110], ["M9", 82.660, 108.610], ["M9", 72.660, 86.110], ["M9", 72.660, 88.610],
-    ["M9", 72.660, 91.110], ["M9", 72.660, 93.610], ["M9", 72.660, 96.110], ["M9", 72.660, 98.610],
-    ["M9", 72.660, 101.110], ["M9", 72.660, 103.610], ["M9", 72.660, 106.110], ["M9", 72.660, 108.610],
+    ["M9", 132.660, 33.950], ["M9", 132.660, 36.450], ["M9", 132.660, 38.950], ["M9", 132.660, 41.450],
+    ["M9", 132.660, 43.950], ["M9", 132.660, 46.450], ["M9", 132.660, 48.950], ["M9", 132.660, 51.450],
+    ["M9", 132.660, 53.950], ["M9", 132.660, 56.450], ["M9", 122.660, 33.950], ["M9", 122.660, 36.450],
+    ["M9", 122.660, 38.950], ["M9", 122.660, 41.450], ["M9", 122.660, 43.950], ["M9", 122.660, 46.450],
+    ["M9", 122.660, 48.950], ["M9", 122.660, 51.450], ["M9", 122.660, 53.950], ["M9", 122.660, 56.450],
+    ["M9", 112.898, 33.950], ["M9", 112.898, 36.450], ["M9", 112.898, 38.950], ["M9", 112.898, 41.450],
+    ["M9", 112.898, 43.950], ["M9", 112.898, 46.450], ["M9", 112.898, 48.950], ["M9", 112.898, 51.450],
+    ["M9", 112.898, 53.950], ["M9", 112.898, 56.450], ["M9", 82.660, 83.950], ["M9", 82.660, 86.450],
+    ["M9", 82.660, 88.950], ["M9", 82.660, 91.450], ["M9", 82.660, 93.950], ["M9", 82.660, 96.450],
+    ["M9", 82.660, 98.950], ["M9", 82.660, 101.450], ["M9", 82.660, 103.950], ["M9", 82.660, 106.450],
+    ["M9", 72.660, 83.950], ["M9", 72.660, 86.450], ["M9", 72.660, 88.950], ["M9", 72.660, 91.450],
+    ["M9", 72.660, 93.950], ["M9", 72.660, 96.450], ["M9", 72.660, 98.950], ["M9", 72.660, 101.450],
+    ["M9", 72.660, 103.950], ["M9", 72.660, 106.450], ["M9", 62.898, 83.950], ["M9", 62.898, 86.450],
+    ["M9", 62.898, 88.950], ["M9", 62.898, 91.450], ["M9", 62.898, 93.950], ["M9", 62.898, 96.450],
+    ["M9", 62.898, 98.950], ["M9", 62.898, 101.450], ["M9", 62.898, 103.950], ["M9", 62.898, 106.450],
 ]
 sources.VDD_L1 = [
-    ["M9", 238.548, 36.110], ["M9", 238.548, 38.610], ["M9", 238.548, 41.110], ["M9", 238.548, 43.610],
-    ["M9", 238.548, 46.110], ["M9", 238.548, 48.610], ["M9", 238.548, 51.110], ["M9", 238.548, 53.610],
-    ["M9", 238.548, 56.110], ["M9", 238.548, 58.610], ["M9", 228.548, 36.110], ["M9", 228.548, 38.610],
-    ["M9", 228.548, 41.110], ["M9", 228.548, 43.610], ["M9", 228.548, 46.110], ["M9", 228.548, 48.610],
-    ["M9", 228.548, 51.110], ["M9", 228.548, 53.610], ["M9", 228.548, 56.110], ["M9", 228.548, 58.610],
-    ["M9", 219.298, 36.110], ["M9", 219.298, 38.610], ["M9", 219.298, 41.110], ["M9", 219.298, 43.610],
-    ["M9", 219.298, 46.110], ["M9", 219.298, 48.610], ["M9", 219.298, 51.110], ["M9", 219.298, 53.610],
-    ["M9", 219.298, 56.110], ["M9", 219.298, 58.610], ["M9", 188.548, 86.110], ["M9", 188.548, 88.610],
-    ["M9", 188.548, 91.110], ["M9", 188.548, 93.610], ["M9", 188.548, 96.110], ["M9", 188.548, 98.610],
-    ["M9", 188.548, 101.110], ["M9", 188.548, 103.610], ["M9", 188.548, 106.110], ["M9", 188.548, 108.610],
-    ["M9", 178.548, 86.110], ["M9", 178.548, 88.610], ["M9", 178.548, 91.110], ["M9", 178.548, 93.610],
-    ["M9", 178.548, 96.110], ["M9", 178.548, 98.610], ["M9", 178.548, 101.110], ["M9", 178.548, 103.610],
-    ["M9", 178.548, 106.110], ["M9", 178.548, 108.610],
+    ["M9", 231.636, 33.950], ["M9", 231.636, 36.450], ["M9", 231.636, 38.950], ["M9", 231.636, 41.450],
+    ["M9", 231.636, 43.950], ["M9", 231.636, 46.450], ["M9", 231.636, 48.950], ["M9", 231.636, 51.450],
+    ["M9", 231.636, 53.950], ["M9", 231.636, 56.450], ["M9", 221.636, 33.950], ["M9", 221.636, 36.450],
+    ["M9", 221.636, 38.950], ["M9", 221.636, 41.450], ["M9", 221.636, 43.950], ["M9", 221.636, 46.450],
+    ["M9", 221.636, 48.950], ["M9", 221.636, 51.450], ["M9", 221.636, 53.950], ["M9", 221.636, 56.450],
+    ["M9", 212.386, 33.950], ["M9", 212.386, 36.450], ["M9", 212.386, 38.950], ["M9", 212.386, 41.450],
+    ["M9", 212.386, 43.950], ["M9", 212.386, 46.450], ["M9", 212.386, 48.950], ["M9", 212.386, 51.450],
+    ["M9", 212.386, 53.950], ["M9", 212.386, 56.450], ["M9", 181.636, 83.950], ["M9", 181.636, 86.450],
+    ["M9", 181.636, 88.950], ["M9", 181.636, 91.450], ["M9", 181.636, 93.950], ["M9", 181.636, 96.450],
+    ["M9", 181.636, 98.950], ["M9", 181.636, 101.450], ["M9", 181.636, 103.950], ["M9", 181.636, 106.450],
+    ["M9", 171.636, 83.950], ["M9", 171.636, 86.450], ["M9", 171.636, 88.950], ["M9", 171.636, 91.450],
+    ["M9", 171.636, 93.950], ["M9", 171.636, 96.450], ["M9", 171.636, 98.950], ["M9", 171.636, 101.450],
+    ["M9", 171.636, 103.950], ["M9", 171.636, 106.450],
 ]
 sources.VSS = [
-    ["M9", 87.660, 36.110], ["M9", 87.660, 38.610], ["M9", 87.660, 41.110], ["M9", 87.660, 43.610],
-    ["M9", 87.660, 46.110], ["M9", 87.660, 48.610], ["M9", 87.660, 51.110], ["M9", 87.660, 53.610],
-    ["M9", 87.660, 56.110], ["M9", 87.660, 58.610], ["M9", 77.660, 36.110], ["M9", 77.660, 38.610],
-    ["M9", 77.660, 41.110], ["M9", 77.660, 43.610], ["M9", 77.660, 46.110], ["M9", 77.660, 48.610],
-    ["M9", 77.660, 51.110], ["M9", 77.660, 53.610], ["M9", 77.660, 56.110], ["M9", 77.660, 58.610],
-    ["M9", 68.854, 36.110], ["M9", 68.854, 38.610], ["M9", 68.854, 41.110], ["M9", 68.854, 43.610],
-    ["M9", 68.854, 46.110], ["M9", 68.854, 48.610], ["M9", 68.854, 51.110], ["M9", 68.854, 53.610],
-    ["M9", 68.854, 56.110], ["M9", 68.854, 58.610], ["M9", 192.298, 36.110], ["M9", 192.298, 38.610],
-    ["M9", 192.298, 41.110], ["M9", 192.298, 43.610], ["M9", 192.298, 46.110], ["M9", 192.298, 48.610],
-    ["M9", 192.298, 51.110], ["M9", 192.298, 53.610], ["M9", 192.298, 56.110], ["M9", 192.298, 58.610],
-    ["M9", 183.548, 36.110], ["M9", 183.548, 38.610], ["M9", 183.548, 41.110], ["M9", 183.548, 43.610],
-    ["M9", 183.548, 46.110], ["M9", 183.548, 48.610], ["M9", 183.548, 51.110], ["M9", 183.548, 53.610],
-    ["M9", 183.548, 56.110], ["M9", 183.548, 58.610], ["M9", 173.548, 36.110], ["M9", 173.548, 38.610],
-    ["M9", 173.548, 41.110], ["M9", 173.548, 43.610], ["M9", 173.548, 46.110], ["M9", 173.548, 48.610],
-    ["M9", 173.548, 51.110], ["M9", 173.548, 53.610], ["M9", 173.548, 56.110], ["M9", 173.548, 58.610],
-    ["M9", 137.660, 86.110], ["M9", 137.660, 88.610], ["M9", 137.660, 91.110], ["M9", 137.660, 93.610],
-    ["M9", 137.660, 96.110], ["M9", 137.660, 98.610], ["M9", 137.660, 101.110], ["M9", 137.660, 103.610],
-    ["M9", 137.660, 106.110], ["M9", 137.660, 108.610], ["M9", 127.660, 86.110], ["M9", 127.660, 88.610],
-    ["M9", 127.660, 91.110], ["M9", 127.660, 93.610], ["M9", 127.660, 96.110], ["M9", 127.660, 98.610],
-    ["M9", 127.660, 101.110], ["M9", 127.660, 103.610], ["M9", 127.660, 106.110], ["M9", 127.660, 108.610],
-    ["M9", 118.854, 86.110], ["M9", 118.854, 88.610], ["M9", 118.854, 91.110], ["M9", 118.854, 93.610],
-    ["M9", 118.854, 96.110], ["M9", 118.854, 98.610], ["M9", 118.854, 101.110], ["M9", 118.854, 103.610],
-    ["M9", 118.854, 106.110], ["M9", 118.854, 108.610], ["M9", 242.298, 86.110], ["M9", 242.298, 88.610],
-    ["M9", 242.298, 91.110], ["M9", 242.298, 93.610], ["M9", 242.298, 96.110], ["M9", 242.298, 98.610],
-    ["M9", 242.298, 101.110], ["M9", 242.298, 103.610], ["M9", 242.298, 106.110], ["M9", 242.298, 108.610],
-    ["M9", 233.548, 86.110], ["M9", 233.548, 88.610], ["M9", 233.548, 91.110], ["M9", 233.548, 93.610],
-    ["M9", 233.548, 96.110], ["M9", 233.548, 98.610], ["M9", 233.548, 101.110], ["M9", 233.548, 103.610],
-    ["M9", 233.548, 106.110], ["M9", 233.548, 108.610], ["M9", 223.548, 86.110], ["M9", 223.548, 88.610],
-    ["M9", 223.548, 91.110], ["M9", 223.548, 93.610], ["M9", 223.548, 96.110], ["M9", 223.548, 98.610],
-    ["M9", 223.548, 101.110], ["M9", 223.548, 103.610], ["M9", 223.548, 106.110], ["M9", 223.548, 108.610],
+    ["M9", 85.898, 33.950], ["M9", 85.898, 36.450], ["M9", 85.898, 38.950], ["M9", 85.898, 41.450],
+    ["M9", 85.898, 43.950], ["M9", 85.898, 46.450], ["M9", 85.898, 48.950], ["M9", 85.898, 51.450],
+    ["M9", 85.898, 53.950], ["M9", 85.898, 56.450], ["M9", 77.660, 33.950], ["M9", 77.660, 36.450],
+    ["M9", 77.660, 38.950], ["M9", 77.660, 41.450], ["M9", 77.660, 43.950], ["M9", 77.660, 46.450],
+    ["M9", 77.660, 48.950], ["M9", 77.660, 51.450], ["M9", 77.660, 53.950], ["M9", 77.660, 56.450],
+    ["M9", 67.660, 33.950], ["M9", 67.660, 36.450], ["M9", 67.660, 38.950], ["M9", 67.660, 41.450],
+    ["M9", 67.660, 43.950], ["M9", 67.660, 46.450], ["M9", 67.660, 48.950], ["M9", 67.660, 51.450],
+    ["M9", 67.660, 53.950], ["M9", 67.660, 56.450], ["M9", 185.386, 33.950], ["M9", 185.386, 36.450],
+    ["M9", 185.386, 38.950], ["M9", 185.386, 41.450], ["M9", 185.386, 43.950], ["M9", 185.386, 46.450],
+    ["M9", 185.386, 48.950], ["M9", 185.386, 51.450], ["M9", 185.386, 53.950], ["M9", 185.386, 56.450],
+    ["M9", 176.636, 33.950], ["M9", 176.636, 36.450], ["M9", 176.636, 38.950], ["M9", 176.636, 41.450],
+    ["M9", 176.636, 43.950], ["M9", 176.636, 46.450], ["M9", 176.636, 48.950], ["M9", 176.636, 51.450],
+    ["M9", 176.636, 53.950], ["M9", 176.636, 56.450], ["M9", 166.636, 33.950], ["M9", 166.636, 36.450],
+    ["M9", 166.636, 38.950], ["M9", 166.636, 41.450], ["M9", 166.636, 43.950], ["M9", 166.636, 46.450],
+    ["M9", 166.636, 48.950], ["M9", 166.636, 51.450], ["M9", 166.636, 53.950], ["M9", 166.636, 56.450],
+    ["M9", 135.898, 83.950], ["M9", 135.898, 86.450], ["M9", 135.898, 88.950], ["M9", 135.898, 91.450],
+    ["M9", 135.898, 93.950], ["M9", 135.898, 96.450], ["M9", 135.898, 98.950], ["M9", 135.898, 101.450],
+    ["M9", 135.898, 103.950], ["M9", 135.898, 106.450], ["M9", 127.660, 83.950], ["M9", 127.660, 86.450],
+    ["M9", 127.660, 88.950], ["M9", 127.660, 91.450], ["M9", 127.660, 93.950], ["M9", 127.660, 96.450],
+    ["M9", 127.660, 98.950], ["M9", 127.660, 101.450], ["M9", 127.660, 103.950], ["M9", 127.660, 106.450],
+    ["M9", 117.660, 83.950], ["M9", 117.660, 86.450], ["M9", 117.660, 88.950], ["M9", 117.660, 91.450],
+    ["M9", 117.660, 93.950], ["M9", 117.660, 96.450], ["M9", 117.660, 98.950], ["M9", 117.660, 101.450],
+    ["M9", 117.660, 103.950], ["M9", 117.660, 106.450], ["M9", 235.386, 83.950], ["M9", 235.386, 86.450],
+    ["M9", 235.386, 88.950], ["M9", 235.386, 91.450], ["M9", 235.386, 93.950], ["M9", 235.386, 96.450],
+    ["M9", 235.386, 98.950], ["M9", 235.386, 101.450], ["M9", 235.386, 103.950], ["M9", 235.386, 106.450],
+    ["M9", 226.636, 83.950], ["M9", 226.636, 86.450], ["M9", 226.636, 88.950], ["M9", 226.636, 91.450],
+    ["M9", 226.636, 93.950], ["M9", 226.636, 96.450], ["M9", 226.636, 98.950], ["M9", 226.636, 101.450],
+    ["M9", 226.636, 103.950], ["M9", 226.636, 106.450], ["M9", 216.636, 83.950], ["M9", 216.636, 86.450],
+    ["M9", 216.636, 88.950], ["M9", 216.636, 91.450], ["M9", 216.636, 93.950], ["M9", 216.636, 96.450],
+    ["M9", 216.636, 98.950], ["M9", 216.636, 101.450], ["M9", 216.636, 103.950], ["M9", 216.636, 106.450],
 ]
 
-# The SoC's floorplan takes release 1.1's top, so the top keeps its ports, pins and outline.
+# The SoC's floorplan takes the slice's smaller outline with the same ports and their order on the same edges.
 [frozen]
-start = "build/start11/build/pnr/demod/12_final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.2 gates the hub's clocks and lays the top out again at the same function and pins; the start is release 1.1's top, built at its commit"
+start = "build/start12/build/pnr/demod/12_final.def"
+keep = ["ports", "pin_order"]
+reason = "release 1.3 lays the top out again at the outline that 52% flattened utilization gives, with the same ports and pin order; the start is release 1.2's top, built at its commit"
 
-# release 1.2 power recovery against release 1.1 (85.07 mW, +61.3 ps setup, +13.7 ps hold), lanes at their own figure
+# release 1.3 against release 1.2 (41,888 um2, 63.62 mW, +94.0 ps setup, +8.7 ps hold), lanes at their own figure
+[[goal]]
+figure = "die_area_um2"
+max = 39500
+
 [[goal]]
 figure = "power_mw"
-max = 75.0
+max = 64.3
 
 [[goal]]
 figure = "setup_slack_ns"

@@ -48,16 +48,16 @@ reason = "the scan chains are stitched in layout; the RTL ties scan_out low and 
 macro_mw.fakeregfile_128x64 = 0.6
 macro_mw.fakeregfile_64x64 = 0.7
 
-# The top is laid out around release 1.1's lane, so the lane keeps its ports, pins and outline.
+# The slice takes a smaller outline at the same function, so the lane keeps its ports and their order.
 [frozen]
-start = "build/start11/build/eco/relayout/pnr/demod_lane/13_final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.2 gates the lane's clocks at the same function and pins; the start is release 1.1's lane, built at its commit"
+start = "build/start12/build/pnr/demod_lane/13_final.def"
+keep = ["ports", "pin_order"]
+reason = "release 1.3 lays the lane out again at the outline that 52% flattened utilization gives, with the same ports and pin order; the start is release 1.2's lane, built at its commit"
 
-# release 1.2 power and area recovery against release 1.1 (37.77 mW, 7,455 um2, +42.4 ps setup, +11.9 ps hold)
+# release 1.3 against release 1.2 (30.19 mW, 6,868 um2, +39.5 ps setup, +10.2 ps hold)
 [[goal]]
 figure = "power_mw"
-max = 33.0
+max = 30.5
 
 [[goal]]
 figure = "cell_area_um2"
