@@ -36,17 +36,17 @@ Outline
    * - Item
      - Value
    * - Die
-     - 289.440 x 144.720 um (41,888 um2), origin at the lower left
+     - 280.800 x 140.400 um (39,425 um2), origin at the lower left
    * - Core
      - 2.160 um inside the die on every side
    * - ``u_lane0``
-     - at 2.160, 2.160, R0, 119.232 x 140.400 um
+     - at 2.160, 2.160, R0, 117.504 x 136.080 um
    * - ``u_lane1``
-     - at 168.048, 2.160, MY, 119.232 x 140.400 um
+     - at 161.136, 2.160, MY, 117.504 x 136.080 um
    * - Hub
-     - x from 121.392 to 168.048 um
+     - x from 119.664 to 161.136 um (41.472 um)
    * - ``PD_L1`` region
-     - 168.048, 2.160 to 287.280, 142.560 (the outline of ``u_lane1``)
+     - 161.136, 2.160 to 278.640, 138.240 (the outline of ``u_lane1``)
    * - Signal routing
      - M7 and below
    * - Supply
@@ -54,7 +54,10 @@ Outline
 
 Pins sit on the die edge. The north and south pins lie over the hub, at
 least 1 um in from its edges. The ADC bus enters on the west edge and
-leaves on the east edge, so it crosses both lanes on M6.
+leaves on the east edge, so it crosses both lanes on M6. Each edge's pins
+are spread evenly in the order below, from the west end of the north and
+south edges and from the south end of the west and east edges. The hand-off's
+``pins.csv`` gives every pin's location.
 
 .. list-table::
    :header-rows: 1
@@ -62,20 +65,25 @@ leaves on the east edge, so it crosses both lanes on M6.
    * - Edge
      - Layer
      - Ports, in order
+     - Pins, span (um)
    * - north
      - M5
      - ``s_axis_*``, ``core_clk``, ``rst_n``, ``adc_clk``, ``adc_rst_n``,
        ``tck``, ``tms``, ``tdi``, ``trst_n``, ``scan_en``, ``test_mode``,
        ``scan_in``
+     - 85, x 120.876 to 159.900
    * - south
      - M5
      - ``m_axis_*``, ``tdo``, ``scan_out``
+     - 72, x 120.924 to 159.852
    * - west
      - M6
      - ``adc_in_*``
+     - 193, y 2.512 to 137.872
    * - east
      - M6
      - ``adc_out_*``
+     - 193, y 2.512 to 137.872
 
 Hand-off views
 --------------
@@ -140,7 +148,7 @@ no level shifter and holds no power switch. ``VDD_L1`` is switched off the
 block, and ``VDD`` must stay on whenever the block is used.
 
 Eight bumps with 25 um square pads stand in two rows of four at a 50 um
-pitch. The array is centred on the die in y and moved 10.828 um east of
+pitch. The array is centred on the die in y and moved 8.236 um east of
 the die centre, so that both ``VDD_L1`` pads lie wholly over lane 1.
 Locations are pad centres in the die's frame, from the floorplan of the
 signed-off layout.
@@ -157,54 +165,54 @@ signed-off layout.
    * - south
      - 1
      - ``VSS``
-     - 80.548, 47.360
-     - 68.048 to 93.048
+     - 73.636, 45.200
+     - 61.136 to 86.136
      - lane 0
    * - south
      - 2
      - ``VDD``
-     - 130.548, 47.360
-     - 118.048 to 143.048
-     - hub
+     - 123.636, 45.200
+     - 111.136 to 136.136
+     - lane 0 and hub
    * - south
      - 3
      - ``VSS``
-     - 180.548, 47.360
-     - 168.048 to 193.048
+     - 173.636, 45.200
+     - 161.136 to 186.136
      - lane 1
    * - south
      - 4
      - ``VDD_L1``
-     - 230.548, 47.360
-     - 218.048 to 243.048
+     - 223.636, 45.200
+     - 211.136 to 236.136
      - lane 1
    * - north
      - 1
      - ``VDD``
-     - 80.548, 97.360
-     - 68.048 to 93.048
+     - 73.636, 95.200
+     - 61.136 to 86.136
      - lane 0
    * - north
      - 2
      - ``VSS``
-     - 130.548, 97.360
-     - 118.048 to 143.048
-     - hub
+     - 123.636, 95.200
+     - 111.136 to 136.136
+     - lane 0 and hub
    * - north
      - 3
      - ``VDD_L1``
-     - 180.548, 97.360
-     - 168.048 to 193.048
+     - 173.636, 95.200
+     - 161.136 to 186.136
      - lane 1
    * - north
      - 4
      - ``VSS``
-     - 230.548, 97.360
-     - 218.048 to 243.048
+     - 223.636, 95.200
+     - 211.136 to 236.136
      - lane 1
 
-The south pads span y 34.860 to 59.860 um and the north pads y 84.860 to
-109.860 um. Sign-off feeds each net at points 2.5 um apart on its own M9
+The south pads span y 32.700 to 57.700 um and the north pads y 82.700 to
+107.700 um. Sign-off feeds each net at points 2.5 um apart on its own M9
 straps over its pads (60 points on ``VDD``, 50 on ``VDD_L1``, 120 on
 ``VSS``), so the drop figures below assume that every pad is fed over
 its whole footprint.

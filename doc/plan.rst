@@ -2003,6 +2003,18 @@ them on scan shift paths. The fakeregfile macros need 50 ps of hold on
 every input at every corner, so many hold buffers stand at the macro
 inputs.
 
+A lane may hold at most 1,350 hold buffers. Their number is set by skew,
+not by the margin (a margin of 1 ps instead of 11 saved only 145), and it moved by
+about 300 between placements of the same flow in release 1.2. Most of that
+spread is between flops behind different gates and between a gate's bank
+and the free tree. ``make report-hold-buffers`` counts the buffers of the
+signed-off lane by the kind of end point they lead to (scan link, register
+data, macro input), by the gate that clocks the end point, and by
+launching and capturing clock. A count over 1,350 is answered at the gates
+that carry most of it: a gate placed away from its bank, a gated subtree
+whose latency differs from the free tree's at the same level, or scan
+links that leave a gate's bank.
+
 Signals are routed on M2 to M5, and the clock on the same layers. Global
 routing must end without overflow, and it is repeated after the repair on
 global routes. M5 is closed over the pin column of each macro (0.076 um to
