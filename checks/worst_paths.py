@@ -11,6 +11,7 @@ from pathlib import Path
 
 SCRIPT = Path(__file__).with_suffix(".tcl")
 SETUP_COUNT = 10
+OTHER_COUNT = 3
 SETUP_CORNER = "SS"
 HOLD_CORNER = "FF"
 TOLERANCE_PS = 1.0
@@ -228,8 +229,8 @@ def level_paths(level, args, faults):
     modes = modes_of(Path(args.config_dir) / f"{level}.toml")
     if "func" not in modes:
         raise ReportError(f"{level} has no func mode")
-    jobs = [("setup", "max", "func", SETUP_CORNER, SETUP_COUNT)]
-    jobs += [("hold", "min", mode, HOLD_CORNER, 1) for mode in modes]
+    jobs = [("setup", "max", mode, SETUP_CORNER, SETUP_COUNT if mode == "func" else OTHER_COUNT) for mode in modes]
+    jobs += [("hold", "min", mode, HOLD_CORNER, OTHER_COUNT) for mode in modes]
 
     rows = []
     for check, side, mode, corner, count in jobs:
