@@ -323,11 +323,13 @@ acquire-sweep:
 	cd model && python3 acquire_sweep.py --jobs $(THREADS) > ../$(BUILD)/acquire_sweep.txt; \
 		status=$$?; grep -E '^(SUMMARY|RESULT)' ../$(BUILD)/acquire_sweep.txt; exit $$status
 
-# The committed cases must equal a fresh run of their generator.
+# The committed cases must equal a fresh run of their generators.
 cases-current:
 	mkdir -p $(BUILD)
 	python3 model/gen_cases.py > $(BUILD)/gen_cases.log
-	git diff --exit-code --stat -- tests/cases
+	python3 model/gen_restart_all.py > $(BUILD)/gen_restart_all.log
+	git diff --exit-code --stat -- tests/cases tests/extra
+	test -z "$$(git status --porcelain --untracked-files=all -- tests/cases tests/extra)"
 
 # testbench, design rules, coverage, mutants and the lock through sign-off
 .PHONY: bench-check

@@ -79,6 +79,13 @@ model = ["tb/macros/fakeregfile_128x64.sv"]
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.sv"]
 
+# every channel of both lanes restarted in mid-traffic, beside the locked bench; sign-off counts it outside
+# --release runs only
+[[extra_bench]]
+top = "demod_restart_tb"
+files = ["tests/restart_all_tb.sv"]
+plusargs = ["+test=restart_all"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -36,6 +36,15 @@ model = ["tb/macros/fakeregfile_128x64.sv"]
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.sv"]
 
+# every channel of both lanes restarted in mid-traffic, beside the locked bench; sign-off counts it outside
+# --release runs only
+[[extra_bench]]
+top = "demod_restart_tb"
+files = ["rtl/top/demod.sv", "rtl/top/demod_adc_stage.sv", "rtl/top/demod_input_hub.sv", "rtl/top/demod_output_merge.sv",
+         "rtl/top/demod_packet_decoder.sv", "rtl/top/demod_regs.sv", "rtl/top/demod_status.sv", "rtl/top/demod_tap.sv",
+         "tests/restart_all_tb.sv"]
+plusargs = ["+test=restart_all"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
