@@ -1821,7 +1821,8 @@ Lane
      - 0.018
      - 0.54
    * - M5
-     - straps over the whole lane, first at 2.7 um, made the lane's pins
+     - straps over the whole lane, first centred 0.81 um from the core's
+       west edge, made the lane's pins
      - 0.504
      - 5.4
 
@@ -1837,6 +1838,17 @@ around each macro, so a rail beside a macro is fed from one end only, and
 each macro met one strap of each net. The routed lane then dropped 1.4 %
 beside L1 and 1.2 % beside T0 at the workload. At 5.4 um the worst drop is
 0.31 %, and the straps take about 20 % of the M5 tracks.
+
+No strap may end part-way over a macro's M4 supply pin. The via there
+takes the pin's full 0.096 um height on an M4 piece shorter than 0.48 um,
+which the design rules forbid (M4.W.3), because the register files' own
+layout is empty and does not widen it. With the straps centred 0.81 um
+past each 2.7 um step from the core's west edge, every strap centre lies at
+least 0.63 um from every pin end of the five macros at their 1.3 places, so
+each strap (0.504 um wide) crosses a pin whole or misses it. The first 1.3 layout had
+straps centred on the 2.7 um steps, and one crossed the east end of
+``u_mf_line``'s pins; release 1.2's lane had the same at ``u_eq_line``,
+outside the design rule windows that its sign-off sampled.
 
 Top
 ~~~

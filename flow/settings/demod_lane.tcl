@@ -55,8 +55,8 @@ set PDN_STRAP_LAYER M5
 set PDN_STRAP_WIDTH 0.504
 set PDN_STRAP_PITCH 5.4
 # No strap may end part-way over a macro's M4 supply pin: the via there takes the pin's 0.096 um height on a
-# short M4 piece, which breaks M4.W.3 because the register files' own layout is empty. Straps centred 0.81 um
-# past each 2.7 um step stay at least 0.63 um from every pin end of the five macros.
+# short M4 piece, which breaks M4.W.3 because the register files' own layout is empty. With the straps centred
+# 0.81 um past each 2.7 um step, every strap centre lies at least 0.63 um from each pin end of the five macros.
 set PDN_STRAP_OFFSET 0.81
 set PDN_PIN_LAYERS {M5}
 
