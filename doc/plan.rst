@@ -1981,24 +1981,33 @@ check-lane-clock`` on the sign-off parasitics):
 
    * - Corner
      - Range
+     - Release 1.3 lane
      - Release 1.2 lane
      - Release 1.1 lane
    * - SS
-     - 220 to 270 ps
+     - 232 to 285 ps
+     - 239.2 to 277.1 ps, mean 256.7 ps
      - 228.0 to 262.1 ps, mean 246.0 ps
      - 218.5 to 235.1 ps, mean 223.8 ps
    * - FF
-     - 130 to 170 ps
+     - 143 to 180 ps
+     - 150.0 to 173.1 ps, mean 161.6 ps
      - 139.1 to 163.3 ps, mean 152.1 ps
      - 134.5 to 147.7 ps, mean 141.3 ps
 
-The ranges are the gated lane's spread with 5 to 8 ps on each side, less
+The ranges are the release lane's spread with 7 to 8 ps on each side, less
 than the top's hold margin at the lane's ports. The top's clock tree,
 repairs and flat timing are redone whenever the lane's views change (the
 top's tree stage depends on them), so the range guards against a lane that
 drifts from the views the top was built on, such as one whose tree takes
-one more level (about 30 ps at SS). The latest sinks are the 304 flops of
-the feedback filter's tap words behind one gate.
+one more level (about 30 ps at SS). Release 1.2 held 220 to 270 ps and 130
+to 170 ps. The 1.3 lane with its straps on the 2.7 um steps reached 221.3
+to 260.5 ps at SS; with the straps moved to clear the macro pin ends
+(`Power grid`) the whole tree arrived about 16 ps later at SS and 13 ps
+later at FF with a similar spread, so the range was restated from that
+lane. Its latest sink at SS is the matched filter's ``slot_valid[1]``
+(277.1 ps), and in release 1.2 the latest were the 304 flops of the
+feedback filter's tap words behind one gate.
 
 Once the tree stands, the constraints are read again, so the port delays
 count from the mean arrival at the registers. Setup is then repaired at SS

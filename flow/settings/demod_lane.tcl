@@ -102,8 +102,8 @@ set CTS_CLUSTER_DIAMETER 60
 set CLOCK_GATE_SIZES {4 ICGx1_ASAP7_75t_R 16 ICGx2_ASAP7_75t_R 1000000 ICGx4_ASAP7_75t_R}
 # Clock arrival at every register and macro clock pin, from the lane's clock pin (ps). The top's tree is
 # balanced to the lane's timing views, and every lane layout must stay inside these ranges.
-set CLOCK_INSERTION_SS {220 270}
-set CLOCK_INSERTION_FF {130 170}
+set CLOCK_INSERTION_SS {232 285}
+set CLOCK_INSERTION_FF {143 180}
 set HOLD_MARGIN 11
 
 # routing
