@@ -2109,6 +2109,20 @@ lanes are timed by their views, so the repair sees each boundary path up
 to the lane pin and the lane's own setup or clock-to-output arc behind
 it.
 
+The tree is balanced at SS. At FF the lanes' registers are clocked about
+33 ps after the hub's (release 1.3: hub mean 207.6 ps, lane mean 240.4 ps
+in flat timing), because the lane's tree and the hub's scale differently
+between the corners. The top's own timing takes its port budgets from the
+mean arrival of the registers it sees, the hub's, while flat timing takes
+them from every register's, the lanes' included, which is about 60 ps
+later than the hub's output registers at FF. The hub's ``core_clk``
+outputs (the output stream, ``s_axis_tready``, ``tdo`` and the core scan
+outputs) are therefore repaired for hold as if the outside needed 30 ps of
+hold time (``FLAT_OUTPUT_HOLD``, a minimum output delay of -30 ps in the
+repair only). The sign-off constraints keep their 0. The first release 1.3
+top, repaired without it, held +9.4 ps at FF alone and -6.9 ps at
+``scan_out[32]`` in flat timing.
+
 Signals are routed on M2 to M7 and the clock nets on M4 to M7, with a
 quarter of each layer's capacity held back in global routing. Only M6 and
 M7 are free over the lanes, so the ADC bus crosses them there. M8 and M9

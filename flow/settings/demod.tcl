@@ -126,6 +126,8 @@ set CTS_CLUSTER_DIAMETER 30
 set CLOCK_GATE_SIZES {4 ICGx1_ASAP7_75t_R 16 ICGx2_ASAP7_75t_R 1000000 ICGx4_ASAP7_75t_R}
 set CTS_CLOCK_LAYER M5
 set HOLD_MARGIN 11
+# hold time asked of the hub's core_clk outputs in repair (ps), against flat timing's later reference
+set FLAT_OUTPUT_HOLD 30
 
 # routing
 set MIN_CLOCK_ROUTING_LAYER M4
