@@ -25,3 +25,6 @@ OPENROAD := openroad -no_splash -exit
 # The checks fill in {files}, {top} and {seed}.
 SIM_RUN := poppy sim -nospecify --threads $(FLOW_THREADS) --seed {seed} -f {files} --top {top}
 TIMER := laypnr -threads $(FLOW_THREADS) -exit
+# The worst paths are timed by sign-off's own timer. laypnr's read the clock arrival at an output budget's
+# reference pin early for setup where sign-off's reads it late, 25 ps apart at the 1.3 top's worst path.
+PATHS_TIMER := openroad -no_splash -threads $(FLOW_THREADS) -exit
