@@ -62,6 +62,20 @@ def libraries(level_dir, corner, nldm, macros, lane_views):
     return chosen
 
 
+def lefs(nldm, macros, lane_views):
+    """Technology, cell and macro abstracts, which the sign-off's timer needs to link."""
+    lef_dir = Path(nldm).parents[1] / "lef"
+    found = [lef_dir / "asap7_tech_1x_201209.lef"]
+    found += [lef_dir / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
+    found += [lef_dir / f"{macro}.lef" for macro in macros]
+    if lane_views:
+        found.append(Path(lane_views) / "demod_lane.lef")
+    missing = [str(lef) for lef in found if not lef.exists()]
+    if missing:
+        raise ReportError(f"no abstract {' '.join(missing)}")
+    return found
+
+
 def signoff_worst(report):
     """Worst slack of a sign-off report in ps, the least of the first slacks of its path groups."""
     if not report.exists():
@@ -242,6 +256,8 @@ def level_paths(level, args, faults):
         try:
             reference = signoff_worst(level_dir / "timing" / mode / corner / f"{check}.rpt")
             environment = {
+                "PATHS_LEFS": " ".join(str(lef) for lef in lefs(args.nldm, args.macros.split(),
+                                                                   args.lane_views if level == "demod" else None)),
                 "PATHS_LIBS": " ".join(str(library) for library in libraries(
                     level_dir, corner, args.nldm, args.macros.split(),
                     args.lane_views if level == "demod" else None)),

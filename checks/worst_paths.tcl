@@ -1,3 +1,6 @@
+foreach lef $::env(PATHS_LEFS) {
+    read_lef $lef
+}
 foreach lib $::env(PATHS_LIBS) {
     read_liberty $lib
 }
