@@ -473,3 +473,54 @@ release 1.2 (runs/clean_signoff_12.rst).
      - `Power` gives the release's sign-off figures and the leakage share.
      - sign-off power at both levels
      - corrected
+
+Release 1.3 review
+------------------
+
+Release 1.3 gives the slice the outline that 52 % flattened utilization
+gives at release 1.2's placed areas. Rows DR-18 and DR-19 were raised on
+the release plan before the change. Results name the run that gave them:
+the placement record is runs/placement_13.rst, and the release run is the
+clean sign-off of release 1.3 (runs/clean_signoff_13.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 27 8 26 22 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - DR-18
+     - The chosen outline (H = 136.08 um, each level near 53 %) did not
+       follow from the plan's own Outline rule, which sized each level at
+       52 % with every width rounded up and so lands on H = 138.24 um,
+       40,647 um2 and 50.4 % flattened, missing the 39,500 um2 goal.
+     - serious
+     - The rule is the 2:1 rectangle whose flattened utilization is
+       nearest 52 %, with no level above 54 % of its own core, tap cells
+       counted (`Outline`). The floorplan script and the floorplan check
+       follow it.
+     - the floorplan check at the new outline, and on settings that put
+       the lane at 56.3 % or allow a level at 56 %; the utilization check
+       of the release run
+     - passed: placed lane 51.9 %, flattened 51.3 % and hub 49.8 %
+       (runs/placement_13.rst), both bad settings files failing;
+       flattened utilization 52.1 % (release run)
+   * - DR-19
+     - The hold buffer goal had no way back on a new placement: the 1.2
+       flow gave 1,226 on one placement and 1,571 on another against
+       1,350, and 1.3 places the lane anew.
+     - serious
+     - The goal stays. The plan names its lever (skew between flops
+       behind different gates and between a gate's bank and the free
+       tree), and ``make report-hold-buffers`` counts the buffers by end
+       point kind, by the gate that clocks the end point and by launching
+       and capturing clock, so that a count over the goal is answered at
+       its cause.
+     - hold buffers of the release lane by end point kind and by gate,
+       against 1,350
+     - passed: 1,319 (scan links 584, register data 409, macro inputs
+       324, gate enables 2; 699 behind 102 gates) in the release run

@@ -24,7 +24,11 @@ rarely written banks at both levels and lays both out again inside the
 same outline, pins and bumps. Its clean sign-off (runs/clean_signoff_12.rst,
 commit 6fcc68d) puts the lane at 30.19 mW, the slice at 63.62 mW and the
 drop at 1.25 times the workload at 1.38 % on ``VDD`` and 1.20 % on
-``VDD_L1``. The hand-off views of release 1.2 come from that run.
+``VDD_L1``. Release 1.3 lays both levels out again at a smaller outline
+with the same function, ports and pin order. Its clean sign-off
+(runs/clean_signoff_13.rst, commit 04d1137) gives the outline, pins, bumps,
+currents, drop and clock figures below, and the hand-off views of release
+1.3 come from that run.
 
 Outline
 -------
@@ -219,11 +223,11 @@ its whole footprint.
 
 The currents below are the sign-off power of each net at the peak
 workload (16 channels of 256-QAM at 6.952 Mbaud), at TT, divided by
-0.7 V, from the clean sign-off of release 1.2. Each lane counts with 30.2
-mW, which covers the 30.19 mW that its own run measured, and the hub draws
+0.7 V, from the clean sign-off of release 1.3. Each lane counts with 30.4
+mW, which covers the 30.35 mW that its own run measured, and the hub draws
 3.2 mW.
 
-.. list-table:: Supply current, release 1.2
+.. list-table:: Supply current, release 1.3
    :header-rows: 1
 
    * - Net
@@ -232,22 +236,22 @@ mW, which covers the 30.19 mW that its own run measured, and the hub draws
      - Current (mA)
    * - ``VDD``
      - hub and lane 0
-     - 33.4
-     - 47.8
+     - 33.6
+     - 48.0
    * - ``VDD_L1``
      - lane 1
-     - 30.2
-     - 43.1
+     - 30.4
+     - 43.4
    * - ``VSS``
      - all
-     - 63.6
-     - 90.9
+     - 64.0
+     - 91.5
 
 The limit on static IR drop is 3 % at 1.25 times this power, counting the
 top's drop and the lane's drop on its own grid together. The lane dropped
-0.31 % in release 1.2's sign-off.
+0.48 % in release 1.3's sign-off (0.31 % in release 1.2's).
 
-.. list-table:: Static IR drop, release 1.2
+.. list-table:: Static IR drop, release 1.3
    :header-rows: 1
 
    * - Net
@@ -255,17 +259,13 @@ top's drop and the lane's drop on its own grid together. The lane dropped
      - Top and lane at 1.25 times
      - Limit
    * - ``VDD``
-     - 0.79 %
-     - 1.38 %
+     - 0.74 %
+     - 1.52 %
      - 3 %
    * - ``VDD_L1``
-     - 0.65 %
-     - 1.20 %
+     - 0.69 %
+     - 1.45 %
      - 3 %
-   * - ``VSS``
-     - 0.82 %
-     - not judged
-     -
 
 These are static drops with ideal supplies at the feed points. The package,
 the bumps themselves and dynamic drop were not analysed.
@@ -438,16 +438,17 @@ Clocks
        test access port works only while ``core_clk`` runs.
 
 Each lane's own tree reaches its registers and register file clock pins
-between 220 and 270 ps after the lane's clock pin at SS, and between 130
-and 170 ps at FF (release 1.2's lane: 228.0 to 262.1 ps and 139.1 to 163.3
-ps). The top's tree is built to the lane's timing views, so it reaches the
+between 232 and 285 ps after the lane's clock pin at SS, and between 143
+and 180 ps at FF (release 1.3's lane: 239.2 to 277.1 ps and 150.0 to 173.1
+ps; release 1.2 held 220 to 270 and 130 to 170 ps). The top's tree is built to the lane's timing views, so it reaches the
 lane pins earlier by that much, and every lane layout is held to these
 ranges (doc/plan.rst, Clock tree and routing).
 
 The constraints derate early paths by 0.95 and late paths by 1.05. Timing
-was met in every mode at SS, TT and FF. In release 1.2 the worst setup slack
-was +94.0 ps at SS in ``func`` (+96.1 ps in ``func_l1off``) and +4.594 ns at
-SS in ``shift``, and the worst hold slack +8.7 ps at FF.
+was met in every mode at SS, TT and FF. In release 1.3 the worst setup slack
+of the top was +111.8 ps at SS in ``func`` and ``func_l1off`` and +4.612 ns
+at SS in ``shift``, and the worst hold slack +6.0 ps at FF. Flat timing of
+both netlists read +47.6 ps of setup at SS and +6.0 ps of hold at FF.
 
 Resets
 ------

@@ -253,3 +253,48 @@ and extracted wires.
      - 0
      - 0
      - 41,888 (die)
+   * - 1.3 placement (runs/placement_13.rst)
+     - ``demod_lane``
+     - placed and globally routed at the 52 % outline, no overflow
+     - +19.3 (global route)
+     - 0
+     - +10.9 (FF)
+     - 0
+     - 0
+     - 8,021 (cells and macros placed)
+   * - 1.3 working sign-off
+     - ``demod``
+     - drc failed on M4.W.3 at the lane's strap ends over a register file's pins
+     - +76.2
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 6 markers
+     - 39,424 (die)
+   * - 1.3 clean sign-off of 925d12a
+     - both levels
+     - SIGNOFF PASS at both levels; flat hold -6.9 ps at FF and lane clock range failed
+     - +39.5, +76.2
+     - 0
+     - -6.9 (flat, FF)
+     - 0
+     - 0
+     - 39,424 (die)
+   * - 1.3 release sign-off
+     - ``demod_lane``
+     - SIGNOFF PASS from one clean ``make signoff`` of 04d1137, goals and frozen table passed
+     - +39.5
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 15,990 (die)
+   * - 1.3 release sign-off
+     - ``demod``
+     - SIGNOFF PASS, flat timing +47.6 and +6.0 ps, targets passed (52.1 %); worst paths report failed
+     - +111.8
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     - 39,424 (die)
