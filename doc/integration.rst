@@ -135,13 +135,15 @@ Liberty views at that corner and the top's SPEF, with the mode's
 constraints less ``set_driving_cell``. The SoC's timer therefore adds the
 real driver of every input once. Paths inside a lane are timed through its
 view. Flat timing of both netlists with the parasitics of both levels gave
-setup +42.6 ps at SS and hold +11.6 ps at FF in every mode.
+setup +47.6 ps at SS and hold +6.0 ps at FF in release 1.3.
 
 ``make check-views`` times each model in a wrapper with its constraints and
-compares every port's worst slack with the top's own timing. At SS and FF
-in every mode the model reads between 18.1 ps less and 6.2 ps more slack
-than the top; the largest difference is the setup of ``s_axis_tvalid`` in
-the model's own arc (runs/handoff_views.rst).
+compares every port's worst slack with the top's own timing. In release
+1.3 the models read between 17.7 ps less and 11.1 ps more slack than the
+top at SS and FF in every mode. Two ADC inputs, ``adc_in_data[177]`` and
+``adc_in_data[181]``, read 11.1 and 10.5 ps more hold slack at SS than
+flat timing (75.6 and 64.5 ps flat), over the check's 10 ps allowance, so
+that check failed (runs/clean_signoff_13.rst).
 
 Supplies and bumps
 ------------------

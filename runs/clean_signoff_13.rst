@@ -38,8 +38,19 @@ early for the setup check, 1.350 ns, where sign-off's own timer takes it late, 1
 outputs, agrees with sign-off in every mode and corner at both levels (runs/worst_paths.rst). The release
 run stays as it ended; the layouts and sign-off results do not depend on the report.
 
-``make handoff check-views`` followed on the same outputs in HANDOFFTIME minutes and ended
-``check-views: all passed``; HANDOFFLINE.
+``make handoff check-views`` followed on the same outputs in 23.0 minutes. The manifest, pin and GDS
+checks passed, and the timing check failed on two ports::
+
+   largest difference: -17.7 ps, s_axis_tvalid setup in func at SS
+   FAIL func SS adc_in_data[177] hold: model 86.7 ps against flat 75.6 ps
+   FAIL func SS adc_in_data[181] hold: model 75.0 ps against flat 64.5 ps
+   view_timing: FAIL
+   check-views failed: timing
+
+The same two ports fail in ``func_l1off`` and ``shift``. The models may read at most 10 ps more slack than
+flat timing, and these read 11.1 and 10.5 ps more for hold at SS, on paths with 64.5 ps or more of flat
+hold slack; every other port lies within -17.7 and +10 ps. The cause in the timing model's hold arcs for
+these two ADC inputs was not traced, and the views are handed off with this check failed.
 
 Runs before the release run
 ---------------------------
