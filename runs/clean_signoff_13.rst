@@ -38,6 +38,19 @@ early for the setup check, 1.350 ns, where sign-off's own timer takes it late, 1
 outputs, agrees with sign-off in every mode and corner at both levels (runs/worst_paths.rst). The release
 run stays as it ended; the layouts and sign-off results do not depend on the report.
 
+A second ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of commit 1f42562, which holds that fix,
+took 91.2 minutes beside the hand-off run and ended passed::
+
+   SIGNOFF PASS demod_lane: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS demod: 30 passed; not applicable: antenna, rebuilt, faults, record
+   worst_paths: PASS
+   checks: all passed
+   signoff: every level and check passed
+
+Both final DEF files equal the first run's (lane ``c633b716...``, top ``e192215c...``), and sign-off's
+figures and runs/signoff.csv are the same, so the figures below hold for both runs. The release is tagged
+``v1.3`` on 1f42562.
+
 ``make handoff check-views`` followed on the same outputs in 23.0 minutes. The manifest, pin and GDS
 checks passed, and the timing check failed on two ports::
 
