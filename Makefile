@@ -128,7 +128,7 @@ $(EARLY)/%.log: $(EARLY)/%.sha
 # $(PNR) runs a layout script and $(OPENROAD) a picture script (tools/tools.mk)
 PNR_DIR := $(BUILD)/pnr
 PNR_STAGES := 1_floorplan 2_macros 3_pins 4_power_grid 5_taps 6_scan_swap 7_global_place 8_scan_stitch 9_detail_place
-PNR_SCRIPTS := flow/common.tcl $(wildcard flow/pdn_*.tcl)
+PNR_SCRIPTS := flow/common.tcl flow/spares.tcl $(wildcard flow/pdn_*.tcl)
 NETLIST_demod_lane := $(SYNTH)/demod_lane/demod_lane.v
 NETLIST_demod := $(SYNTH)/demod/demod.v
 LANE_PNR := $(PNR_DIR)/demod_lane
@@ -359,7 +359,7 @@ CHECK_LANE = $(CHECKS_FROM)/demod_lane
 CHECK_TOP = $(CHECKS_FROM)/demod
 CHECK_UPF ?= power/demod.upf
 CHECK_STEPS := check-scan-shift check-four-state check-lane1-unknown check-upf check-flat-timing check-lane-clock \
-	check-targets report-clamp-paths report-worst-paths report-hold-buffers
+	check-targets report-clamp-paths report-worst-paths report-hold-buffers report-spares
 
 .PHONY: checks checks-placed $(CHECK_STEPS) check-four-state-single-write
 
@@ -368,6 +368,14 @@ report-hold-buffers:
 	mkdir -p $(CHECKS)
 	python3 checks/hold_buffers.py $(CHECK_LANE)/layout/final.def > $(CHECKS)/hold_buffers.txt; \
 		status=$$?; cat $(CHECKS)/hold_buffers.txt; exit $$status
+
+# spare islands of both levels from their placed databases: count, mix, reach and share of the core
+report-spares:
+	mkdir -p $(CHECKS)
+	{ python3 checks/spares.py flow/settings/demod_lane.tcl $(PNR_DIR)/demod_lane/9_detail_place.def; lane=$$?; \
+	  python3 checks/spares.py flow/settings/demod.tcl $(PNR_DIR)/demod/9_detail_place.def \
+		--floorplan $(PNR_DIR)/demod/floorplan.tcl; top=$$?; } > $(CHECKS)/spares.txt; \
+		status=$$((lane || top)); cat $(CHECKS)/spares.txt; exit $$status
 
 # the lane's clock insertion against the range that the top is balanced to
 check-lane-clock:
@@ -419,29 +427,29 @@ checks-placed:
 		CHECK_BLOCK_LIBS=$(LANE_DIR)/demod_lane_ss.lib \
 		$(PNR) checks/placed_views.tcl > $(CHECKS)/placed/demod.log 2>&1 || { tail -5 $(CHECKS)/placed/demod.log; false; }
 
-# Release 1.2's final layouts, the [frozen] starts of both levels, are built by that release's own make
+# Release 1.3's final layouts, the [frozen] starts of both levels, are built by that release's own make
 # from its commit and held to their recorded hashes. Its steps run one make each, as its own sign-off ran
 # them, because the top's synthesis looks for the lane's views when make starts.
-START12_COMMIT := 6fcc68d
-START12 := $(BUILD)/start12
-START12_RECORD := flow/starts/release_12.sha256
+START13_COMMIT := 1f42562
+START13 := $(BUILD)/start13
+START13_RECORD := flow/starts/release_13.sha256
 
-.PHONY: start12
-start12: $(START12)/checked
+.PHONY: start13
+start13: $(START13)/checked
 
-$(START12)/checked: $(START12_RECORD)
-	rm -rf $(START12)/src && mkdir -p $(START12)/src $(START12)/build && rm -f $(START12)/build.log
-	git archive $(START12_COMMIT) | tar -x -C $(START12)/src
+$(START13)/checked: $(START13_RECORD)
+	rm -rf $(START13)/src && mkdir -p $(START13)/src $(START13)/build && rm -f $(START13)/build.log
+	git archive $(START13_COMMIT) | tar -x -C $(START13)/src
 	for step in gds-lane views-lane final-top; do \
-		$(MAKE) --no-print-directory -C $(START12)/src BUILD=$(abspath $(START12)/build) $$step \
-			>> $(START12)/build.log 2>&1 || { tail -20 $(START12)/build.log; exit 1; }; \
+		$(MAKE) --no-print-directory -C $(START13)/src BUILD=$(abspath $(START13)/build) $$step \
+			>> $(START13)/build.log 2>&1 || { tail -20 $(START13)/build.log; exit 1; }; \
 	done
-	cd $(START12)/build && sha256sum --check $(abspath $(START12_RECORD))
-	cp $(START12_RECORD) $@
+	cd $(START13)/build && sha256sum --check $(abspath $(START13_RECORD))
+	cp $(START13_RECORD) $@
 
 # sign-off of the whole slice: both levels to GDS, the sign-off command on the lane and then the top, and
 # the project checks. Every step runs, and any failure fails the target.
-SIGNOFF_STEPS := start12 gds-lane views-lane gds-top signoff-lane signoff-top checks
+SIGNOFF_STEPS := start13 gds-lane views-lane gds-top signoff-lane signoff-top checks
 
 .PHONY: signoff
 signoff:

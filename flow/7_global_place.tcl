@@ -21,7 +21,8 @@ tee -quiet -variable setup_text {check_setup -verbose -unconstrained_endpoints -
 set faults {}
 foreach line [split $setup_text \n] {
     set item [string trim $line]
-    if {[string match "*/*" $item] && ![string match "*/SI" $item]} {
+    # spare flops take their data from a tie cell until an ECO uses them
+    if {[string match "*/*" $item] && ![string match "*/SI" $item] && ![string match "spare*/D" $item]} {
         set pins [get_pins -quiet $item]
         if {[llength $pins] && [llength [find_timing_paths -to $pins -path_delay max]]} {
             continue

@@ -44,6 +44,20 @@ TARGETS = {
         "chain_length": 500,
     },
 }
+SPARE = re.compile(r"^spare\d+_")
+SPARE_SHARE_PCT = 0.5
+
+
+def spare_area(values, sizes):
+    """cell area of the settings' spare islands"""
+    words = settings.split_words(values["SPARE_MIX"])
+    masters = [(words[i + 1], int(words[i + 2])) for i in range(0, len(words), 3)]
+    masters += [(values["SPARE_TIE_HIGH"], 1), (values["SPARE_TIE_LOW"], 1)]
+    island = sum(count * sizes[master][0] * sizes[master][1] for master, count in masters)
+    islands = len(settings.split_words(values["SPARE_COLUMNS"])) * int(values["SPARE_ROWS"])
+    return island * islands
+
+
 # buffers, inverters and hold buffers that repair puts on scan paths
 BUFFER_CELLS = ("BUF", "HB", "INV")
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
@@ -136,6 +150,7 @@ class Checker:
         self.targets = TARGETS[level]
         self.misses = []
         self.notes = []
+        self.lane_spares = 0.0
 
     def miss(self, text):
         self.misses.append(text)
@@ -178,33 +193,52 @@ class Checker:
         core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
         core_area = (core[2] - core[0]) * (core[3] - core[1])
 
-        # cells as placed, tap cells counted; a hardened lane counts with the area it was sized for
+        # cells as placed, tap cells counted; a hardened lane counts with the area it was sized for and its spares
         placed = 0.0
-        for master, *_ in self.design.components.values():
+        spares = 0.0
+        for name, (master, *_) in self.design.components.items():
             if master.startswith(("FILLER", "DECAP")):
                 continue
             if master == "demod_lane":
-                placed += self.plan["lane_area_um2"]
+                placed += self.plan["lane_area_um2"] + self.lane_spares
                 continue
             width, height = self.sizes.get(master, (0.0, 0.0))
             placed += width * height
+            if SPARE.match(name):
+                spares += width * height
 
+        # Logic is held to the level limit and spares to their own share on top, because spares add no routing
+        # beyond their tie stubs and scan links.
+        planned_spares = spare_area(self.values, self.sizes)
         if self.level == "demod_lane":
+            level_area = core_area
             sized_pct = 100 * float(self.values["LANE_PLACED_AREA"]) / core_area
-            placed_pct = 100 * placed / core_area
-            self.notes.append(f"utilization: {sized_pct:.1f}% as sized, {placed_pct:.1f}% placed")
+            placed_pct = 100 * (placed - spares) / core_area
+            self.notes.append(f"utilization: logic {sized_pct:.1f}% as sized, {placed_pct:.1f}% placed, "
+                              f"spares {100 * spares / core_area:.2f}% on top")
             levels = {"sized for": sized_pct, "placed": placed_pct}
         else:
             hub = self.plan["hub"]
             hub_area = (hub[2] - hub[0]) * (hub[3] - hub[1])
-            lanes = 2 * self.plan["lane_area_um2"]
-            sized_pct = 100 * (lanes + self.plan["hub_area_um2"]) / core_area
+            level_area = hub_area
+            lanes = 2 * (self.plan["lane_area_um2"] + self.lane_spares)
+            sized_pct = 100 * (lanes + self.plan["hub_area_um2"] + planned_spares) / core_area
             placed_pct = 100 * placed / core_area
             hub_sized = 100 * self.plan["hub_area_um2"] / hub_area
-            hub_placed = 100 * (placed - lanes) / hub_area
-            self.notes.append(f"utilization: flattened {sized_pct:.1f}% as sized, {placed_pct:.1f}% placed; hub "
-                              f"{hub_sized:.1f}% as sized, {hub_placed:.1f}% placed")
+            hub_placed = 100 * (placed - lanes - spares) / hub_area
+            self.notes.append(f"utilization: flattened {sized_pct:.1f}% as sized, {placed_pct:.1f}% placed with "
+                              f"spares; hub logic {hub_sized:.1f}% as sized, {hub_placed:.1f}% placed, spares "
+                              f"{100 * spares / hub_area:.2f}% on top")
             levels = {"sized for": hub_sized, "placed": hub_placed}
+        share_max = float(self.values["SPARE_SHARE_MAX"])
+        if share_max > SPARE_SHARE_PCT:
+            self.miss(f"spares: the settings allow {share_max}% of a core, over {SPARE_SHARE_PCT}%")
+        for what, area in (("planned", planned_spares), ("placed", spares)):
+            share = 100 * area / level_area
+            if share > SPARE_SHARE_PCT:
+                self.miss(f"spares: {area:.1f} um2 {what}, {share:.2f}% of the level's core, over {SPARE_SHARE_PCT}%")
+        if abs(spares - planned_spares) > 0.01:
+            self.miss(f"spares: {spares:.2f} um2 placed against {planned_spares:.2f} um2 planned")
             for what, pct in (("as sized", sized_pct), ("placed", placed_pct)):
                 if abs(pct - goal) > tolerance:
                     self.miss(f"utilization: flattened {pct:.1f}% {what}, goal {goal} +- {tolerance}%")
@@ -418,12 +452,17 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("plan")
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--lane-settings", default=str(Path(__file__).resolve().parent / "settings/demod_lane.tcl"),
+                        help="the lane's settings, whose spares count in the flattened figure")
     args = parser.parse_args()
     values = settings.read(args.settings)
     level = values["DESIGN_NAME"]
     lefs = floorplan.platform_lefs() + [Path(path) for path in args.lef]
+    sizes = floorplan.read_lef_sizes(lefs)
     checker = Checker(level, values, Def(args.def_file), json.loads(Path(args.plan).read_text()),
-                      floorplan.read_lef_sizes(lefs), read_lef_pins(lefs))
+                      sizes, read_lef_pins(lefs))
+    if level == "demod":
+        checker.lane_spares = spare_area(settings.read(args.lane_settings), sizes)
     sys.exit(0 if checker.run() else 1)
 
 

@@ -65,6 +65,28 @@ set TAP_CELL_NAME TAPCELL_ASAP7_75t_R
 set TAP_DISTANCE 25
 set TAP_RULE_UM 30
 
+# spare islands
+# Every point of the core lies within 20 um of an island (19.2 by 22.3 um pitch). The mix covers what the trial
+# ECOs need once synthesized to it, and a metal-only change can add no tie cell, so each island has its own.
+set SPARE_AREA core
+set SPARE_COLUMNS {0.0833 0.25 0.4167 0.5833 0.75 0.9167}
+set SPARE_ROWS 6
+set SPARE_MIX {
+    nand NAND2x1_ASAP7_75t_R 2
+    nor  NOR2x1_ASAP7_75t_R  2
+    aoi  AOI22x1_ASAP7_75t_R 1
+    oai  OAI22x1_ASAP7_75t_R 1
+    xor  XOR2x2_ASAP7_75t_R  1
+    inv  INVx1_ASAP7_75t_R   2
+    buf  BUFx2_ASAP7_75t_R   2
+    flop SDFHx1_ASAP7_75t_R  1
+}
+set SPARE_TIE_HIGH TIEHIx1_ASAP7_75t_R
+set SPARE_TIE_LOW TIELOx1_ASAP7_75t_R
+set SPARE_CLOCK_PORT core_clk
+set SPARE_REACH 20
+set SPARE_SHARE_MAX 0.5
+
 # scan
 set SCAN_FLOP_MAP {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set SCAN_CHAINS {core_clk 16 0}
