@@ -174,13 +174,13 @@ sources.VSS = [
     ["M9", 216.636, 98.950], ["M9", 216.636, 101.450], ["M9", 216.636, 103.950], ["M9", 216.636, 106.450],
 ]
 
-# The SoC's floorplan takes the slice's smaller outline with the same ports and their order on the same edges.
+# The SoC's floorplan, bumps and pin order stay as release 1.3's while the hub takes its spare islands.
 [frozen]
-start = "build/start12/build/pnr/demod/12_final.def"
-keep = ["ports", "pin_order"]
-reason = "release 1.3 lays the top out again at the outline that 52% flattened utilization gives, with the same ports and pin order; the start is release 1.2's top, built at its commit"
+start = "build/start13/build/pnr/demod/12_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.4 lays the top out again with spare islands in the hub at release 1.3's outline, ports and pins; the start is release 1.3's top, built at its commit"
 
-# release 1.3 against release 1.2 (41,888 um2, 63.62 mW, +94.0 ps setup, +8.7 ps hold), lanes at their own figure
+# release 1.4 against release 1.3 (39,424 um2, 64.03 mW, +111.8 ps setup, +6.0 ps hold), lanes at their own figure
 [[goal]]
 figure = "die_area_um2"
 max = 39500

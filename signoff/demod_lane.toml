@@ -57,13 +57,14 @@ reason = "the scan chains are stitched in layout; the RTL ties scan_out low and 
 macro_mw.fakeregfile_128x64 = 0.6
 macro_mw.fakeregfile_64x64 = 0.7
 
-# The slice takes a smaller outline at the same function, so the lane keeps its ports and their order.
+# Spare islands join the base layers at the same outline and function, so the lane keeps its ports, pin shapes,
+# pin order and outline.
 [frozen]
-start = "build/start12/build/pnr/demod_lane/13_final.def"
-keep = ["ports", "pin_order"]
-reason = "release 1.3 lays the lane out again at the outline that 52% flattened utilization gives, with the same ports and pin order; the start is release 1.2's lane, built at its commit"
+start = "build/start13/build/pnr/demod_lane/13_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.4 lays the lane out again with spare islands at release 1.3's outline, ports and pins; the start is release 1.3's lane, built at its commit"
 
-# release 1.3 against release 1.2 (30.19 mW, 6,868 um2, +39.5 ps setup, +10.2 ps hold)
+# release 1.4 against release 1.3 (30.35 mW, 6,896 um2, +39.5 ps setup, +8.5 ps hold)
 [[goal]]
 figure = "power_mw"
 max = 30.5
