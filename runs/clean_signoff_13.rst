@@ -32,7 +32,7 @@ paths report::
 The report times each level's sign-off netlist and parasitics again to list the worst paths, and fails
 unless it reproduces sign-off's worst slack within 1 ps. At the top's worst setup path (``u_regs.l1_reset_done``
 to ``scan_out[16]``) the output budget counts from a reference register behind a clock gate
-(``u_regs.agc_target[89]``). The timer that the report ran (laypnr's) took that register's clock arrival
+(``u_regs.agc_target[89]``). The timer that the report ran (the layout tool's) took that register's clock arrival
 early for the setup check, 1.350 ns, where sign-off's own timer takes it late, 1.410 ns, so the report read
 86.4 ps against 111.8 ps. The report now runs on sign-off's timer (commit 1f42562) and, on this run's
 outputs, agrees with sign-off in every mode and corner at both levels (runs/worst_paths.rst). The release
