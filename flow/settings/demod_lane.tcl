@@ -105,6 +105,9 @@ set CLOCK_GATE_SIZES {4 ICGx1_ASAP7_75t_R 16 ICGx2_ASAP7_75t_R 1000000 ICGx4_ASA
 set CLOCK_INSERTION_SS {232 285}
 set CLOCK_INSERTION_FF {143 180}
 set HOLD_MARGIN 11
+# write clock less the mean clock of its launching registers (ps), so the register files' 50 ps hold takes few buffers
+set WRITE_CLOCK_OFFSET_SS {-20 0}
+set WRITE_CLOCK_OFFSET_FF {-14 -8}
 
 # routing
 set MACRO_PIN_COVER_LAYER M5
