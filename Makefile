@@ -363,11 +363,14 @@ CHECK_STEPS := check-scan-shift check-four-state check-lane1-unknown check-upf c
 
 .PHONY: checks checks-placed $(CHECK_STEPS) check-four-state-single-write
 
-# the lane's hold buffers by the end points they serve and the gates that clock them
+# The lane's hold buffers by the end points they serve and the gates that clock them, and the write clocks
+# against their window as the tree stage of the same layout timed them. HOLD_BUFFERS_DEF can name the
+# routed DEF before sign-off has run.
+HOLD_BUFFERS_DEF ?= $(CHECK_LANE)/layout/final.def
 report-hold-buffers:
 	mkdir -p $(CHECKS)
-	python3 checks/hold_buffers.py $(CHECK_LANE)/layout/final.def > $(CHECKS)/hold_buffers.txt; \
-		status=$$?; cat $(CHECKS)/hold_buffers.txt; exit $$status
+	python3 checks/hold_buffers.py $(HOLD_BUFFERS_DEF) --tree-report $(LANE_PNR)/reports/cts.rpt \
+		> $(CHECKS)/hold_buffers.txt; status=$$?; cat $(CHECKS)/hold_buffers.txt; exit $$status
 
 # the lane's clock insertion against the range that the top is balanced to
 check-lane-clock:
