@@ -106,7 +106,7 @@ set CLOCK_INSERTION_SS {232 285}
 set CLOCK_INSERTION_FF {143 180}
 set HOLD_MARGIN 11
 # write clock less the mean clock of its launching registers (ps), so the register files' 50 ps hold takes few buffers
-set WRITE_CLOCK_OFFSET_SS {-20 0}
+set WRITE_CLOCK_OFFSET_SS {-18 0}
 set WRITE_CLOCK_OFFSET_FF {-14 -8}
 
 # routing
