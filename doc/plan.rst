@@ -1940,9 +1940,11 @@ buffers with a ``BUFx16f`` root. The macros have no tree of their own. Each
 macro port clock leaves an ICG in ``demod_sram_1r1w``, whose ``CLK`` pin is
 a sink of the register tree, and the tree builder balances the branch behind
 each gate against the flops, so the ten macro clock pins arrive within the
-spread of the register clock pins at both corners. The tree is built with a
-skew limit of 30 ps, which is the distance from the mean arrival that the
-sign-off allows a port register on ASAP7. Clock wires are estimated as M5
+spread of the register clock pins at both corners. The five write clocks
+are then set ahead of their launching registers (see the hold buffers
+below). The tree is built with a skew limit of 30 ps, which is the
+distance from the mean arrival that the sign-off allows a port register on
+ASAP7. Clock wires are estimated as M5
 (19 ohm per um), because the platform's default of 51 ohm per um makes the
 tree deeper than it is once routed.
 
@@ -2035,6 +2037,38 @@ launching and capturing clock. A count over 1,350 is answered at the gates
 that carry most of it: a gate placed away from its bank, a gated subtree
 whose latency differs from the free tree's at the same level, or scan
 links that leave a gate's bank.
+
+The hold buffers at the register files' inputs are set by the write
+clocks. A write input needs 50 ps of hold, plus the 10 ps of uncertainty
+and the 11 ps repair margin, against a launching flop with about 42 ps of
+clock-to-output at FF and one to three gates of write logic. With the
+write clock at the mean of its launching registers, the median write input
+of the five register files had 19 to 37 ps of hold slack at FF before
+repair. The repair buffers every input under 20 ps and about half of those
+between 20 and 25 ps, because it keeps slack in hand past the margin.
+
+Each write clock is therefore set ahead of the mean clock of the registers
+that launch its write inputs, by 8 to 14 ps at FF and by 0 to 18 ps at SS,
+as the tree stage times them (``WRITE_CLOCK_OFFSET_FF`` and
+``WRITE_CLOCK_OFFSET_SS``). The middle of the fast window, 11 ps, brings
+the median input of ``u_eq_line``, whose write paths are the shortest, to
+about 30 ps. The early edges lie about where the matched filter's write
+clock reaches the low end of the insertion range, because its launching
+registers are clocked about 3 ps (FF) and 7 ps (SS) before the lane's mean
+and the tree stage reads arrivals about 10% later than the extracted
+layout. Hold at SS is not at stake, since the write inputs keep 29 ps or
+more there before repair. On the release 1.3 placement each picosecond of
+lead removed 12 to 20 buffers at the tree stage: 290 buffers with the
+write clocks between 8 ps ahead of and 5 ps behind the mean at FF, 96 with
+them 10 to 12 ps ahead.
+
+After the tree is built, each write gate is tried on its leaf net and on
+the net above it, with each gate size of ``CLOCK_GATE_SIZES`` and each
+tree buffer behind it, and keeps the combination nearest the middle of the
+fast window that meets both windows. The gates and their buffers are then
+kept from the repairs, and the stage fails if a write clock is outside its
+window after repair. The read clocks are left as built, since their eight
+address and enable inputs took 8 of the 324 buffers in release 1.3.
 
 Signals are routed on M2 to M5, and the clock on the same layers. Global
 routing must end without overflow, and it is repeated after the repair on
