@@ -2172,6 +2172,102 @@ neighbours. No decap cell is used, because fill is placed after routing.
 The GDS is the final DEF streamed with each cell and the lane taken from
 its own GDS.
 
+Spare cells
+-----------
+
+Both levels carry spare islands in their base layers, so that a late
+functional fix can be made in the metal and via masks alone. An island is
+two rows high and 3.0 um wide, and every island holds the same mix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+   * - nand
+     - ``NAND2x1_ASAP7_75t_R``
+     - 2
+   * - nor
+     - ``NOR2x1_ASAP7_75t_R``
+     - 2
+   * - aoi
+     - ``AOI22x1_ASAP7_75t_R``
+     - 1
+   * - oai
+     - ``OAI22x1_ASAP7_75t_R``
+     - 1
+   * - xor
+     - ``XOR2x2_ASAP7_75t_R``
+     - 1
+   * - inv
+     - ``INVx1_ASAP7_75t_R``
+     - 2
+   * - buf
+     - ``BUFx2_ASAP7_75t_R``
+     - 2
+   * - flop
+     - ``SDFHx1_ASAP7_75t_R``
+     - 1
+   * - tiehi, tielo
+     - ``TIEHIx1_ASAP7_75t_R``, ``TIELOx1_ASAP7_75t_R``
+     - 1 each
+
+Each island carries its own tie cells, because a metal-only change can add
+none. Inverter and buffer inputs are tied high, the other logic inputs low,
+and the outputs are left open. The tie nets are marked as not to be
+touched, because repair would otherwise give each tied input a tie cell of
+its own. The spare flop is the design's own scan flop. Its data input is
+tied low, its scan enable is on ``scan_en`` and its clock on the root of
+the free tree, so the tree builder makes it a leaf like any other register
+and the stitching stage puts it into a chain of its domain. An ECO that
+uses it rewires only the data input, and the flop stays scanned.
+
+The islands are instances ``spareNN_<kind><k>`` with tie nets
+``spareNN_hi`` and ``spareNN_lo``. They are placed and fixed after the taps
+and before global placement (``flow/spares.tcl``), at the free pair of rows
+nearest each grid point:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid
+     - Islands
+     - Cells
+     - Area
+   * - Lane
+     - 6 x 6 over the core, pitch 19.2 x 22.3 um
+     - 36
+     - 504
+     - 53.5 um2, 0.35 % of the core
+   * - Hub
+     - columns at a quarter and three quarters of the strip, 6 rows
+     - 12
+     - 168
+     - 17.8 um2, 0.32 % of the strip
+
+Lane 1's spares are the lane's own, so they sit on ``VDD_L1`` with the
+logic they would fix. Hub islands lie between the ADC fences and outside
+``PD_L1``. With these pitches every point of a level's core lies within
+14.7 um of an island (20 um allowed). The spares come to about 1 % of each
+level's cells and count in every cell, area and power figure, and in the
+flattened utilization. The per-level limit of 54 % is a routability rule
+for the logic, so the floorplan check holds each level's logic to 54 % and
+its spares to at most 0.5 % of its core on top. Spares add no routing
+beyond their tie stubs and scan links.
+
+The sign-off command's ``equiv`` and ``rtl`` checks compare the registers
+of the reference (the synthesized netlist or the RTL) with their matches in
+the final netlist, in functional mode with ``scan_en`` held low. A spare
+flop has no match and is not compared. Its output reaches only the next
+scan input, which is unread in that mode, so it lies outside every compare
+point's cone, and the tied gates drive nothing. Both checks passed on the
+first spared lane and top with every real register matched (7,742 of
+7,742 lane registers' clocks and resets), so the configurations need no
+entry for the spares. After an ECO that uses a spare flop, the flop is the
+match of the patch's new register.
+
 Power intent
 ------------
 
