@@ -358,7 +358,7 @@ CHECKS_FROM ?= $(BUILD)/signoff
 CHECK_LANE = $(CHECKS_FROM)/demod_lane
 CHECK_TOP = $(CHECKS_FROM)/demod
 CHECK_UPF ?= power/demod.upf
-CHECK_STEPS := check-scan-shift check-four-state check-lane1-unknown check-upf check-flat-timing check-lane-clock \
+CHECK_STEPS := check-scan-shift check-four-state check-lane1-unknown check-upf check-flat-timing check-clock-balance check-lane-clock \
 	check-targets report-clamp-paths report-worst-paths report-hold-buffers
 
 .PHONY: checks checks-placed $(CHECK_STEPS) check-four-state-single-write
@@ -398,6 +398,11 @@ check-upf:
 check-flat-timing:
 	python3 checks/flat_timing.py --lane $(CHECK_LANE) --top $(CHECK_TOP) --work $(CHECKS)/flat_timing \
 		--timer '$(TIMER)' --setup-goal 20
+
+# The lanes' flops must be clocked within 15 ps of the hub's on average, at SS and at FF.
+check-clock-balance:
+	python3 checks/clock_balance.py --lane $(CHECK_LANE) --top $(CHECK_TOP) --work $(CHECKS)/clock_balance \
+		--timer '$(TIMER)' --limit 15
 
 # The clock arrivals at the port registers come from the flat timing run.
 check-targets:
