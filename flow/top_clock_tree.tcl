@@ -37,17 +37,51 @@ detailed_placement
 
 size_clock_gates
 
-# The lanes' clock pins are sinks like the hub's flops. The tree builder reads each lane's insertion delay
-# from the max_clock_tree_path arc of its timing view, so the lane pins are reached that much earlier.
+# The lanes' clock branch is kept off the clock net while the tree is built, so that the tree builder
+# balances the hub's registers alone. With the lanes as sinks it balanced them at SS only, from the max clock
+# tree path of their views, and the lanes ran 23 ps behind the hub at FF.
+set clock_net [$block findNet core_clk]
+set lane_iterms [lmap pin $LANE_BRANCH_PINS {$block findITerm $pin}]
+foreach iterm $lane_iterms {
+    $iterm disconnect
+}
 set_wire_rc -clock -layer $CTS_CLOCK_LAYER
 clock_tree_synthesis -root_buf $CTS_ROOT_BUFFER -buf_list $CTS_BUFFERS \
     -sink_clustering_size $CTS_CLUSTER_SIZE -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER
-set_propagated_clock [all_clocks]
-detailed_placement
+
+# lanes' branch from the clock port, with a buffer beside lane 1's gate to drive the way to its lane
+set hub_pins [lmap iterm [$clock_net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+foreach iterm $lane_iterms {
+    $iterm connect $clock_net
+}
+set lane_buffer [insert_buffer -buffer_cell $LANE_CLOCK_BUFFER -load_pins [get_pins $LANE_BRANCH_PINS] \
+    -buffer_name lane_clock -net_name lane_clock]
+set micron [$block getDbUnitsPerMicron]
+foreach pin $LANE_CLOCK_PINS {
+    if {$pin ni $LANE_BRANCH_PINS} {
+        set gate [[[$block findITerm $pin] getNet] getFirstOutput]
+        set location [lmap value [[$gate getInst] getLocation] {expr {double($value) / $micron}}]
+        insert_buffer -buffer_cell $LANE_CLOCK_BUFFER -load_pins [get_pins $pin] -location $location \
+            -buffer_name lane_clock -net_name lane_clock
+    }
+}
 
 # Port delays are read again, now from the tree's mean arrival. This also sources the platform's wire
 # values, so the clock wire estimate is set once more.
 set ::clock_tree_built 1
+apply_constraints
+set_wire_rc -clock -layer $CTS_CLOCK_LAYER
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# lanes against each other, then against the hub, at both corners
+lassign $LANE_CLOCK_PINS lane0 lane1
+lassign [balance_branches [list pin_offsets $lane1 $lane0] $lane1 $lane0] added offsets
+puts "flow: lane 1 minus lane 0 [dict map {corner value} $offsets {format %.1f $value}] ps with $added delay buffers"
+puts "flow: lanes minus hub [dict map {corner value} [lane_clock_offsets] {format %.1f $value}] ps before balancing"
+lassign [balance_branches lane_clock_offsets [list [get_full_name $lane_buffer]/A] $hub_pins] added offsets
+puts "flow: lanes minus hub [dict map {corner value} $offsets {format %.1f $value}] ps with $added delay buffers"
+detailed_placement
 apply_constraints
 set_wire_rc -clock -layer $CTS_CLOCK_LAYER
 set_propagated_clock [all_clocks]

@@ -118,13 +118,20 @@ set MAX_ROUTING_LAYER M7
 set CLOCK_PORTS {core_clk adc_clk}
 set PORT_BUFFER BUFx4_ASAP7_75t_R
 set CORNERS {SS FF}
-set CTS_ROOT_BUFFER BUFx16f_ASAP7_75t_R
-set CTS_BUFFERS {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+# SLVT clock buffers lose about as large a share of their delay from SS to FF as the lane's own tree does,
+# where RVT ones lose half of it.
+set CTS_ROOT_BUFFER BUFx16f_ASAP7_75t_SL
+set CTS_BUFFERS {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set CTS_CLUSTER_SIZE 24
 set CTS_CLUSTER_DIAMETER 30
 # clock gate cell by the most flops it drives
 set CLOCK_GATE_SIZES {4 ICGx1_ASAP7_75t_R 16 ICGx2_ASAP7_75t_R 1000000 ICGx4_ASAP7_75t_R}
 set CTS_CLOCK_LAYER M5
+# lanes' clock pins, the pins where their branch leaves the clock net, and the cells that balance it
+set LANE_CLOCK_PINS {u_lane0/core_clk u_lane1/core_clk}
+set LANE_BRANCH_PINS {u_lane0/core_clk u_lane1_clock_gate.u_icg/CLK}
+set LANE_CLOCK_BUFFER BUFx12f_ASAP7_75t_SL
+set CLOCK_DELAY_BUFFERS {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 set HOLD_MARGIN 11
 # hold time asked of the hub's core_clk outputs in repair (ps), against flat timing's later reference
 set FLAT_OUTPUT_HOLD 30
