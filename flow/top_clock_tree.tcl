@@ -85,7 +85,6 @@ detailed_placement
 apply_constraints
 set_wire_rc -clock -layer $CTS_CLOCK_LAYER
 set_propagated_clock [all_clocks]
-hold_outputs_for_flat_timing
 estimate_parasitics -placement
 report_to clock_tree.rpt {report_clock_latency}
 report_to clock_tree.rpt {report_clock_skew -setup}

@@ -31,23 +31,6 @@ proc report_corners {file} {
     report_to $file report_design_area
 }
 
-# At FF the lanes' registers are clocked about 33 ps after the hub's, because the tree is balanced at SS.
-# Flat timing takes the port budgets from the mean arrival of every register, the lanes' included, so the
-# hub's outputs in core_clk are repaired for hold as if the outside needed FLAT_OUTPUT_HOLD of hold time
-# (a negative minimum output delay).
-proc hold_outputs_for_flat_timing {} {
-    global FLAT_OUTPUT_HOLD
-    set adc_scan_out "scan_out\[[expr {[llength [get_ports {scan_out[*]}]] - 1}]\]"
-    set outputs {}
-    foreach port [get_ports -filter "direction == output" {s_axis_tready m_axis_* tdo scan_out*}] {
-        if {[get_full_name $port] ne $adc_scan_out} {
-            lappend outputs $port
-        }
-    }
-    set_output_delay {*}[at_mean_arrival core_clk] -min [expr {-$FLAT_OUTPUT_HOLD}] $outputs
-    puts "flow: [llength $outputs] outputs held for hold repair at $FLAT_OUTPUT_HOLD ps"
-}
-
 # A lane's mean clock insertion is taken midway between the min and max clock tree paths of its view, at the
 # slew that reaches its clock pin.
 proc lane_insertion {corner slew} {

@@ -1,7 +1,6 @@
 source [file join [file dirname [info script]] top_common.tcl]
 
 load_corners 10_clock_tree 1
-hold_outputs_for_flat_timing
 
 # global route, then repair on its wires
 set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $ROUTING_ADJUSTMENT

@@ -133,8 +133,6 @@ set LANE_BRANCH_PINS {u_lane0/core_clk u_lane1_clock_gate.u_icg/CLK}
 set LANE_CLOCK_BUFFER BUFx12f_ASAP7_75t_SL
 set CLOCK_DELAY_BUFFERS {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 set HOLD_MARGIN 11
-# hold time asked of the hub's core_clk outputs in repair (ps), against flat timing's later reference
-set FLAT_OUTPUT_HOLD 30
 
 # routing
 set MIN_CLOCK_ROUTING_LAYER M4
