@@ -2073,14 +2073,20 @@ Top
 ~~~
 
 The top builds one tree for each clock after detailed placement. The
-``core_clk`` tree starts at the north pin and reaches the hub's flops, the
-lane 1 clock gate ``u_lane1_clock_gate/u_icg``, the clock pin of
-``u_lane0`` and, behind the gate, that of ``u_lane1``. Each lane's timing
-view gives the insertion delay of the lane's own tree as the
-``max_clock_tree_path`` arc of ``core_clk``. The tree builder reaches each
-lane pin that much earlier than the hub's flops, so that the registers of
-both levels see the edge at about the same time. The ``adc_clk`` tree
-reaches the two pass-through strips and the ADC reset synchronizer.
+``core_clk`` tree starts at the north pin and reaches the hub's flops and
+clock gates. The lanes are not sinks of it. The clock pin of ``u_lane0``
+and the lane 1 clock gate ``u_lane1_clock_gate.u_icg`` are taken off the
+clock net while the tree is built, and are then driven from the clock port
+by a branch of their own, with a second buffer beside the gate to drive the
+way to ``u_lane1``. Delay buffers are then added one at a time ahead of
+the early branch, first between the two lanes and then between the lanes
+and the hub, for as long as the worse of the two corners improves. Each
+step takes the delay cell that brings that corner nearest. A lane's
+registers are taken to be clocked midway between the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of its view. On
+the release 1.3 lane this lies 5.2 ps before the mean of its flops at SS
+and 4.2 ps before it at FF. The ``adc_clk`` tree reaches the two
+pass-through strips and the ADC reset synchronizer.
 
 .. list-table::
    :header-rows: 1
@@ -2088,9 +2094,13 @@ reaches the two pass-through strips and the ADC reset synchronizer.
    * - Setting
      - Value
    * - Root buffer
-     - ``BUFx16f_ASAP7_75t_R``
+     - ``BUFx16f_ASAP7_75t_SL``
    * - Tree buffers
-     - ``BUFx4``, ``BUFx8`` and ``BUFx12f``, RVT
+     - ``BUFx4``, ``BUFx8`` and ``BUFx12f``, SLVT
+   * - Lanes' branch
+     - ``BUFx12f``, SLVT
+   * - Delay cells
+     - ``BUFx2`` and ``BUFx4``, SLVT
    * - Leaf clusters
      - at most 24 sinks within 30 um
    * - Clock wires
@@ -2109,19 +2119,51 @@ lanes are timed by their views, so the repair sees each boundary path up
 to the lane pin and the lane's own setup or clock-to-output arc behind
 it.
 
-The tree is balanced at SS. At FF the lanes' registers are clocked about
-33 ps after the hub's (release 1.3: hub mean 207.6 ps, lane mean 240.4 ps
-in flat timing), because the lane's tree and the hub's scale differently
-between the corners. The top's own timing takes its port budgets from the
-mean arrival of the registers it sees, the hub's, while flat timing takes
-them from every register's, the lanes' included, which is about 60 ps
-later than the hub's output registers at FF. The hub's ``core_clk``
-outputs (the output stream, ``s_axis_tready``, ``tdo`` and the core scan
-outputs) are therefore repaired for hold as if the outside needed 30 ps of
-hold time (``FLAT_OUTPUT_HOLD``, a minimum output delay of -30 ps in the
-repair only). The sign-off constraints keep their 0. The first release 1.3
-top, repaired without it, held +9.4 ps at FF alone and -6.9 ps at
-``scan_out[32]`` in flat timing.
+The lanes' flops must be clocked within 15 ps of the hub's on average, at
+SS and at FF. ``make check-clock-balance`` measures this on the sign-off
+parasitics of both levels over every flip-flop of ``core_clk``. Clock
+gates and the register files are left out, as in the mean arrival that the
+port budgets count from. The register files' clock pins sit within 0.5 ps
+of the lanes' flop mean. The balance matters because the top's own timing
+takes its port budgets from the hub's registers, while flat timing takes
+them from every register's, the lanes' included.
+
+Release 1.3 let the tree builder take the lanes' clock pins as sinks, and
+it balanced them at SS alone, from the ``max_clock_tree_path`` arc of the
+lane's view. Its tree was built of RVT buffers, which lose half of their
+delay from SS to FF, while the lane's own LVT tree with its wires loses
+37 %. The hub's branch was 345 ps of RVT cells at SS, so at FF the hub ran
+ahead, and the lanes' flops were clocked 22.9 ps after the hub's (3.8 ps
+before them at SS). The top repaired the hub's ``core_clk`` outputs for
+30 ps of outside hold to cover the later reference of flat timing. The
+hub's tree is now built of SLVT buffers, which lose about 40 % of their
+delay at FF, and the two branches are balanced at both corners, so the
+difference reads -5.9 ps at SS and -5.7 ps at FF. The outputs are
+repaired for the constraints' own minimum output delay of 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch, mean to the flops
+     - SS, release 1.3
+     - FF, release 1.3
+     - SS
+     - FF
+   * - Hub, cells and wires
+     - 344.7 + 35.2 ps
+     - 174.2 + 25.8 ps
+     - 323.8 + 45.3 ps
+     - 195.8 + 32.7 ps
+   * - Lanes, top's cells and wires
+     - 105.2 + 27.3 ps
+     - 52.8 + 17.2 ps
+     - 84.6 + 35.3 ps
+     - 48.5 + 21.2 ps
+   * - Lanes, lane's cells and wires
+     - 219.9 + 23.7 ps
+     - 128.1 + 24.7 ps
+     - 219.6 + 23.7 ps
+     - 128.4 + 24.7 ps
 
 Signals are routed on M2 to M7 and the clock nets on M4 to M7, with a
 quarter of each layer's capacity held back in global routing. Only M6 and
@@ -2230,11 +2272,15 @@ an input is missing or cannot be read.
    * - Timing across the levels
      - ``make check-flat-timing``
      - No negative setup or hold slack in any mode at any corner.
+   * - Clock balance of the levels
+     - ``make check-clock-balance``
+     - The lanes' and the hub's mean flop clock arrival agree at SS and FF
+       as `Clock tree and routing`_ gives.
    * - Vt mix, utilization, port clocks, IR drop
      - ``make check-targets``
      - The figures below.
 
-``make checks`` runs all six and fails if one fails. ``make signoff``
+``make checks`` runs all seven and fails if one fails. ``make signoff``
 builds both levels to GDS, runs the sign-off on the lane and then on the
 top, and then runs the checks. Until the routed levels exist,
 ``make checks-placed`` writes the same inputs from the placed databases

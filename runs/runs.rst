@@ -298,3 +298,12 @@ and extracted wires.
      - 0
      - 0
      - 39,424 (die)
+   * - top clock tree at both corners (runs/top_clock_14.rst)
+     - ``demod``
+     - GDS on the 1.3 lane; sign-off parasitics, slack, power and clocks only; clock balance -5.9 and -5.7 ps, flat timing +46.8 and +7.6 ps
+     - +68.6
+     - 0
+     - +11.7 (FF)
+     - 0
+     - not run
+     - 39,424 (die)
