@@ -90,7 +90,8 @@ proc pin_offsets {late early} {
     global CORNERS
     set offsets {}
     foreach corner [string tolower $CORNERS] {
-        dict set offsets $corner [expr {[clock_arrival [get_pins $late] $corner] - [clock_arrival [get_pins $early] $corner]}]
+        set lead [expr {[clock_arrival [get_pins $late] $corner] - [clock_arrival [get_pins $early] $corner]}]
+        dict set offsets $corner $lead
     }
     return $offsets
 }
