@@ -192,7 +192,9 @@ Open
 
 - The top's worst setup at SS fell from +111.8 to +68.6 ps, on the paths
   from ``m_axis_tready`` into ``u_output_merge.out_beat``, which read
-  +116.0 ps in release 1.3.
+  +116.0 ps in release 1.3. Their data path grew from 245 to 302 ps: hold
+  repair put a buffer on it, and its first ``OR2`` is RVT where it was
+  SLVT.
 - Hold repair on the global routes added 535 buffers against 300 in
   release 1.3, so the top holds 84 more in all.
 - Not run: a whole sign-off of the top (drc, lvs, ir, equivalence, rtl,
