@@ -112,7 +112,10 @@ log:
    flow: lanes minus hub ss 4.8 ff 2.5 ps with 9 delay buffers
 
 The nine delay buffers (``BUFx4`` SLVT) stand between the clock port and
-the hub's root. With the balance at both corners the outputs no longer need
+the hub's root. The stage's estimate (+4.8 and +2.5 ps) and sign-off's
+figure (-5.9 and -5.7 ps) differ by about 10 ps at both corners, because
+the hub's tree reads later once routed and extracted. Release 1.3 moved by
+6 ps the same way. With the balance at both corners the outputs no longer need
 the extra 30 ps of hold in repair, so ``FLAT_OUTPUT_HOLD`` was removed.
 Layout A below kept it and layout B did without it.
 
