@@ -2085,8 +2085,9 @@ step takes the delay cell that brings that corner nearest. A lane's
 registers are taken to be clocked midway between the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of its view, at
 the slew that reaches its clock pin. On the release 1.3 lane this lies 2.3
-ps after the mean of its flops at SS and 1.7 ps after it at FF. The ``adc_clk`` tree reaches the two
-pass-through strips and the ADC reset synchronizer.
+ps after the mean of its flops at SS and 1.7 ps after it at FF. The
+``adc_clk`` tree reaches the two pass-through strips and the ADC reset
+synchronizer.
 
 .. list-table::
    :header-rows: 1
