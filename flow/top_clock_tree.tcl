@@ -82,6 +82,8 @@ puts "flow: lanes minus hub [dict map {corner value} [lane_clock_offsets] {forma
 lassign [balance_branches lane_clock_offsets [list [get_full_name $lane_buffer]/A] $hub_pins] added offsets
 puts "flow: lanes minus hub [dict map {corner value} $offsets {format %.1f $value}] ps with $added delay buffers"
 detailed_placement
+
+# port delays again, from the balanced tree
 apply_constraints
 set_wire_rc -clock -layer $CTS_CLOCK_LAYER
 set_propagated_clock [all_clocks]
