@@ -67,11 +67,16 @@ $(HANDOFF)/demod.gds: $(HANDOFF_WORK)/demod_pins.def flow/merge_gds.py
 	tail -1 $(HANDOFF_WORK)/merge_gds.log
 
 # models in the layout tool, constraints in OpenSTA, one session for each mode and corner
+# The timer's model goes to the work folder, and its hold arcs lose the input wire delays on the way out.
 define handoff_views
 $(HANDOFF)/$(call handoff_model_name,$(1),$(2)): $(HANDOFF_WORK)/inputs.sha flow/handoff_model.tcl \
-		flow/handoff_common.tcl
+		flow/handoff_common.tcl flow/hold_arcs.py
+	@mkdir -p $(HANDOFF_WORK)/models
 	$$(call handoff_session,$$(PNR),handoff_model,model_$(1)_$(2),\
-		HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_OUT=$$@)
+		HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_OUT=$(HANDOFF_WORK)/models/$$(@F) \
+		HANDOFF_WIRES=$(HANDOFF_WORK)/models/wires_$(1)_$(2).tsv)
+	python3 flow/hold_arcs.py --model $(HANDOFF_WORK)/models/$$(@F) \
+		--wires $(HANDOFF_WORK)/models/wires_$(1)_$(2).tsv --out $$@
 
 $(HANDOFF)/demod_$(1)_$(call handoff_lower,$(2)).sdc: $(HANDOFF_WORK)/inputs.sha flow/handoff_sdc.tcl \
 		flow/handoff_common.tcl
