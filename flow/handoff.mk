@@ -133,6 +133,7 @@ check-views:
 	echo "== gds"; $(HANDOFF_PYTHON) checks/view_gds.py --gds $(HANDOFF)/demod.gds \
 		--signed-off $(HANDOFF_TOP_GDS) || failed="$$failed gds"; \
 	echo "== timing"; python3 checks/view_timing.py --handoff $(HANDOFF) --top $(HANDOFF_SIGNOFF)/demod \
-		--lane-views $(HANDOFF_LANE) --modes $(HANDOFF_MODES) --work $(BUILD)/handoff/check --timer '$(OPENROAD)' \
+		--lane-views $(HANDOFF_LANE) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) \
+		--work $(BUILD)/handoff/check --timer '$(OPENROAD)' \
 		|| failed="$$failed timing"; \
 	if [ -n "$$failed" ]; then echo "check-views failed:$$failed"; exit 1; fi; echo "check-views: all passed"
