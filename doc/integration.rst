@@ -133,17 +133,21 @@ only, because a session with several corners gives every model the slow
 clock-to-output. The session reads the top's final netlist, the lane's own
 Liberty views at that corner and the top's SPEF, with the mode's
 constraints less ``set_driving_cell``. The SoC's timer therefore adds the
-real driver of every input once. Paths inside a lane are timed through its
-view. Flat timing of both netlists with the parasitics of both levels gave
-setup +47.6 ps at SS and hold +6.0 ps at FF in release 1.3.
+real driver of every input once. Each input pin carries the capacitance of
+its whole port net, so the SoC's driver already charges the wire to the
+first cell. The hold arcs leave out the delay of that wire, as the layout's
+timer gives it from an ideal ramp at the pin, because it would otherwise be
+counted twice and read optimistic for hold. The setup arcs keep it, which is
+pessimistic for setup. Paths inside a lane are timed through its view. Flat
+timing of both netlists with the parasitics of both levels gave setup +47.6
+ps at SS and hold +6.0 ps at FF in release 1.3.
 
 ``make check-views`` times each model in a wrapper with its constraints and
-compares every port's worst slack with the top's own timing. In release
-1.3 the models read between 17.7 ps less and 11.1 ps more slack than the
-top at SS and FF in every mode. Two ADC inputs, ``adc_in_data[177]`` and
-``adc_in_data[181]``, read 11.1 and 10.5 ps more hold slack at SS than
-flat timing (75.6 and 64.5 ps flat), over the check's 10 ps allowance, so
-that check failed (runs/clean_signoff_13.rst).
+compares every port's worst slack with the top's own timing at SS, TT and
+FF. A model may read at most 10 ps more and 30 ps less slack than the top.
+The release 1.3 models read between 17.7 ps less and 2.5 ps more slack in
+every mode and corner, and no input reads more hold slack than flat timing
+(runs/handoff_views_14.rst).
 
 Supplies and bumps
 ------------------
