@@ -192,20 +192,95 @@ came out byte for byte the same. Reading the SPEF for early timing without
 its couplings made the two ports 40.7 and 46.3 ps pessimistic and
 ``adc_out_data[84]`` 57.2 ps, outside the 30 ps limit. The other model
 writer, in the open timer, read up to 133.6 ps more hold slack than flat
-timing at ``scan_out[16]``. Nothing in the flow was changed, and
-``make check-views`` still fails on the release outputs.
+timing at ``scan_out[16]``. The layout could take the coupling away
+(``adc_in_data[177]`` on its own M6 track, or the first buffer at the
+pin), but the double count would stay at every port with a long input wire.
 
-The layout must change. Either ``adc_in_data[177]`` is routed on its own
-M6 track at y = 13.072 um, as its neighbours are, or the ADC inputs get
-their first buffer at the pin, which would also take the 2.5 ps off every
-other ADC input. Without the coupling, flat hold at FF falls from 36.0 to
-8.2 ps at 177 and from 33.2 to 4.2 ps at 181, so hold at those two
-registers must be checked again after the change.
+Fix
+---
+
+The model session now also times, for each data input and each clock, the
+wire from the pin to the first cell of the input's worst hold path, with the
+same ideal ramps at the pin as the model. ``flow/hold_arcs.py`` adds that
+delay to the input's hold constraint tables on the way into the hand-off
+folder and leaves the setup arcs and every other line as the timer wrote
+them. The setup arcs keep the longer data path, which is pessimistic for
+setup.
+
+The delay on the path that sets an arc is the one counted twice. Each of the
+276 data inputs has exactly one load on its port net, so every path of an
+arc runs through the same wire, and a net with several loads would take the
+wire of its worst hold path rather than the nearest load. The wire delay
+is taken per entry of the data transition axis, although the timer gives
+the same value for every ramp (18.69 ps at ``adc_in_data[177]`` at SS, from
+0 to 640 ps). It is 18.3 to 18.8 ps at the two coupled ports, at most
+11.1 ps at the other inputs and about 0.1 ps at the AXI inputs, whose port
+buffers sit at the pin. The step fails when an arc has no measured wire,
+when a measured wire has no arc, or when a table runs past the timed ramps.
+
+For 177 at SS the model's data path is now 7.1 ps shorter than flat
+timing's and the model reads 7.6 ps pessimistic. Most of that is the
+driver, which takes 33.66 ps into the lumped load and 44.74 ps into the
+routed net.
+
+.. list-table:: Hold of the inputs, model minus flat, worst over the three modes (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Most optimistic, before
+     - Most optimistic, after
+     - Most pessimistic, before
+     - Most pessimistic, after
+     - ``adc_in_data[177]``, before and after
+     - ``adc_in_data[181]``, before and after
+   * - SS
+     - +11.13
+     - -0.36
+     - -11.68
+     - -11.72
+     - +11.13, -7.56
+     - +10.47, -7.86
+   * - TT
+     - +9.03
+     - -0.19
+     - -8.68
+     - -9.86
+     - +9.03, -9.69
+     - +8.50, -9.86
+   * - FF
+     - +6.96
+     - -0.21
+     - -6.67
+     - -11.82
+     - +6.96, -11.82
+     - +6.71, -11.70
+
+The TT figures before are those of the comparison by hand. Setup at the
+inputs (-17.71 to +2.34 ps) and both checks at the outputs (-4.01 to
++2.48 ps) are unchanged. ``make handoff`` remade the nine models, the
+README and the manifest in 58 seconds, and ``make check-views`` then took
+16.4 minutes for three corners::
+
+   func       FF     hold   input        268    -11.8     -0.2  adc_in_data[177] (36.0 flat, 24.2 model)
+   largest difference: -17.7 ps, s_axis_tvalid setup in func at SS
+   view_timing: PASS
+   check-views: all passed
+
+The two targets were run as two make calls. In one call with ``-j 4`` the
+check, which has no prerequisites, would start beside the hand-off and time
+the previous models.
+
+A copy of the SS model with both hold tables of ``adc_in_data[178]``
+lowered by 15 ps failed the check (``view_timing.py --model``)::
+
+   FAIL func SS adc_in_data[178] hold: model 38.7 ps against flat 27.5 ps
+   view_timing: FAIL
 
 Not covered
 -----------
 
-``make check-views`` compares SS and FF only, because ``flow/handoff.mk``
-passes no corners and the check defaults to those two. TT was compared by
-hand with the same models and passed at every port, with 9.0 ps at 177.
-The runs on scratch SPEF copies are diagnostics and no sign-off.
+The setup arcs were not changed, so the ADC inputs stay up to 12.8 ps
+pessimistic for setup at SS. Flat timing reads the input wire as 0.00 ps
+and counts it in the driver's delay, so the remaining hold pessimism of
+the ADC inputs follows the difference between the lumped and the routed
+driver delay, which this step does not model.
