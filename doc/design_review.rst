@@ -524,3 +524,82 @@ clean sign-off of release 1.3 (runs/clean_signoff_13.rst).
        against 1,350
      - passed: 1,319 (scan links 584, register data 409, macro inputs
        324, gate enables 2; 699 behind 102 gates) in the release run
+
+Release 1.4 review
+------------------
+
+Release 1.4 puts spare islands into both levels' base layers at release
+1.3's outline and adds a metal-only ECO stage. Rows DR-20 to DR-24 were
+raised on the release plan before the change. Results name the run that
+gave them: the island record is runs/spares_14.rst, the ECO trials are
+runs/eco_metal_trial.rst, and the release run is the clean sign-off of
+release 1.4 (runs/clean_signoff_14.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 27 8 26 22 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - DR-20
+     - The hub had no room for its spares under the 54 % per-level rule:
+       sized at 53.9 % of its 5,643.5 um2 strip, it had 6.4 um2 left for
+       islands of about 19 um2.
+     - serious
+     - The floorplan check holds each level's logic to 54 % and its
+       spares to at most 0.5 % of its core on top, because spares add no
+       routing beyond tie stubs and scan links. Spares count in the
+       flattened 52 +- 3 %. Reach is 20 um, with the hub's islands in two
+       columns at a quarter and three quarters of its width.
+     - the floorplan check at the release layout, and on a settings file
+       whose spares exceed 0.5 %
+     - passed: lane logic 51.8 % with spares 0.35 %, hub logic 50.2 %
+       with spares 0.32 %, flattened FLATTENED; nine rows of lane islands
+       (0.52 %) fail
+   * - DR-21
+     - Spare flops with a tied clock or scan enable break the scan
+       stages: the stitching stage stops on a clock group outside the
+       chains, and a tied scan enable loads the data input in shift.
+     - serious
+     - Spare flops are stitched like any other flop of their domain:
+       clock on the root of the free tree, scan enable on ``scan_en``,
+       data tied low. An ECO rewires only the data input.
+     - the scan shift check through every chain with the spares in the
+       flop totals
+     - passed: SCANSHIFT
+   * - DR-22
+     - The lane trial could never reach SIGNOFF PASS, because the locked
+       bench expects the old epoch word.
+     - serious
+     - The stage takes an RTL patch with its bench patch, both applied to
+       copies in the build folder; the ECO configuration runs the patched
+       bench and tb/ stays the locked bench.
+     - SIGNOFF PASS of the lane trial's ECO configuration
+     - ECO22
+   * - DR-23
+     - A whole-cone netlist difference needs more spares than lie within
+       reach: the cell-adding stage added 66 cells and removed 30 for the
+       one-bit trial on the 1.2 lane.
+     - serious
+     - Base nets proved equal to a net of the patched netlist are kept,
+       only the rest is synthesized to the island's functions and mapped,
+       the island mix is checked against both trials, and the stage stops
+       naming the spare kind it lacks.
+     - both trial ECOs, with spares used and nets rerouted in their
+       records
+     - ECO23
+   * - DR-24
+     - The ECO's routing layers and the frozen layer list were wrong: a
+       lane ECO on M6 or M7 collides with the top's ADC bus, and
+       ``layers`` names what must not change.
+     - serious
+     - Nets are rerouted on M2 to M5 in the lane and M2 to M7 in the hub;
+       ``layers`` names M6 to M9 (with their vias) in the lane and M8 and
+       M9 at the top.
+     - the trial ECOs' sign-off with those tables, and the top's routing
+       and design rule checks with the ECO lane's abstract
+     - ECO24
