@@ -468,15 +468,20 @@ $(EQUIV)/demod_lane_placed/passed: $(EQUIV)/demod_lane_placed/inputs.sha
 # hand-off views of demod
 include flow/handoff.mk
 
-# ECO on the routed lane
-# A functional change is a patch on rtl/ and tb/, applied to copies under $(ECO)/src. The lane built from
-# rtl/ by the rules above is the start. eco/trial/ holds a small change that shows the stage at work.
-ECO ?= $(BUILD)/eco
-ECO_RTL_PATCH ?= eco/trial/rtl.patch
-ECO_TB_PATCH ?=
+# ECO on the routed layouts
+# A functional change is a patch on rtl/ with the patch that its bench needs, both applied to copies under
+# $(ECO)/src, so that rtl/ and tb/ stay as they are. The layouts built from rtl/ by the rules above are the
+# start. eco/ holds the trial patches. LEVEL=top takes the change to the top, with the lanes as they are.
+LEVEL ?= lane
+ECO_LEVEL := $(if $(filter top,$(LEVEL)),demod,demod_lane)
+ECO_RTL_PATCH ?= eco/status_format/rtl.patch
+ECO_BENCH_PATCH ?= $(wildcard $(dir $(ECO_RTL_PATCH))bench.patch)
+ECO_NAME ?= $(notdir $(patsubst %/,%,$(dir $(ECO_RTL_PATCH))))
+ECO ?= $(BUILD)/eco/$(ECO_NAME)
 ECO_SRC := $(ECO)/src
-ECO_SYNTH := $(ECO)/synth/demod_lane
-ECO_EQUIV := $(ECO)/equiv/demod_lane
+ECO_SYNTH := $(ECO)/synth/$(ECO_LEVEL)
+ECO_EQUIV := $(ECO)/equiv/$(ECO_LEVEL)
+ECO_DIFF := $(ECO)/diff/$(ECO_LEVEL)
 ECO_PNR := $(ECO)/pnr/demod_lane
 
 # over this share of the lane's cells the patch stops, and the change goes back to a new layout
@@ -488,14 +493,15 @@ ECO_DENSITY ?= 0.6
 # off all signal wires and routes again.
 ECO_REROUTE ?= touched
 
-# lane files after the patch: new files join and deleted ones leave the list
+# level files after the patch: new files join and deleted ones leave the list
 eco_patch_files = $(shell test -f $(ECO_RTL_PATCH) && awk '/^--- /{old = $$2} \
 	/^\+\+\+ /{if (old == "/dev/null") print "+" substr($$2, 3); else if ($$2 == "/dev/null") print "-" substr(old, 3)}' \
 	$(ECO_RTL_PATCH))
 eco_files_in = $(sort $(filter-out $(patsubst -%,%,$(filter -%,$(eco_patch_files))),\
 	$(wildcard $(1)/*.sv) $(filter $(1)/%.sv,$(patsubst +%,%,$(filter +%,$(eco_patch_files))))))
 ECO_LANE_FILES = $(call ordered,$(call eco_files_in,rtl/lane) $(call eco_files_in,rtl/common))
-ECO_SOURCE_INPUTS = $(sort $(shell find rtl tb -type f)) $(ECO_RTL_PATCH) $(ECO_TB_PATCH)
+ECO_LEVEL_FILES = $(ECO_LANE_FILES) $(if $(filter demod,$(ECO_LEVEL)),$(call eco_files_in,rtl/top))
+ECO_SOURCE_INPUTS = $(sort $(shell find rtl tb -type f)) $(ECO_RTL_PATCH) $(ECO_BENCH_PATCH)
 
 .PHONY: eco-sources eco-start eco-lane eco-gds
 eco-sources: $(ECO_SRC)/patched.txt
@@ -506,14 +512,14 @@ eco-gds: $(ECO_PNR)/demod_lane.gds
 # sources: rtl/ and tb/ copied and patched
 $(ECO_SRC)/inputs.sha: FORCE
 	@test -f $(ECO_RTL_PATCH) || { echo "eco: no RTL patch at $(ECO_RTL_PATCH)"; exit 1; }
-	$(call stamp,$(ECO_SOURCE_INPUTS),$(ECO_RTL_PATCH) $(ECO_TB_PATCH))
+	$(call stamp,$(ECO_SOURCE_INPUTS),$(ECO_RTL_PATCH) $(ECO_BENCH_PATCH))
 
 $(ECO_SRC)/patched.txt: $(ECO_SRC)/inputs.sha
 	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
 	cp -r rtl tb $(ECO_SRC)/
 	patch -p1 --batch --forward --no-backup-if-mismatch -r - -d $(ECO_SRC) -i $(abspath $(ECO_RTL_PATCH)) > $@.log
-	$(if $(ECO_TB_PATCH),patch -p1 --batch --forward --no-backup-if-mismatch -r - -d $(ECO_SRC) \
-		-i $(abspath $(ECO_TB_PATCH)) >> $@.log)
+	$(if $(ECO_BENCH_PATCH),patch -p1 --batch --forward --no-backup-if-mismatch -r - -d $(ECO_SRC) \
+		-i $(abspath $(ECO_BENCH_PATCH)) >> $@.log)
 	cat $@.log
 	cd $(ECO_SRC) && find rtl tb -type f | sort | xargs sha256sum > $(abspath $@)
 
@@ -523,10 +529,10 @@ $(ECO)/start.sha: $(LANE_PNR)/13_final.odb FORCE
 
 # patch: changed, new and removed registers and their cones, against the routed database
 $(ECO_PNR)/patch.tcl: $(ECO)/start.sha $(SYNTH)/demod_lane/demod_lane.v $(ECO_SYNTH)/demod_lane.v \
-		$(ECO_EQUIV)/passed $(ECO)/diff/demod_lane/points.txt flow/eco_patch.py flow/eco_cut.py flow/settings.py \
+		$(ECO_EQUIV)/passed $(ECO_DIFF)/points.txt flow/eco_patch.py flow/eco_cut.py flow/settings.py \
 		flow/settings/demod_lane.tcl
 	mkdir -p $(@D)
-	python3 flow/eco_patch.py --diff $(ECO)/diff/demod_lane/points.txt --old $(SYNTH)/demod_lane/demod_lane.v --new $(ECO_SYNTH)/demod_lane.v \
+	python3 flow/eco_patch.py --diff $(ECO_DIFF)/points.txt --old $(SYNTH)/demod_lane/demod_lane.v --new $(ECO_SYNTH)/demod_lane.v \
 		--old-registers $(SYNTH)/demod_lane/registers.tsv --new-registers $(ECO_SYNTH)/registers.tsv \
 		--def $(LANE_PNR)/13_final.def --lef $(LEFS) --settings flow/settings/demod_lane.tcl \
 		--max-share $(ECO_MAX_SHARE) --density $(ECO_DENSITY) --out $(@D) > $(@D)/patch.log 2>&1 || { tail -20 $(@D)/patch.log; false; }
@@ -538,5 +544,80 @@ $(ECO_PNR)/demod_lane.gds: $(ECO_PNR)/14_eco.odb flow/merge_gds.py
 		--lef $(LEFS) --gds $(CELL_GDS) --allow-empty fakeregfile --out $@ > $(ECO_PNR)/merge_gds.log 2>&1 \
 		|| { tail -5 $(ECO_PNR)/merge_gds.log; false; }
 	tail -1 $(ECO_PNR)/merge_gds.log
+
+# metal-only ECO on the spared layouts
+# The patched level's logic is laid onto the spare cells of the base layout and routed on the level's own
+# signal layers. Cells, places and fill stay as they are, which the generated sign-off configuration holds
+# with its frozen base_layers table. ECO_BASE points at the base layout's folder, ECO_LANE_DIR at the lanes
+# that a top change keeps.
+ECO_METAL := $(ECO)/metal/$(ECO_LEVEL)
+ECO_BASE ?= $(PNR_DIR)/$(ECO_LEVEL)
+ECO_LANE_DIR ?= $(LANE_DIR)
+ECO_BASE_STAGE := $(if $(filter demod,$(ECO_LEVEL)),12_final,13_final)
+# the lane's abstract leaves M6 and M7 to the top's bus and straps over it
+ECO_LAYERS := $(if $(filter demod,$(ECO_LEVEL)),M2-M7,M2-M5)
+ECO_FROZEN_LAYERS := $(if $(filter demod,$(ECO_LEVEL)),V7 M8 V8 M9,V5 M6 V6 M7 V7 M8 V8 M9)
+# A spare serves a gate only within this distance (um, Manhattan) of the point that its loads and inputs
+# balance. The islands stand about 20 um apart, so each gate has four or more islands to choose from.
+ECO_REACH ?= 40
+ECO_SIGNOFF_JOBS ?= 4
+ECO_CONFIG_NAME := $(ECO_LEVEL)_eco_$(ECO_NAME)
+ECO_CONFIG := $(ECO)/signoff/$(ECO_CONFIG_NAME).toml
+ECO_FUNCTION_LIBS := $(foreach lib,$(SS_LIBS),$(if $(findstring _RVT_,$(lib)),$(lib))) $(MACRO_LIBS)
+ECO_METAL_LEFS = $(LEFS) $(if $(filter demod,$(ECO_LEVEL)),$(ECO_LANE_DIR)/demod_lane.lef)
+ECO_METAL_NETLISTS = --new $(ECO_SYNTH)/$(ECO_LEVEL).v --base-registers $(SYNTH)/$(ECO_LEVEL)/registers.tsv \
+	--new-registers $(ECO_SYNTH)/registers.tsv --def $(ECO_BASE)/$(ECO_BASE_STAGE).def --lef $(ECO_METAL_LEFS) \
+	--liberty $(ECO_FUNCTION_LIBS)
+
+.PHONY: eco-metal eco-metal-signoff
+eco-metal: $(ECO_CONFIG)
+	cat $(ECO_METAL)/reports/spares.rpt | sed -n '1,16p'
+	cat $(ECO_METAL)/reports/eco_route.rpt
+
+# Only one whole sign-off may run on the machine at a time. SIGNOFF_FLAGS=--record writes the new
+# configuration's figures into runs/signoff.csv.
+eco-metal-signoff: $(ECO_CONFIG)
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) -j $(ECO_SIGNOFF_JOBS) --out $(ECO)/signoff/run > $(ECO)/signoff/run.log 2>&1; \
+		status=$$?; tail -40 $(ECO)/signoff/run.log; exit $$status
+
+# the base layout and netlist, by content; the base is built elsewhere and never remade here
+$(ECO_METAL)/base.sha: FORCE
+	@test -f $(ECO_BASE)/reports/spares.rpt || { echo "eco: $(ECO_BASE) is no spared layout (no reports/spares.rpt)"; exit 1; }
+	$(call stamp,$(ECO_BASE)/$(ECO_BASE_STAGE).def $(ECO_BASE)/$(ECO_BASE_STAGE).odb $(SYNTH)/$(ECO_LEVEL)/$(ECO_LEVEL).v \
+		$(SYNTH)/$(ECO_LEVEL)/registers.tsv)
+
+$(ECO_METAL)/spares.lib: flow/eco_metal.py
+	mkdir -p $(@D)
+	python3 flow/eco_metal.py liberty --liberty $(ECO_FUNCTION_LIBS) --out $@
+
+# kept nets and the logic left between them and the changed ends
+$(ECO_METAL)/residual.v: $(ECO_METAL)/base.sha $(ECO_EQUIV)/passed $(ECO_DIFF)/points.txt flow/eco_metal.py \
+		flow/eco_cut.py flow/eco_patch.py
+	python3 flow/eco_metal.py residual $(ECO_METAL_NETLISTS) --diff $(ECO_DIFF)/points.txt --out $(@D) \
+		> $(@D)/residual.log 2>&1 || { tail -20 $(@D)/residual.log; false; }
+	cat $(@D)/residual.log
+
+# the mapped logic onto free spares, checked end by end against the patched netlist
+$(ECO_METAL)/patch.tcl: $(ECO_METAL)/mapped.v
+	python3 flow/eco_metal.py map $(ECO_METAL_NETLISTS) --residual $(@D) --mapped $< --reach $(ECO_REACH) \
+		--tag $(ECO_NAME) --inserted scan_out --out $(@D) > $(@D)/map.log 2>&1 || { tail -20 $(@D)/map.log; false; }
+	cat $(@D)/map.log
+
+# The register files have no layout and stay empty cells, as do the lanes where no GDS is given.
+$(ECO_METAL)/$(ECO_LEVEL).gds: $(ECO_METAL)/14_eco.odb flow/merge_gds.py
+	python3 flow/merge_gds.py --def $(ECO_METAL)/14_eco.def --tech $(PLATFORM)/KLayout/asap7.lyt \
+		--lef $(ECO_METAL_LEFS) --gds $(CELL_GDS) $(if $(filter demod,$(ECO_LEVEL)),$(ECO_LANE_DIR)/demod_lane.gds) \
+		--allow-empty fakeregfile --out $@ > $(ECO_METAL)/merge_gds.log 2>&1 || { tail -5 $(ECO_METAL)/merge_gds.log; false; }
+	tail -1 $(ECO_METAL)/merge_gds.log
+
+# sign-off configuration of the change: the level's own, on the patched sources and layout
+$(ECO_CONFIG): $(ECO_METAL)/$(ECO_LEVEL).gds $(if $(filter demod_lane,$(ECO_LEVEL)),$(ECO_METAL)/demod_lane.lef) \
+		signoff/$(ECO_LEVEL).toml flow/eco_signoff.py
+	python3 flow/eco_signoff.py --config signoff/$(ECO_LEVEL).toml \
+		--design $(if $(filter demod,$(ECO_LEVEL)),design.json,designs/demod_lane.json) --source $(ECO_SRC) \
+		--name $(ECO_CONFIG_NAME) --synth $(ECO_SYNTH)/$(ECO_LEVEL).v --def $(ECO_METAL)/14_eco.def \
+		--gds $(ECO_METAL)/$(ECO_LEVEL).gds --start $(ECO_BASE)/$(ECO_BASE_STAGE).def --layers $(ECO_FROZEN_LAYERS) \
+		$(if $(filter demod,$(ECO_LEVEL)),--vars lane=$(ECO_LANE_DIR)) --out $(@D)
+	signoff validate $@
 
 include tools/eco.mk
