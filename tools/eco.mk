@@ -57,8 +57,9 @@ $(ECO_VIEWS) &: $(ECO_PNR)/14_eco.odb flow/eco_views.tcl flow/eco_check_lef.py $
 	$(call eco_view,FF,$(ECO_PNR))
 	python3 flow/eco_check_lef.py $(LANE_PNR)/demod_lane.lef $(ECO_PNR)/demod_lane.lef
 
-# registers, box pins and outputs whose function the change moves, register by register
-$(ECO_DIFF)/inputs.sha: $(SYNTH)/$(ECO_LEVEL)/$(ECO_LEVEL).v $(ECO_SYNTH)/$(ECO_LEVEL).v FORCE
+# registers, box pins and outputs whose function the change moves, register by register; the base netlist
+# is taken as it stands, since its layout was built from it
+$(ECO_DIFF)/inputs.sha: $(ECO_SYNTH)/$(ECO_LEVEL).v FORCE
 	$(call stamp,$(SYNTH)/$(ECO_LEVEL)/$(ECO_LEVEL).v $(ECO_SYNTH)/$(ECO_LEVEL).v $(SYNTH)/$(ECO_LEVEL)/registers.tsv \
 		$(ECO_SYNTH)/registers.tsv tools/eco_diff.sh flow/eco_cut.py,$(EQUIV_VERSION))
 
