@@ -1,0 +1,44 @@
+--- a/tb/demod_tb.sv
++++ b/tb/demod_tb.sv
+@@ -239,6 +239,7 @@
+   longint drops_expected [2];
+   int bad_expected;
+   bit lane_ctrl_touched;
++  bit lane_ctrl_written;
+   logic [19:0] lane_ctrl_value;
+   int parse_state;
+   logic [23:0] parse_first;
+@@ -407,6 +408,7 @@
+         ADDR_LANE_CTRL: begin
+           lane_ctrl_value = data & 20'hF;
+           lane_ctrl_touched = 1'b1;
++          lane_ctrl_written = 1'b1;
+         end
+         ADDR_DROP0: drops_expected[0] = 0;
+         ADDR_DROP1: drops_expected[1] = 0;
+@@ -722,6 +724,7 @@
+       symbols_skipped = 0;
+       old_symbols_delivered = 0;
+       lane_ctrl_value = LANE_CTRL_RESET;
++      lane_ctrl_written = 1'b0;
+     endtask
+ 
+     // registers
+@@ -757,10 +760,15 @@
+                                           input string what);
+       logic [3:0] got_code;
+       logic [19:0] got_value;
++      logic [19:0] expected;
+       read_register(address, got_code, got_value);
+-      if (got_code !== code || got_value !== value)
++      // LANE_CTRL reads bit 4 set once it has been written since reset
++      expected = value;
++      if (address == ADDR_LANE_CTRL && code == CODE_OK)
++        expected[4] = lane_ctrl_written;
++      if (got_code !== code || got_value !== expected)
+         fail($sformatf("%s: read of %03h gave code %0d value %05h, expected code %0d value %05h", what, address,
+-                       got_code, got_value, code, value));
++                       got_code, got_value, code, expected));
+     endtask
+ 
+     // a read whose answer the monitor checks on arrival, for use while the output is held
