@@ -297,24 +297,26 @@ def end_points(graph, names, sequential):
 # proofs of kept nets
 
 def expression_nets(tree):
-    if tree[0] == "net":
-        return {tree[1]}
+    """the layout nets of an expression; a leaf ("var", key, inverted) is a new register's output"""
+    if tree[0] in ("net", "var"):
+        return {tree[1]} if tree[0] == "net" else set()
     return set().union(*(expression_nets(branch) for branch in tree[1]))
 
 
-def expression_bits(tree, bits, ones):
-    if tree[0] == "net":
-        return bits[tree[1]] ^ (ones if tree[2] else 0)
-    values = [expression_bits(branch, bits, ones) for branch in tree[1]]
-    result = values[0]
-    for value in values[1:]:
+def expression_bits(tree, bits, ones, values=None):
+    if tree[0] in ("net", "var"):
+        value = bits[tree[1]] if tree[0] == "net" else values[tree[1]]
+        return value ^ (ones if tree[2] else 0)
+    parts = [expression_bits(branch, bits, ones, values) for branch in tree[1]]
+    result = parts[0]
+    for value in parts[1:]:
         result = result & value if tree[0] == "and" else result | value if tree[0] == "or" else result ^ value
     return result
 
 
 def expression_text(tree, leaf, operators):
-    if tree[0] == "net":
-        return leaf(tree[1], tree[2])
+    if tree[0] in ("net", "var"):
+        return leaf(tree)
     if len(tree[1]) == 1:
         return expression_text(tree[1][0], leaf, operators)
     return operators[tree[0]](expression_text(branch, leaf, operators) for branch in tree[1])
@@ -345,7 +347,7 @@ def prove(claims, new, base, workdir):
                     pattern |= 1 << row
             values[key] = pattern
         left = new.simulate(dict(values), ones, [new_net])[new_net]
-        right = expression_bits(tree, base.simulate(dict(values), ones, operands), ones)
+        right = expression_bits(tree, base.simulate(dict(values), ones, operands), ones, values)
         if left == right:
             proved.append(claim)
     if not by_solver:
@@ -372,8 +374,15 @@ def prove(claims, new, base, workdir):
                 body.append(f"(define-fun {term} () Bool {smt(tree_of_gate, pins)})")
                 terms[(side, driven)] = term
 
-        def leaf(net, inverted):
-            term = terms.get(("b", net), "false")
+        def leaf(node):
+            kind, name, inverted = node
+            if kind == "var":
+                term = "v" + re.sub(r"[^\w]", "_", "_".join(map(str, name)))
+                if term not in declared:
+                    lines.append(f"(declare-const {term} Bool)")
+                    declared.add(term)
+            else:
+                term = terms.get(("b", name), "false")
             return f"(not {term})" if inverted else term
 
         right = expression_text(tree, leaf, SMT_OPERATORS)
@@ -614,8 +623,14 @@ def residual(args):
                 gained_keys.append(variable)
             if now_before & ~now_target & ones != lost:
                 lost_keys.append(variable)
-        if len(gained_keys) > limit or len(lost_keys) > limit or any(k not in free_net for k in gained_keys + lost_keys):
+        added_keys = {("state", source, "QN") for source in added}
+        if len(gained_keys) > limit or len(lost_keys) > limit \
+                or any(k not in free_net and k not in added_keys for k in gained_keys + lost_keys):
             return None
+
+        def literal(variable, inverted):
+            return ("var", variable, inverted) if variable in added_keys else ("net", free_net[variable], inverted)
+
         parts = []
         for wanted, chosen in ((True, gained_keys), (False, lost_keys)):
             terms = []
@@ -627,7 +642,7 @@ def residual(args):
                 now_before = base.simulate(trial, ones, [old])[old]
                 bits = now_target & ~now_before & ones if wanted else now_before & ~now_target & ones
                 if bits == ones:
-                    terms.append(("and", [("net", free_net[variable], not (row >> index & 1))
+                    terms.append(("and", [literal(variable, not (row >> index & 1))
                                           for index, variable in enumerate(chosen)] or [("net", old, False)]))
                 elif bits:
                     return None
@@ -635,8 +650,7 @@ def residual(args):
         gained_terms, lost_terms = parts
         tree = ("net", old, False)
         if lost_terms:
-            tree = ("and", [tree] + [("or", [("net", n, not i) for _, n, i in [("net",) + leaf[1:] for leaf in term[1]]])
-                                     for term in lost_terms])
+            tree = ("and", [tree] + [("or", [(leaf[0], leaf[1], not leaf[2]) for leaf in term[1]]) for term in lost_terms])
         if gained_terms:
             tree = ("or", [tree] + gained_terms)
         return tree
@@ -682,7 +696,7 @@ def residual(args):
                 continue
             gates.add(net)
             stack += [other for other in patched.inputs(net).values() if other is not None]
-    print(f"eco_metal: {len(kept)} nets kept from the layout, {len(rectified)} ends made of one gate over layout nets "
+    print(f"eco_metal: {len(kept)} nets kept from the layout, {len(rectified)} ends rebuilt over layout nets "
           f"({checked} claims tried, {rejected} not proved), {len(gates)} gates of the new netlist left to map")
 
     # the residual module
@@ -700,13 +714,21 @@ def residual(args):
 
     for net, (other, inverted) in sorted(kept.items()):
         names[net] = port_of(other, inverted)
-    rectified_body = []
-    for net, tree in sorted(rectified.items()):
-        names[net] = f"n_{len(names)}"
-        rectified_body.append((names[net], expression_text(tree, port_of, VERILOG_OPERATORS)))
     for net, source in sorted(new_register_nets.items()):
         names[net] = f"flop_{len(ports)}"
         ports.append(("input", names[net], source))
+    flop_port = {("state", source, "QN"): names[net] for net, source in new_register_nets.items()}
+
+    def leaf(node):
+        kind, name, inverted = node
+        if kind == "var":
+            return f"~{flop_port[name]}" if inverted else flop_port[name]
+        return port_of(name, inverted)
+
+    rectified_body = []
+    for net, tree in sorted(rectified.items()):
+        names[net] = f"n_{len(names)}"
+        rectified_body.append((names[net], expression_text(tree, leaf, VERILOG_OPERATORS)))
     outputs = {}
     for key, net in sorted(ends.items()):
         port = f"end_{len(outputs)}"
