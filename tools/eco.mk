@@ -66,7 +66,7 @@ $(ECO_DIFF)/inputs.sha: $(ECO_SYNTH)/$(ECO_LEVEL).v FORCE
 $(ECO_DIFF)/points.txt: $(ECO_DIFF)/inputs.sha
 	WORK=$(@D)/work TOP=$(ECO_LEVEL) OLD=$(SYNTH)/$(ECO_LEVEL)/$(ECO_LEVEL).v NEW=$(ECO_SYNTH)/$(ECO_LEVEL).v \
 		OLD_REGISTERS=$(SYNTH)/$(ECO_LEVEL)/registers.tsv NEW_REGISTERS=$(ECO_SYNTH)/registers.tsv CLOCKS="$(ECO_CLOCKS)" \
-		LIBS="$(SS_LIBS) $(MACRO_LIBS) $(ECO_BOX_LIB)" THREADS=$(FLOW_THREADS) WALL=$(EQUIV_WALL) tools/eco_diff.sh
+		LIBS="$(SS_LIBS) $(MACRO_LIBS) $(abspath $(ECO_BOX_LIB))" THREADS=$(FLOW_THREADS) WALL=$(EQUIV_WALL) tools/eco_diff.sh
 	cp $(@D)/work/report.json $(@D)/report.json
 	cp $(@D)/work/points.txt $@
 
