@@ -188,6 +188,21 @@ def write_spare_liberty(paths, out):
 
 # netlists as gate graphs
 
+def random_word():
+    """WIDTH random bits, in slices whose ones are 1/2, 1/8 or 1/32 likely, or as likely zeros, so that
+    one-hot selects and wide AND-OR trees see their rare values too"""
+    word = 0
+    slice_width = WIDTH // 8
+    for depth, invert in ((1, False), (1, False), (2, False), (2, True), (3, False), (3, True), (5, False), (5, True)):
+        bits = (1 << slice_width) - 1
+        for _ in range(depth):
+            bits &= random.getrandbits(slice_width)
+        if invert:
+            bits ^= (1 << slice_width) - 1
+        word = word << slice_width | bits
+    return word
+
+
 class Graph:
     """one netlist: nets with their driver, and the free inputs it shares with the other"""
 
@@ -259,7 +274,7 @@ class Graph:
         """values: {free key: bits}; returns {net: bits} for every net or for the cones of nets"""
         bits = {net: ones if value else 0 for net, value in self.constant.items()}
         for net, key in self.free.items():
-            bits[net] = values[key] if key in values else values.setdefault(key, random.getrandbits(WIDTH))
+            bits[net] = values[key] if key in values else values.setdefault(key, random_word())
         order = self.order(nets if nets is not None else list(self.driver))
         for net in order:
             name, pin, cell, tree = self.gate(net)
@@ -624,6 +639,8 @@ def residual(args):
             if now_before & ~now_target & ones != lost:
                 lost_keys.append(variable)
         added_keys = {("state", source, "QN") for source in added}
+        print(f"eco_metal: {key[0]} {key[1]} gains minterms over {len(gained_keys)} inputs and loses some over "
+              f"{len(lost_keys)}: {[k[1] for k in gained_keys + lost_keys][:12]}")
         if len(gained_keys) > limit or len(lost_keys) > limit \
                 or any(k not in free_net and k not in added_keys for k in gained_keys + lost_keys):
             return None
@@ -640,8 +657,10 @@ def residual(args):
                     trial[variable] = ones if row >> index & 1 else 0
                 now_target = patched.simulate(trial, ones, [net])[net]
                 now_before = base.simulate(trial, ones, [old])[old]
-                bits = now_target & ~now_before & ones if wanted else now_before & ~now_target & ones
-                if bits == ones:
+                # where the old net already gives the new value, the minterm may go either way
+                care = ~now_before & ones if wanted else now_before
+                bits = now_target & care if wanted else ~now_target & care
+                if care and bits == care:
                     terms.append(("and", [literal(variable, not (row >> index & 1))
                                           for index, variable in enumerate(chosen)] or [("net", old, False)]))
                 elif bits:
@@ -672,17 +691,21 @@ def residual(args):
             match = None
             if bits not in (0, ones):
                 options = [(net, ("net", other, inverted)) for other, inverted in candidates(net, near)[:4]]
-                if not options and net == end_net:
+                good = prove(options, patched, base, out) if options else []
+                checked += len(options)
+                rejected += len(options) - len(good)
+                if not good and net == end_net:
                     options = [(net, (op, operands)) for op, operands in one_gate(net, key)]
-                    tree = difference(net, key) if not options else None
-                    if tree:
-                        options = [(net, tree)]
-                if options:
-                    good = prove(options, patched, base, out)
+                    good = prove(options, patched, base, out) if options else []
                     checked += len(options)
                     rejected += len(options) - len(good)
-                    if good:
-                        match = good[0]
+                if not good and net == end_net:
+                    tree = difference(net, key)
+                    good = prove([(net, tree)], patched, base, out) if tree else []
+                    checked += 1 if tree else 0
+                    rejected += 1 if tree and not good else 0
+                if good:
+                    match = good[0]
             if match and match[1][0] == "net":
                 kept[net] = match[1][1:]
                 continue
@@ -1062,7 +1085,7 @@ def map_spares(args):
     ones = (1 << WIDTH) - 1
     values = {}
     for source in record["added"]:
-        values[("state", source, "QN")] = random.getrandbits(WIDTH)
+        values[("state", source, "QN")] = random_word()
     new_bits = new_graph.simulate(values, ones)
     layout_bits = patched_layout.simulate(values, ones)
     new_ends = end_points(new_graph, new_names, sequential)

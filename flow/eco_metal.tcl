@@ -8,9 +8,9 @@ foreach name {ECO_START ECO_PATCH ECO_LAYERS} {
 }
 lassign [split $::env(ECO_LAYERS) -] bottom_layer top_layer
 
-# the signed-off layout, timed as after its final stage
+# the signed-off layout, timed as after its final stage; the top names its corners in one list
 set ::clock_tree_built 1
-set corners [list $CORNER_SLOW $CORNER_FAST]
+set corners [expr {[info exists CORNERS] ? $CORNERS : [list $CORNER_SLOW $CORNER_FAST]}]
 read_db $::env(ECO_START)
 define_corners {*}$corners
 foreach corner $corners {
@@ -19,7 +19,9 @@ foreach corner $corners {
     }
 }
 apply_constraints
-set_wire_rc -clock -layer $CLOCK_WIRE_LAYER
+if {[info exists CLOCK_WIRE_LAYER]} {
+    set_wire_rc -clock -layer $CLOCK_WIRE_LAYER
+}
 set_routing_layers -signal $bottom_layer-$top_layer
 set_propagated_clock [all_clocks]
 
@@ -213,15 +215,17 @@ if {[llength $changed] || [llength [$block getInsts]] != [dict size $cells_befor
 save_stage 14_eco
 write_verilog $results/14_eco.v
 
+# worst slack over every clock group
 proc worst_slacks {corners} {
     set slacks {}
     foreach corner $corners {
         foreach kind {max min} {
             tee -quiet -variable text [list report_checks -path_delay $kind -scenes $corner -format slack_only -digits 1]
-            if {![regexp {core_clk\s+(-?[0-9.]+)} $text -> value]} {
-                error "eco: no core_clk slack at $corner $kind"
+            set values [regexp -all -inline -line {^\S+\s+(-?[0-9.]+)$} $text]
+            if {![llength $values]} {
+                error "eco: no slack at $corner $kind"
             }
-            dict set slacks "$corner $kind" $value
+            dict set slacks "$corner $kind" [tcl::mathfunc::min {*}[lmap {line value} $values {set value}]]
         }
     }
     return $slacks
