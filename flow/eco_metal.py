@@ -518,28 +518,40 @@ def residual(args):
         if new.port_net.get("core_clk") != clock or not function_of(cell["master"]).startswith("DFFHQN"):
             raise SystemExit(f"eco_metal: new register {source} is not a plain flop on core_clk; a spare flop cannot hold it")
 
-    # changed ends
-    new_ends = end_points(patched, new_names, sequential)
-    base_ends = end_points(base, base_names, sequential)
-    changed = []
-    for point in Path(args.diff).read_text().split():
-        owner, pin = split_point(point)
-        key = ("port", pin) if owner == "port" else (base_names.get(owner, owner), pin)
-        if key not in new_ends or key not in base_ends:
-            raise SystemExit(f"eco_metal: the comparison names {point}, which one netlist lacks")
-        if pin in CLOCK_PINS:
-            raise SystemExit(f"eco_metal: the clock of {owner} changed; a metal-only change cannot move a clock")
-        changed.append(key)
-    ends = {key: new_ends[key] for key in changed}
-    for source in added:
-        ends[(source, "D")] = new.cells[new_registers[source]]["pins"]["D"]
-    print(f"eco_metal: {len(changed)} changed ends, {len(added)} new and {len(removed)} removed registers")
-
     # signatures over shared free inputs
     ones = (1 << WIDTH) - 1
     values = {}
     new_bits = patched.simulate(values, ones)
     base_bits = base.simulate(values, ones)
+
+    # changed ends, from the register-by-register comparison where it answered, and from the signatures,
+    # which must agree with it
+    new_ends = end_points(patched, new_names, sequential)
+    base_ends = end_points(base, base_names, sequential)
+    differing = sorted(key for key, net in new_ends.items() if key in base_ends
+                       and (key[0] != "port" or key[1].split("[")[0] not in args.inserted)
+                       and new_bits.get(net, 0) != base_bits.get(base_ends[key], 0))
+    changed = []
+    for point in Path(args.diff).read_text().split() if args.diff else []:
+        owner, pin = split_point(point)
+        key = ("port", pin) if owner == "port" else (base_names.get(owner, owner), pin)
+        if key not in new_ends or key not in base_ends:
+            raise SystemExit(f"eco_metal: the comparison names {point}, which one netlist lacks")
+        changed.append(key)
+    if args.diff and set(differing) - set(changed):
+        raise SystemExit(f"eco_metal: the layout differs from the new netlist at ends that the comparison proved equal: "
+                         f"{sorted(set(differing) - set(changed))[:5]}")
+    if not args.diff:
+        changed = differing
+        print(f"eco_metal: changed ends from {WIDTH} random cycles alone; sign-off's equiv check proves the rest")
+    for owner, pin in changed:
+        if pin in CLOCK_PINS:
+            raise SystemExit(f"eco_metal: the clock of {owner} changed; a metal-only change cannot move a clock")
+    ends = {key: new_ends[key] for key in changed}
+    for source in added:
+        ends[(source, "D")] = new.cells[new_registers[source]]["pins"]["D"]
+    print(f"eco_metal: {len(changed)} changed ends, {len(added)} new and {len(removed)} removed registers")
+
     clock_nets = {net for net, items in base.loads.items() if any(pin in CLOCK_PINS for _, pin in items)}
     # buffer chains in front of changed ends: their nets would close a loop
     instance_of = {rtl: name for name, rtl in base_names.items() if name in database.cells}
@@ -1136,7 +1148,8 @@ def main():
     command.add_argument("--new", required=True, help="netlist of the patched RTL")
     command.add_argument("--base-registers", required=True)
     command.add_argument("--new-registers", required=True)
-    command.add_argument("--diff", required=True, help="ends found different, one a line")
+    command.add_argument("--diff", help="ends found different, one a line; without it, the signatures decide")
+    command.add_argument("--inserted", nargs="*", default=[], help="outputs that layout drives and the netlist ties")
     command.add_argument("--out", required=True)
     command = commands.add_parser("map", help="the mapped logic onto free spares, as a layout script")
     command.add_argument("--def", dest="def_file", required=True)
