@@ -561,6 +561,9 @@ ECO_FROZEN_LAYERS := $(if $(filter demod,$(ECO_LEVEL)),V7 M8 V8 M9,V5 M6 V6 M7 V
 # balance. The islands stand about 20 um apart, so each gate has four or more islands to choose from.
 ECO_REACH ?= 40
 ECO_SIGNOFF_JOBS ?= 4
+# Changed ends come from the equivalence checker's comparison (proof), or, where it gives no answer in
+# EQUIV_WALL, from the random signatures alone (signatures), which sign-off's equiv check then backs.
+ECO_ENDS ?= proof
 ECO_CONFIG_NAME := $(ECO_LEVEL)_eco_$(ECO_NAME)
 ECO_CONFIG := $(ECO)/signoff/$(ECO_CONFIG_NAME).toml
 ECO_FUNCTION_LIBS := $(foreach lib,$(SS_LIBS),$(if $(findstring _RVT_,$(lib)),$(lib))) $(MACRO_LIBS)
@@ -591,10 +594,10 @@ $(ECO_METAL)/spares.lib: flow/eco_metal.py
 	python3 flow/eco_metal.py liberty --liberty $(ECO_FUNCTION_LIBS) --out $@
 
 # kept nets and the logic left between them and the changed ends
-$(ECO_METAL)/residual.v: $(ECO_METAL)/base.sha $(ECO_EQUIV)/passed $(ECO_DIFF)/points.txt flow/eco_metal.py \
-		flow/eco_cut.py flow/eco_patch.py
-	python3 flow/eco_metal.py residual $(ECO_METAL_NETLISTS) --diff $(ECO_DIFF)/points.txt --out $(@D) \
-		> $(@D)/residual.log 2>&1 || { tail -20 $(@D)/residual.log; false; }
+$(ECO_METAL)/residual.v: $(ECO_METAL)/base.sha $(ECO_EQUIV)/passed $(if $(filter proof,$(ECO_ENDS)),$(ECO_DIFF)/points.txt) \
+		flow/eco_metal.py flow/eco_cut.py flow/eco_patch.py
+	python3 flow/eco_metal.py residual $(ECO_METAL_NETLISTS) $(if $(filter proof,$(ECO_ENDS)),--diff $(ECO_DIFF)/points.txt) \
+		--inserted scan_out --out $(@D) > $(@D)/residual.log 2>&1 || { tail -20 $(@D)/residual.log; false; }
 	cat $(@D)/residual.log
 
 # the mapped logic onto free spares, checked end by end against the patched netlist
