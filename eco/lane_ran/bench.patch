@@ -47,3 +47,18 @@
      endtask
  
      static task automatic test_backpressure();
+--- a/tests/restart_all_tb.sv
++++ b/tests/restart_all_tb.sv
+@@ -321,7 +321,11 @@
+       end else if (!vector_out[index][25]) begin
+         status_code_expected.push_back(vector_out[index][19:16]);
+         status_address_expected.push_back(vector_out[index][11:0]);
+-        status_value_expected.push_back(vector_out[index + 1][19:0]);
++        // running channels' epoch words have bit 4 set, since the lane has run
++        if (vector_out[index][19:16] == 4'd0 && vector_out[index][11:8] == 4'h1 && vector_out[index][3:0] == 4'hF)
++          status_value_expected.push_back({vector_out[index + 1][19:8], 4'h1, vector_out[index + 1][3:0]});
++        else
++          status_value_expected.push_back(vector_out[index + 1][19:0]);
+       end
+     end
+     for (int index = 0; index < CHANNELS; index++)
