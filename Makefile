@@ -469,8 +469,8 @@ $(EQUIV)/demod_lane_placed/passed: $(EQUIV)/demod_lane_placed/inputs.sha
 include flow/handoff.mk
 
 # ECO on the routed layouts
-# A functional change is a patch on rtl/ with the patch that its bench needs, both applied to copies under
-# $(ECO)/src, so that rtl/ and tb/ stay as they are. The layouts built from rtl/ by the rules above are the
+# A functional change is a patch on rtl/ with the patch that its benches need (tb/ and the extra benches in
+# tests/), both applied to copies under $(ECO)/src, so that rtl/ and tb/ stay as they are. The layouts built from rtl/ by the rules above are the
 # start. eco/ holds the trial patches. LEVEL=top takes the change to the top, with the lanes as they are.
 LEVEL ?= lane
 ECO_LEVEL := $(if $(filter top,$(LEVEL)),demod,demod_lane)
@@ -501,7 +501,7 @@ eco_files_in = $(sort $(filter-out $(patsubst -%,%,$(filter -%,$(eco_patch_files
 	$(wildcard $(1)/*.sv) $(filter $(1)/%.sv,$(patsubst +%,%,$(filter +%,$(eco_patch_files))))))
 ECO_LANE_FILES = $(call ordered,$(call eco_files_in,rtl/lane) $(call eco_files_in,rtl/common))
 ECO_LEVEL_FILES = $(ECO_LANE_FILES) $(if $(filter demod,$(ECO_LEVEL)),$(call eco_files_in,rtl/top))
-ECO_SOURCE_INPUTS = $(sort $(shell find rtl tb -type f)) $(ECO_RTL_PATCH) $(ECO_BENCH_PATCH)
+ECO_SOURCE_INPUTS = $(sort $(shell find rtl tb -type f) $(wildcard tests/*.sv)) $(ECO_RTL_PATCH) $(ECO_BENCH_PATCH)
 
 .PHONY: eco-sources eco-start eco-lane eco-gds
 eco-sources: $(ECO_SRC)/patched.txt
@@ -509,19 +509,20 @@ eco-start: $(ECO)/start.sha
 eco-lane: $(ECO_PNR)/14_eco.odb eco-views eco-gds
 eco-gds: $(ECO_PNR)/demod_lane.gds
 
-# sources: rtl/ and tb/ copied and patched
+# sources: rtl/, tb/ and the extra benches of tests/ copied and patched
 $(ECO_SRC)/inputs.sha: FORCE
 	@test -f $(ECO_RTL_PATCH) || { echo "eco: no RTL patch at $(ECO_RTL_PATCH)"; exit 1; }
 	$(call stamp,$(ECO_SOURCE_INPUTS),$(ECO_RTL_PATCH) $(ECO_BENCH_PATCH))
 
 $(ECO_SRC)/patched.txt: $(ECO_SRC)/inputs.sha
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/tests
 	cp -r rtl tb $(ECO_SRC)/
+	mkdir -p $(ECO_SRC)/tests && cp tests/*.sv $(ECO_SRC)/tests/
 	patch -p1 --batch --forward --no-backup-if-mismatch -r - -d $(ECO_SRC) -i $(abspath $(ECO_RTL_PATCH)) > $@.log
 	$(if $(ECO_BENCH_PATCH),patch -p1 --batch --forward --no-backup-if-mismatch -r - -d $(ECO_SRC) \
 		-i $(abspath $(ECO_BENCH_PATCH)) >> $@.log)
 	cat $@.log
-	cd $(ECO_SRC) && find rtl tb -type f | sort | xargs sha256sum > $(abspath $@)
+	cd $(ECO_SRC) && find rtl tb tests -type f | sort | xargs sha256sum > $(abspath $@)
 
 # the start: the routed lane of rtl/ and the hashes of the files the patch is laid into
 $(ECO)/start.sha: $(LANE_PNR)/13_final.odb FORCE

@@ -12,8 +12,8 @@ OWN_TABLES = ("vars", "files", "frozen")
 
 
 def patched(path, source):
-    """a project path of rtl/ or tb/ as its patched copy"""
-    return f"{source}/{path}" if re.match(r"^(rtl|tb)/", path) else path
+    """a project path of rtl/, tb/ or an extra bench in tests/ as its patched copy"""
+    return f"{source}/{path}" if re.match(r"^(rtl|tb)/|^tests/[^/]*\.sv$", path) else path
 
 
 def tables(text):
@@ -75,7 +75,7 @@ def main():
         if header is None:
             lines = [line for line in lines if not re.match(r"^\s*(design|name)\s*=", line)]
         block = "\n".join(lines)
-        block = re.sub(r'"((?:rtl|tb)/[^"]*)"', lambda found: f'"{patched(found.group(1), source)}"', block)
+        block = re.sub(r'"((?:rtl|tb|tests)/[^"]*)"', lambda found: f'"{patched(found.group(1), source)}"', block)
         kept.append(block.strip("\n"))
     head, rest = kept[0], kept[1:]
     layers = ", ".join(f'"{layer}"' for layer in args.layers)
