@@ -7,17 +7,19 @@ ECO_BOX := $(if $(filter demod,$(ECO_LEVEL)),demod_lane)
 ECO_BOX_LIB = $(if $(ECO_BOX),$(ECO_LANE_DIR)/demod_lane_ss.lib)
 ECO_BOX_LEF = $(if $(ECO_BOX),$(ECO_LANE_DIR)/demod_lane.lef)
 ECO_CLOCKS := $(if $(filter demod,$(ECO_LEVEL)),core_clk adc_clk,core_clk)
+# the base run's choices, where it wrote them, so that the patched netlist is built like the base
+ECO_LIKE = $(wildcard $(SYNTH)/$(ECO_LEVEL)/choices.txt)
 
 .PHONY: eco-synth
 eco-synth: $(ECO_SYNTH)/counts.txt $(ECO_EQUIV)/passed
 
 $(ECO_SYNTH)/inputs.sha: $(ECO_SRC)/patched.txt FORCE
 	$(call stamp,$(addprefix $(ECO_SRC)/,$(ECO_LEVEL_FILES)) constraints/$(ECO_LEVEL).sdc tools/synth.tcl tools/tools.mk \
-		$(ECO_BOX_LIB) $(ECO_BOX_LEF),$(SYNTH_VERSION) $(SS_LIBS) $(MACRO_LIBS) $(LEFS))
+		$(ECO_BOX_LIB) $(ECO_BOX_LEF) $(ECO_LIKE),$(SYNTH_VERSION) $(SS_LIBS) $(MACRO_LIBS) $(LEFS))
 
 $(ECO_SYNTH)/$(ECO_LEVEL).v: $(ECO_SYNTH)/inputs.sha
 	rm -rf $(@D)/rtl && cp -r $(ECO_SRC)/rtl $(@D)/rtl
-	$(call synthesize,$(ECO_LEVEL),$(@D),constraints/$(ECO_LEVEL).sdc,$(ECO_SYNTH_RTL),$(ECO_BOX),$(ECO_BOX_LIB),$(ECO_BOX_LEF))
+	$(call synthesize,$(ECO_LEVEL),$(@D),constraints/$(ECO_LEVEL).sdc,$(ECO_SYNTH_RTL),$(ECO_BOX),$(ECO_BOX_LIB),$(ECO_BOX_LEF),$(ECO_LIKE))
 
 $(ECO_SYNTH)/counts.txt: $(ECO_SYNTH)/$(ECO_LEVEL).v flow/synth/count_cells.py
 	python3 flow/synth/count_cells.py --slvt-limit 32 $(COUNT_LIBS) $(if $(ECO_BOX_LIB),--lib $(ECO_BOX_LIB)) $< > $@

@@ -1,5 +1,5 @@
 # settings, as key and value words
-foreach {key value} [dict merge {blackbox {} threads 3} $argv] {
+foreach {key value} [dict merge {blackbox {} threads 3 like {}} $argv] {
     set $key $value
 }
 
@@ -35,7 +35,13 @@ read_rtl -top $top {*}$files
 
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -stages $out/stages
+# An ECO builds its operators as the base run did, so that the new netlist differs from the base only
+# where the RTL does and stays provable against the base layout.
+if {$like ne ""} {
+    synthesize -stages $out/stages -like $like
+} else {
+    synthesize -stages $out/stages
+}
 
 write_netlist -flat -paths $out/$top.v
 report_results > $out/results.txt
@@ -45,3 +51,4 @@ report_cell_usage -flat > $out/cell_usage.txt
 report_design_area > $out/area.txt
 report_check_types > $out/checks.txt
 write_register_record -flat $out/registers.tsv
+report_choices > $out/choices.txt

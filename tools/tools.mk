@@ -2,10 +2,10 @@
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 
-# $(call synthesize,top,out dir,sdc,rtl files,black boxes,box libs,box lefs)
+# $(call synthesize,top,out dir,sdc,rtl files,black boxes,box libs,box lefs,choices of an earlier run)
 define synthesize
 gatesyn tools/synth.tcl top $(1) out $(2) sdc $(3) files "$(4)" \
-	libs "$(SS_LIBS) $(MACRO_LIBS) $(6)" lefs "$(LEFS) $(7)" blackbox "$(5)" threads $(FLOW_THREADS) \
+	libs "$(SS_LIBS) $(MACRO_LIBS) $(6)" lefs "$(LEFS) $(7)" blackbox "$(5)" threads $(FLOW_THREADS) $(if $(8),like $(8)) \
 	> $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; false; }
 grep -E 'FLOW-04[0-2]|PROOF-001' $(2)/synth.log | sed 's/^Note: //' > $(2)/summary.txt
 cat $(2)/summary.txt
