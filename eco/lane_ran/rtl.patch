@@ -25,7 +25,7 @@
 +  always_ff @(posedge clk)
 +    if (!lane_rst_n)
 +      lane_ran <= 1'b0;
-+    else if (run)
++    else if (lane_run)
 +      lane_ran <= 1'b1;
 +
    // status word, loaded on request
