@@ -42,3 +42,37 @@
      endtask
  
      // a read whose answer the monitor checks on arrival, for use while the output is held
+--- a/tests/restart_all_tb.sv
++++ b/tests/restart_all_tb.sv
+@@ -123,6 +123,7 @@
+   int errors;
+   int restart_gap;
+   bit monitor_on;
++  bit lane_ctrl_written;
+   longint last_accept [CHANNELS];
+   longint restart_accept [CHANNELS];
+   longint gap_seen [CHANNELS];
+@@ -310,6 +311,11 @@
+     for (int index = 0; index < in_count; index++)
+       if (!vector_in[index][28])
+         last_sample = index;
++    // LANE_CTRL reads bit 4 set once it has been written, which the vectors do before they read it
++    lane_ctrl_written = 1'b0;
++    for (int index = 0; index < in_count; index++)
++      if (vector_in[index][28] && vector_in[index][23:20] != OP_READ && vector_in[index][11:0] == ADDR_LANE_CTRL)
++        lane_ctrl_written = 1'b1;
+     for (int index = 0; index < out_count; index++) begin
+       if (!vector_out[index][24]) begin
+         channel = vector_out[index][23:20];
+@@ -321,7 +327,10 @@
+       end else if (!vector_out[index][25]) begin
+         status_code_expected.push_back(vector_out[index][19:16]);
+         status_address_expected.push_back(vector_out[index][11:0]);
+-        status_value_expected.push_back(vector_out[index + 1][19:0]);
++        if (vector_out[index][19:16] == 4'd0 && vector_out[index][11:0] == ADDR_LANE_CTRL)
++          status_value_expected.push_back(vector_out[index + 1][19:0] | {15'd0, lane_ctrl_written, 4'd0});
++        else
++          status_value_expected.push_back(vector_out[index + 1][19:0]);
+       end
+     end
+     for (int index = 0; index < CHANNELS; index++)
