@@ -132,12 +132,12 @@ change. For a lane fix, ``make check-flat-timing`` is then run with
 Sign-off and the spares
 -----------------------
 
-The spares need no entry in the configurations. Sign-off's ``structure``
-check passes the base layouts with their tied inputs and open outputs. Its
-``equiv`` check passes with the spare flops unmatched, because with
-``scan_en`` held at 0 a spare flop's output reaches nothing that is
-compared. A used spare flop is paired with the new register of the patched
-netlist by its function, so it keeps its spare name.
+The spares need no entry in the configurations. On the spared base lane,
+sign-off's ``structure``, ``equiv`` and ``rtl`` checks pass with the spare
+cells' tied inputs and open outputs and with the spare flops, whose outputs
+reach only scan inputs while ``scan_en`` is held at 0. A used spare flop keeps
+its spare name: ``equiv`` pairs it with the new register of the patched
+netlist by its function (``spare16_flop0`` for ``lane_ran``).
 
 Limits
 ------
@@ -155,3 +155,9 @@ to a new layout of the level:
 * a cell moved, added, removed or resized, or any other base-layer change;
 * timing that only new or resized cells can close (hold repair by spare
   buffers is not scripted).
+
+A new register also moves the synthesis estimate, so the patched netlist
+builds some of the lane's multipliers another way even with the base run's
+choices (``synthesize -like``). The equivalence checker proves them equal to
+the base, but sign-off's ``equiv`` check leaves them undecided, so such a
+change does not sign off as it stands (``runs/eco_metal_trial.rst``).
