@@ -16,7 +16,30 @@
          end
          ADDR_DROP0: drops_expected[0] = 0;
          ADDR_DROP1: drops_expected[1] = 0;
-@@ -722,6 +724,7 @@
+@@ -581,6 +583,7 @@
+     static task automatic status_received(input logic [3:0] code, input logic [11:0] address, input logic [19:0] value);
+       pending_read_t read;
+       answer_t answer;
++      logic [19:0] expected;
+       status_packets = status_packets + 1;
+       if (pending_reads.size() == 0) begin
+         fail($sformatf("status packet for address %03h with no read outstanding", address));
+@@ -605,9 +608,12 @@
+           answers.push_back(answer);
+         end
+         ANSWER_CHECK: begin
+-          if (code !== read.code || value !== read.value)
++          expected = read.value;
++          if (address == ADDR_LANE_CTRL && read.code == CODE_OK)
++            expected[4] = lane_ctrl_written;
++          if (code !== read.code || value !== expected)
+             fail($sformatf("read of %03h: got code %0d value %05h, expected code %0d value %05h", address, code, value,
+-                           read.code, read.value));
++                           read.code, expected));
+         end
+         default: ;
+       endcase
+@@ -722,6 +728,7 @@
        symbols_skipped = 0;
        old_symbols_delivered = 0;
        lane_ctrl_value = LANE_CTRL_RESET;
@@ -24,7 +47,7 @@
      endtask
  
      // registers
-@@ -757,10 +760,15 @@
+@@ -757,10 +764,15 @@
                                            input string what);
        logic [3:0] got_code;
        logic [19:0] got_value;
