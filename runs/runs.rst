@@ -298,3 +298,30 @@ and extracted wires.
      - 0
      - 0
      - 39,424 (die)
+   * - 1.4 metal-only ECO, status format (runs/eco_metal_trial.rst)
+     - ``demod_lane``
+     - whole sign-off, every check passed but electrical (slew on a base buffer tree); 5 spares, 13 nets rerouted, no cell changed
+     - +31.9
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 6,926 (cells)
+   * - 1.4 metal-only ECO, lane run flag (runs/eco_metal_trial.rst)
+     - ``demod_lane``
+     - stage to configuration; equiv failed (120 registers undecided behind rebuilt multipliers), structure, bench and frozen passed
+     - +22.9 (stage)
+     - 0
+     - +10.0 (FF, stage)
+     - 0
+     - 0
+     - not run
+   * - 1.4 metal-only ECO, LANE_CTRL flag (runs/eco_metal_trial.rst)
+     - ``demod``
+     - stage to configuration; lock, design, structure, frozen, equiv, slack and bench passed, no whole run
+     - +76.7 (stage)
+     - 0
+     - +11.2 (FF, stage)
+     - 0
+     - 0
+     - not run

@@ -57,3 +57,17 @@ demod_lane_eco,setup_slack_ns,0.042418
 demod_lane_eco,synth_cells,45923
 demod_lane_eco,timed_endpoints,32190
 demod_lane_eco,wire_length_um,265233
+demod_lane_eco_status_format,bench_lane_msymps,62.5
+demod_lane_eco_status_format,bench_workload_msymps,55.57
+demod_lane_eco_status_format,cell_area_um2,6925.76
+demod_lane_eco_status_format,core_area_um2,15446.9
+demod_lane_eco_status_format,die_area_um2,15989.9
+demod_lane_eco_status_format,excepted_endpoints,0
+demod_lane_eco_status_format,exceptions,4
+demod_lane_eco_status_format,hold_slack_ns,0.010052
+demod_lane_eco_status_format,period_ns,1
+demod_lane_eco_status_format,power_mw,30.3994
+demod_lane_eco_status_format,setup_slack_ns,0.03191
+demod_lane_eco_status_format,synth_cells,40793
+demod_lane_eco_status_format,timed_endpoints,32532
+demod_lane_eco_status_format,wire_length_um,245554
