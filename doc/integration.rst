@@ -26,9 +26,20 @@ commit 6fcc68d) puts the lane at 30.19 mW, the slice at 63.62 mW and the
 drop at 1.25 times the workload at 1.38 % on ``VDD`` and 1.20 % on
 ``VDD_L1``. Release 1.3 lays both levels out again at a smaller outline
 with the same function, ports and pin order. Its clean sign-off
-(runs/clean_signoff_13.rst, commit 04d1137) gives the outline, pins, bumps,
-currents, drop and clock figures below, and the hand-off views of release
-1.3 come from that run.
+(runs/clean_signoff_13.rst, commit 04d1137) gives the outline, pins and
+bumps below. Release 1.4 adds spare-cell islands to both levels' base
+layers at release 1.3's outline, ports, pin order, bumps and function. Its
+clean sign-off (runs/clean_signoff_14.rst, commit f52e72a) gives the
+currents, drop, clock and timing figures below, and the hand-off views of
+release 1.4 come from that run.
+
+The SoC sees these changes from release 1.3: the lane's clock insertion
+floor is 7 ps lower at SS and 6 ps lower at FF (Clocks), the hand-off
+timing models' input hold arcs leave out the input wire (Hand-off views),
+the slice draws 64.06 mW at the workload instead of 64.03 mW, and the drop
+at 1.25 times the workload is 1.39 % on ``VDD`` and 1.29 % on ``VDD_L1``.
+Outline, pins, pin order, bumps, port budgets and the power intent are
+unchanged.
 
 Outline
 -------
@@ -229,11 +240,11 @@ its whole footprint.
 
 The currents below are the sign-off power of each net at the peak
 workload (16 channels of 256-QAM at 6.952 Mbaud), at TT, divided by
-0.7 V, from the clean sign-off of release 1.3. Each lane counts with 30.4
-mW, which covers the 30.35 mW that its own run measured, and the hub draws
-3.2 mW.
+0.7 V, from the clean sign-off of release 1.4. Each lane counts with 30.4
+mW, which covers the 30.29 mW that its own run measured, and the hub draws
+3.3 mW.
 
-.. list-table:: Supply current, release 1.3
+.. list-table:: Supply current, release 1.4
    :header-rows: 1
 
    * - Net
@@ -242,22 +253,22 @@ mW, which covers the 30.35 mW that its own run measured, and the hub draws
      - Current (mA)
    * - ``VDD``
      - hub and lane 0
-     - 33.6
-     - 48.0
+     - 33.7
+     - 48.1
    * - ``VDD_L1``
      - lane 1
      - 30.4
      - 43.4
    * - ``VSS``
      - all
-     - 64.0
+     - 64.1
      - 91.5
 
 The limit on static IR drop is 3 % at 1.25 times this power, counting the
 top's drop and the lane's drop on its own grid together. The lane dropped
-0.48 % in release 1.3's sign-off (0.31 % in release 1.2's).
+0.34 % in release 1.4's sign-off (0.48 % in release 1.3's).
 
-.. list-table:: Static IR drop, release 1.3
+.. list-table:: Static IR drop, release 1.4
    :header-rows: 1
 
    * - Net
@@ -265,12 +276,12 @@ top's drop and the lane's drop on its own grid together. The lane dropped
      - Top and lane at 1.25 times
      - Limit
    * - ``VDD``
-     - 0.74 %
-     - 1.52 %
+     - 0.77 %
+     - 1.39 %
      - 3 %
    * - ``VDD_L1``
      - 0.69 %
-     - 1.45 %
+     - 1.29 %
      - 3 %
 
 These are static drops with ideal supplies at the feed points. The package,
@@ -444,17 +455,23 @@ Clocks
        test access port works only while ``core_clk`` runs.
 
 Each lane's own tree reaches its registers and register file clock pins
-between 232 and 285 ps after the lane's clock pin at SS, and between 143
-and 180 ps at FF (release 1.3's lane: 239.2 to 277.1 ps and 150.0 to 173.1
-ps; release 1.2 held 220 to 270 and 130 to 170 ps). The top's tree is built to the lane's timing views, so it reaches the
-lane pins earlier by that much, and every lane layout is held to these
-ranges (doc/plan.rst, Clock tree and routing).
+between 225 and 285 ps after the lane's clock pin at SS, and between 137
+and 180 ps at FF (release 1.4's lane: 228.9 to 269.6 ps and 140.3 to 167.7
+ps). Release 1.3 stated 232 and 143 ps as the floor. Release 1.4 sets each
+register file's write clock 8 to 14 ps ahead of the registers that launch
+its write inputs at FF, and the earliest write clock now sets the floor.
+The top's tree is built to the lane's timing views, so it reaches the lane
+pins earlier by that much, and every lane layout is held to these ranges
+(doc/plan.rst, Clock tree and routing). The top balances the lanes'
+registers against the hub's at both corners: their mean clock arrivals
+differ by 10.5 ps at SS and at FF (357.5 against 368.1 ps, and 217.9
+against 228.4 ps).
 
 The constraints derate early paths by 0.95 and late paths by 1.05. Timing
-was met in every mode at SS, TT and FF. In release 1.3 the worst setup slack
-of the top was +111.8 ps at SS in ``func`` and ``func_l1off`` and +4.612 ns
-at SS in ``shift``, and the worst hold slack +6.0 ps at FF. Flat timing of
-both netlists read +47.6 ps of setup at SS and +6.0 ps of hold at FF.
+was met in every mode at SS, TT and FF. In release 1.4 the worst setup slack
+of the top was +119.7 ps at SS in ``func`` and the worst hold slack +10.3
+ps at FF. Flat timing of both netlists read +39.4 ps of setup at SS and
++1.9 ps of hold at FF.
 
 Resets
 ------

@@ -2311,6 +2311,20 @@ first spared lane and top with every real register matched (7,742 of
 entry for the spares. After an ECO that uses a spare flop, the flop is the
 match of the patch's new register.
 
+Metal-only ECOs
+~~~~~~~~~~~~~~~
+
+``make eco-metal`` takes a functional change, an RTL patch with its bench
+patch, onto the free spares of a routed level (eco/README.rst). Base nets
+proved equal to nets of the patched netlist are kept, and only the rest is
+synthesized to the island cells and mapped onto the spares nearest its
+loads, within 40 um. Nets are rerouted on M2 to M5 in the lane, whose
+abstract the top crosses on M6 and M7, and on M2 to M7 in the hub. The
+generated sign-off configuration holds the result to the base layout with
+``[frozen]`` ``base_layers``, ``ports``, ``pins`` and ``outline``, and with
+``layers`` naming what must not change: V5 to M9 in the lane and V7 to M9
+at the top.
+
 Power intent
 ------------
 

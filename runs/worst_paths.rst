@@ -1,7 +1,7 @@
 Worst paths of the release sign-off
 ===================================
 
-Written by checks/worst_paths_table.py from ``make report-worst-paths`` on the clean sign-off of release 1.3 (commit 04d1137, runs/clean_signoff_13.rst), with the report as fixed in commit 1f42562, which
+Written by checks/worst_paths_table.py from ``make report-worst-paths`` on the clean sign-off of release 1.4 (commit f52e72a, runs/clean_signoff_14.rst), which
 times each level's sign-off netlist and parasitics with sign-off's own constraints and fails unless
 its worst slack in each mode and corner is within 1 ps of sign-off's. Times are in ps. Skew is the
 capture clock's latency less the launch clock's, before the reconvergence credit (CRPR). Names are
@@ -19,66 +19,66 @@ Lane, setup at SS in func
      - Cell, wire
      - Skew, CRPR
      - Slowest cells
-   * - 39.5
-     - ``cfg_fe_data[8]`` to ``fe_cfg_data[8]``
-     - 6
-     - 189.6, 0.4
-     - -53.2, 0.0
-     - BUFx2 x4 119, BUFx4 x1 39, AND2x2 x1 30
-   * - 39.9
+   * - 45.1
+     - ``u_decision.first_i[0]`` to ``u_decision.feedback_i[21]``
+     - 23
+     - 866.6, 2.5
+     - -47.3, 9.3
+     - AND2x2 x5 139, AND3x1 x4 116, FAx1 x2 90
+   * - 47.0
+     - ``cfg_fe_data[10]`` to ``fe_cfg_data[10]``
+     - 5
+     - 187.6, 0.6
+     - -47.5, 0.0
+     - BUFx4 x3 123, AND2x2 x1 32, BUFx2 x1 31
+   * - 47.2
      - ``cfg_fe_data[9]`` to ``fe_cfg_data[9]``
-     - 6
-     - 189.1, 0.4
-     - -53.2, 0.0
-     - BUFx2 x4 119, BUFx4 x1 39, AND2x2 x1 30
-   * - 42.7
+     - 5
+     - 187.3, 0.5
+     - -47.6, 0.0
+     - BUFx4 x3 123, AND2x2 x1 32, BUFx2 x1 31
+   * - 47.4
+     - ``u_interpolator.held_x_i[0]`` to ``u_interpolator.out_data[6]``
+     - 28
+     - 887.6, 4.2
+     - -39.4, 29.2
+     - MAJx2 x11 409, OAI21x1 x3 63, AO21x1 x2 62
+   * - 48.2
      - ``cfg_fe_data[11]`` to ``fe_cfg_data[11]``
      - 5
-     - 184.9, 0.4
-     - -52.9, 0.0
-     - BUFx4 x3 123, BUFx2 x1 31, AND2x2 x1 29
-   * - 43.4
-     - ``smp_data[2]`` to ``u_lane_input.beat_data[2]``
+     - 186.5, 0.5
+     - -47.6, 0.0
+     - BUFx4 x3 123, AND2x2 x1 32, BUFx2 x1 30
+   * - 48.3
+     - ``cfg_fe_data[15]`` to ``fe_cfg_data[15]``
      - 5
-     - 183.5, 0.3
-     - -54.6, 0.0
-     - BUFx4 x3 121, AND2x2 x1 31, BUFx2 x1 30
-   * - 43.5
-     - ``cfg_fe_data[14]`` to ``fe_cfg_data[14]``
+     - 186.7, 0.5
+     - -47.5, 0.0
+     - BUFx4 x3 124, AND2x2 x1 31, BUFx2 x1 30
+   * - 48.6
+     - ``smp_data[5]`` to ``u_lane_input.beat_data[5]``
      - 5
-     - 184.2, 0.5
-     - -52.9, 0.0
-     - BUFx4 x3 123, BUFx2 x1 30, AND2x2 x1 30
-   * - 43.7
-     - ``smp_data[16]`` to ``u_lane_input.beat_data[16]``
+     - 185.4, 0.3
+     - -47.6, 0.0
+     - BUFx4 x3 122, AND2x2 x1 31, BUFx2 x1 31
+   * - 49.1
+     - ``u_feedback.first_tap[19]`` to ``u_decision.first_i[10]``
+     - 21
+     - 845.0, 4.7
+     - -50.9, 9.3
+     - FAx1 x9 385, INVx1 x5 123, AO21x1 x2 61
+   * - 49.4
+     - ``u_decision.first_i[0]`` to ``u_decision.feedback_i[20]``
+     - 23
+     - 861.9, 2.5
+     - -47.3, 9.3
+     - AND2x2 x5 139, AND3x1 x4 116, FAx1 x2 90
+   * - 49.8
+     - ``smp_data[17]`` to ``u_lane_input.beat_data[17]``
      - 5
-     - 183.3, 0.2
-     - -54.6, 0.0
-     - BUFx4 x3 122, AND2x2 x1 30, BUFx2 x1 30
-   * - 43.8
-     - ``smp_data[19]`` to ``u_lane_input.beat_data[19]``
-     - 5
-     - 183.1, 0.2
-     - -54.5, 0.0
-     - BUFx4 x3 121, AND2x2 x1 30, BUFx2 x1 30
-   * - 43.9
-     - ``smp_data[1]`` to ``u_lane_input.beat_data[1]``
-     - 5
-     - 183.2, 0.1
-     - -54.7, 0.0
-     - BUFx4 x3 121, AND2x2 x1 31, BUFx2 x1 30
-   * - 44.2
-     - ``smp_data[22]`` to ``u_lane_input.beat_data[22]``
-     - 5
-     - 183.3, 0.2
-     - -54.6, 0.0
-     - BUFx4 x3 121, AND2x2 x1 31, BUFx2 x1 30
-   * - 44.6
-     - ``cfg_fe_data[13]`` to ``fe_cfg_data[13]``
-     - 5
-     - 183.3, 0.4
-     - -52.9, 0.0
-     - BUFx4 x3 122, BUFx2 x1 30, AND2x2 x1 29
+     - 184.6, 0.3
+     - -47.5, 0.0
+     - BUFx4 x3 122, AND2x2 x1 31, BUFx2 x1 30
 
 Lane, setup at SS in shift
 --------------------------
@@ -92,24 +92,24 @@ Lane, setup at SS in shift
      - Cell, wire
      - Skew, CRPR
      - Slowest cells
-   * - 9039.5
-     - ``cfg_fe_data[8]`` to ``fe_cfg_data[8]``
-     - 6
-     - 189.6, 0.4
-     - -53.2, 0.0
-     - BUFx2 x4 119, BUFx4 x1 39, AND2x2 x1 30
-   * - 9039.9
-     - ``cfg_fe_data[9]`` to ``fe_cfg_data[9]``
-     - 6
-     - 189.1, 0.4
-     - -53.2, 0.0
-     - BUFx2 x4 119, BUFx4 x1 39, AND2x2 x1 30
-   * - 9042.7
-     - ``cfg_fe_data[11]`` to ``fe_cfg_data[11]``
+   * - 9045.1
+     - ``u_decision.first_i[0]`` to ``u_decision.feedback_i[21]``
+     - 23
+     - 866.6, 2.5
+     - -47.3, 9.3
+     - AND2x2 x5 139, AND3x1 x4 116, FAx1 x2 90
+   * - 9047.0
+     - ``cfg_fe_data[10]`` to ``fe_cfg_data[10]``
      - 5
-     - 184.9, 0.4
-     - -52.9, 0.0
-     - BUFx4 x3 123, BUFx2 x1 31, AND2x2 x1 29
+     - 187.6, 0.6
+     - -47.5, 0.0
+     - BUFx4 x3 123, AND2x2 x1 32, BUFx2 x1 31
+   * - 9047.2
+     - ``cfg_fe_data[9]`` to ``fe_cfg_data[9]``
+     - 5
+     - 187.3, 0.5
+     - -47.6, 0.0
+     - BUFx4 x3 123, AND2x2 x1 32, BUFx2 x1 31
 
 Lane, hold at FF in func
 ------------------------
@@ -123,24 +123,24 @@ Lane, hold at FF in func
      - Cell, wire
      - Skew, CRPR
      - Slowest cells
-   * - 8.5
-     - ``cfg_fe_data[2]`` to ``fe_cfg_data[2]``
-     - 2
-     - 37.1, 3.3
-     - 18.0, 0.0
-     - BUFx4 x1 18, AND2x2 x1 18
-   * - 8.8
-     - ``cfg_be_data[14]`` to ``be_cfg_data[14]``
-     - 3
-     - 44.4, 2.2
-     - 20.1, 0.0
-     - BUFx2 x2 28, AND2x2 x1 16
-   * - 9.3
-     - ``scan_in[5]`` to ``sts_field_q[1]``
-     - 4
-     - 49.7, 0.2
-     - 20.3, 0.0
-     - BUFx2 x4 47
+   * - 10.3
+     - ``u_timing_loop.kp_1[2]`` to ``sts_data[11]``
+     - 0
+     - 39.4, 0.2
+     - 32.4, -17.9
+     - -
+   * - 10.4
+     - ``u_feedforward.left[273]`` to ``u_feedforward.delay_1[33]``
+     - 0
+     - 39.4, 0.1
+     - 24.1, -12.4
+     - -
+   * - 10.6
+     - ``u_timing_loop.cen_1[9]`` to ``u_timing_loop.previous[39]``
+     - 0
+     - 38.9, 0.1
+     - 32.6, -19.2
+     - -
 
 Lane, hold at FF in shift
 -------------------------
@@ -154,24 +154,24 @@ Lane, hold at FF in shift
      - Cell, wire
      - Skew, CRPR
      - Slowest cells
-   * - 8.5
-     - ``cfg_fe_data[2]`` to ``fe_cfg_data[2]``
-     - 2
-     - 37.1, 3.3
-     - 18.0, 0.0
-     - BUFx4 x1 18, AND2x2 x1 18
-   * - 8.8
-     - ``cfg_be_data[14]`` to ``be_cfg_data[14]``
-     - 3
-     - 44.4, 2.2
-     - 20.1, 0.0
-     - BUFx2 x2 28, AND2x2 x1 16
-   * - 9.3
-     - ``scan_in[5]`` to ``sts_field_q[1]``
-     - 4
-     - 49.7, 0.2
-     - 20.3, 0.0
-     - BUFx2 x4 47
+   * - 10.3
+     - ``u_timing_loop.kp_1[2]`` to ``sts_data[11]``
+     - 0
+     - 39.4, 0.2
+     - 32.4, -17.9
+     - -
+   * - 10.4
+     - ``u_feedforward.left[273]`` to ``u_feedforward.delay_1[33]``
+     - 0
+     - 39.4, 0.1
+     - 24.1, -12.4
+     - -
+   * - 10.6
+     - ``u_timing_loop.cen_1[9]`` to ``u_timing_loop.previous[39]``
+     - 0
+     - 38.9, 0.1
+     - 32.6, -19.2
+     - -
 
 Top, setup at SS in func
 ------------------------
@@ -185,66 +185,66 @@ Top, setup at SS in func
      - Cell, wire
      - Skew, CRPR
      - Slowest cells
-   * - 111.8
-     - ``scan_in[3]`` to ``u_lane0/scan_in[3]``
+   * - 119.7
+     - ``scan_in[30]`` to ``u_lane1/scan_in[14]``
      - 2
-     - 104.1, 9.6
-     - -286.1, 0.0
-     - BUFx2 x1 55, BUFx6f x1 37
-   * - 116.0
-     - ``m_axis_tready`` to ``u_output_merge.out_beat[11]``
-     - 7
-     - 241.2, 4.0
-     - -76.1, 0.0
-     - OA332x1 x1 66, OR2x2 x2 64, BUFx6f x1 44
-   * - 116.7
-     - ``m_axis_tready`` to ``u_output_merge.out_beat[5]``
-     - 7
-     - 240.4, 4.2
-     - -75.9, 0.0
-     - OA332x1 x1 66, OR2x2 x2 64, BUFx6f x1 44
-   * - 117.9
-     - ``m_axis_tready`` to ``u_output_merge.out_beat[14]``
-     - 7
-     - 239.0, 3.4
-     - -77.5, 0.0
-     - OA332x1 x1 65, OR2x2 x2 64, BUFx6f x1 44
-   * - 118.1
-     - ``u_regs.l1_reset_done`` to ``scan_out[16]``
-     - 7
-     - 362.0, 10.1
-     - 20.2, 0.0
-     - BUFx3 x2 93, AO21x2 x1 49, BUFx4 x1 46
-   * - 118.1
-     - ``m_axis_tready`` to ``u_output_merge.out_beat[0]``
-     - 7
-     - 240.0, 3.9
-     - -75.7, 0.0
-     - OA332x1 x1 66, OR2x2 x2 64, BUFx6f x1 44
-   * - 118.3
-     - ``m_axis_tready`` to ``u_output_merge.out_beat[1]``
-     - 7
-     - 239.9, 3.8
-     - -75.7, 0.0
-     - OA332x1 x1 66, OR2x2 x2 64, BUFx6f x1 44
-   * - 118.7
-     - ``m_axis_tready`` to ``u_output_merge.out_beat[4]``
-     - 7
-     - 241.5, 3.1
-     - -74.9, 0.0
-     - OA332x1 x1 67, OR2x2 x2 64, BUFx6f x1 44
-   * - 118.7
-     - ``m_axis_tready`` to ``u_output_merge.out_beat[10]``
-     - 7
-     - 238.8, 4.0
-     - -76.1, 0.0
-     - OA332x1 x1 65, OR2x2 x2 64, BUFx6f x1 44
-   * - 118.8
-     - ``m_axis_tready`` to ``u_output_merge.out_beat[2]``
-     - 7
-     - 240.8, 3.8
-     - -74.9, 0.0
-     - OA332x1 x1 67, OR2x2 x2 64, BUFx6f x1 44
+     - 81.1, 5.8
+     - -285.6, 0.0
+     - BUFx3 x2 60
+   * - 121.4
+     - ``m_axis_tready`` to ``u_output_merge.out_beat[3]``
+     - 9
+     - 266.8, 1.4
+     - -63.7, 0.0
+     - BUFx4 x2 84, OR2x4 x1 38, OR2x6 x1 34
+   * - 125.9
+     - ``scan_in[15]`` to ``u_lane0/scan_in[15]``
+     - 1
+     - 82.8, 2.1
+     - -282.9, 0.0
+     - BUFx3 x1 41
+   * - 127.9
+     - ``scan_in[14]`` to ``u_lane0/scan_in[14]``
+     - 1
+     - 72.1, 2.1
+     - -282.9, 0.0
+     - BUFx3 x1 32
+   * - 128.3
+     - ``scan_in[1]`` to ``u_lane0/scan_in[1]``
+     - 2
+     - 92.2, 6.1
+     - -282.9, 0.0
+     - BUFx3 x1 39, BUFx6f x1 32
+   * - 129.2
+     - ``scan_in[2]`` to ``u_lane0/scan_in[2]``
+     - 2
+     - 82.4, 6.1
+     - -282.9, 0.0
+     - BUFx6f x1 32, BUFx3 x1 31
+   * - 129.6
+     - ``scan_in[31]`` to ``u_lane1/scan_in[15]``
+     - 2
+     - 81.0, 4.7
+     - -285.6, 0.0
+     - BUFx3 x1 32, BUFx2 x1 30
+   * - 129.6
+     - ``scan_in[3]`` to ``u_lane0/scan_in[3]``
+     - 1
+     - 92.3, 1.1
+     - -282.9, 0.0
+     - BUFx3 x1 54
+   * - 130.2
+     - ``scan_in[13]`` to ``u_lane0/scan_in[13]``
+     - 2
+     - 82.3, 6.8
+     - -282.9, 0.0
+     - BUFx3 x1 32, BUFx6f x1 31
+   * - 131.4
+     - ``u_regs.l1_reset_done`` to ``scan_out[24]``
+     - 8
+     - 336.9, 12.6
+     - 10.9, 0.0
+     - BUFx4 x2 86, AND2x2 x1 39, OR2x2 x1 30
 
 Top, setup at SS in func_l1off
 ------------------------------
@@ -258,24 +258,24 @@ Top, setup at SS in func_l1off
      - Cell, wire
      - Skew, CRPR
      - Slowest cells
-   * - 111.8
-     - ``scan_in[3]`` to ``u_lane0/scan_in[3]``
-     - 2
-     - 104.1, 9.6
-     - -286.1, 0.0
-     - BUFx2 x1 55, BUFx6f x1 37
-   * - 116.0
-     - ``m_axis_tready`` to ``u_output_merge.out_beat[11]``
-     - 7
-     - 241.2, 4.0
-     - -76.1, 0.0
-     - OA332x1 x1 66, OR2x2 x2 64, BUFx6f x1 44
-   * - 116.7
-     - ``m_axis_tready`` to ``u_output_merge.out_beat[5]``
-     - 7
-     - 240.4, 4.2
-     - -75.9, 0.0
-     - OA332x1 x1 66, OR2x2 x2 64, BUFx6f x1 44
+   * - 121.4
+     - ``m_axis_tready`` to ``u_output_merge.out_beat[3]``
+     - 9
+     - 266.8, 1.4
+     - -63.7, 0.0
+     - BUFx4 x2 84, OR2x4 x1 38, OR2x6 x1 34
+   * - 125.9
+     - ``scan_in[15]`` to ``u_lane0/scan_in[15]``
+     - 1
+     - 82.8, 2.1
+     - -282.9, 0.0
+     - BUFx3 x1 41
+   * - 127.9
+     - ``scan_in[14]`` to ``u_lane0/scan_in[14]``
+     - 1
+     - 72.1, 2.1
+     - -282.9, 0.0
+     - BUFx3 x1 32
 
 Top, setup at SS in shift
 -------------------------
@@ -289,24 +289,24 @@ Top, setup at SS in shift
      - Cell, wire
      - Skew, CRPR
      - Slowest cells
-   * - 4611.8
-     - ``scan_in[3]`` to ``u_lane0/scan_in[3]``
+   * - 4619.7
+     - ``scan_in[30]`` to ``u_lane1/scan_in[14]``
      - 2
-     - 104.1, 9.6
-     - -286.1, 0.0
-     - BUFx2 x1 55, BUFx6f x1 37
-   * - 4622.8
-     - ``scan_in[28]`` to ``u_lane1/scan_in[12]``
+     - 81.1, 5.8
+     - -285.6, 0.0
+     - BUFx3 x2 60
+   * - 4625.9
+     - ``scan_in[15]`` to ``u_lane0/scan_in[15]``
      - 1
-     - 80.2, 8.1
-     - -289.6, 0.0
-     - BUFx3 x1 59
-   * - 4624.8
-     - ``scan_in[26]`` to ``u_lane1/scan_in[10]``
+     - 82.8, 2.1
+     - -282.9, 0.0
+     - BUFx3 x1 41
+   * - 4627.9
+     - ``scan_in[14]`` to ``u_lane0/scan_in[14]``
      - 1
-     - 80.9, 4.8
-     - -289.6, 0.0
-     - BUFx3 x1 55
+     - 72.1, 2.1
+     - -282.9, 0.0
+     - BUFx3 x1 32
 
 Top, hold at FF in func
 -----------------------
@@ -320,24 +320,24 @@ Top, hold at FF in func
      - Cell, wire
      - Skew, CRPR
      - Slowest cells
-   * - 6.0
-     - ``adc_in_data[178]`` to ``u_adc_west.out_data[178]``
-     - 1
-     - 36.9, 0.5
-     - 17.1, 0.0
-     - BUFx2 x1 22
-   * - 7.1
-     - ``adc_in_data[190]`` to ``u_adc_west.out_data[190]``
-     - 1
-     - 38.1, 0.7
-     - 17.5, 0.0
-     - BUFx2 x1 23
-   * - 7.2
-     - ``adc_in_data[1]`` to ``u_adc_west.out_data[1]``
-     - 1
-     - 37.4, 0.6
-     - 16.3, 0.0
-     - BUFx2 x1 22
+   * - 10.3
+     - ``scan_in[32]`` to ``u_output_merge.spare_beat[25]``
+     - 2
+     - 49.8, 13.7
+     - 34.2, 0.0
+     - BUFx2 x1 21, BUFx16f x1 19
+   * - 10.5
+     - ``scan_in[36]`` to ``u_regs.lane_rst_n[1]``
+     - 2
+     - 43.1, 10.3
+     - 23.5, 0.0
+     - BUFx4 x1 21, BUFx2 x1 20
+   * - 11.0
+     - ``u_output_merge.in_data[30]`` to ``u_output_merge.hold_data[23]``
+     - 0
+     - 39.8, 0.3
+     - 44.3, -29.8
+     - -
 
 Top, hold at FF in func_l1off
 -----------------------------
@@ -351,24 +351,24 @@ Top, hold at FF in func_l1off
      - Cell, wire
      - Skew, CRPR
      - Slowest cells
-   * - 6.0
-     - ``adc_in_data[178]`` to ``u_adc_west.out_data[178]``
-     - 1
-     - 36.9, 0.5
-     - 17.1, 0.0
-     - BUFx2 x1 22
-   * - 7.1
-     - ``adc_in_data[190]`` to ``u_adc_west.out_data[190]``
-     - 1
-     - 38.1, 0.7
-     - 17.5, 0.0
-     - BUFx2 x1 23
-   * - 7.2
-     - ``adc_in_data[1]`` to ``u_adc_west.out_data[1]``
-     - 1
-     - 37.4, 0.6
-     - 16.3, 0.0
-     - BUFx2 x1 22
+   * - 10.3
+     - ``scan_in[32]`` to ``u_output_merge.spare_beat[25]``
+     - 2
+     - 49.8, 13.7
+     - 34.2, 0.0
+     - BUFx2 x1 21, BUFx16f x1 19
+   * - 10.5
+     - ``scan_in[36]`` to ``u_regs.lane_rst_n[1]``
+     - 2
+     - 43.1, 10.3
+     - 23.5, 0.0
+     - BUFx4 x1 21, BUFx2 x1 20
+   * - 11.0
+     - ``u_output_merge.in_data[30]`` to ``u_output_merge.hold_data[23]``
+     - 0
+     - 39.8, 0.3
+     - 44.3, -29.8
+     - -
 
 Top, hold at FF in shift
 ------------------------
@@ -382,21 +382,21 @@ Top, hold at FF in shift
      - Cell, wire
      - Skew, CRPR
      - Slowest cells
-   * - 6.0
-     - ``adc_in_data[178]`` to ``u_adc_west.out_data[178]``
-     - 1
-     - 36.9, 0.5
-     - 17.1, 0.0
-     - BUFx2 x1 22
-   * - 7.1
-     - ``adc_in_data[190]`` to ``u_adc_west.out_data[190]``
-     - 1
-     - 38.1, 0.7
-     - 17.5, 0.0
-     - BUFx2 x1 23
-   * - 7.2
-     - ``adc_in_data[1]`` to ``u_adc_west.out_data[1]``
-     - 1
-     - 37.4, 0.6
-     - 16.3, 0.0
-     - BUFx2 x1 22
+   * - 10.3
+     - ``scan_in[32]`` to ``u_output_merge.spare_beat[25]``
+     - 2
+     - 49.8, 13.7
+     - 34.2, 0.0
+     - BUFx2 x1 21, BUFx16f x1 19
+   * - 10.5
+     - ``scan_in[36]`` to ``u_regs.lane_rst_n[1]``
+     - 2
+     - 43.1, 10.3
+     - 23.5, 0.0
+     - BUFx4 x1 21, BUFx2 x1 20
+   * - 11.0
+     - ``u_output_merge.in_data[30]`` to ``u_output_merge.hold_data[23]``
+     - 0
+     - 39.8, 0.3
+     - 44.3, -29.8
+     - -
