@@ -150,15 +150,15 @@ first cell. The hold arcs leave out the delay of that wire, as the layout's
 timer gives it from an ideal ramp at the pin, because it would otherwise be
 counted twice and read optimistic for hold. The setup arcs keep it, which is
 pessimistic for setup. Paths inside a lane are timed through its view. Flat
-timing of both netlists with the parasitics of both levels gave setup +47.6
-ps at SS and hold +6.0 ps at FF in release 1.3.
+timing of both netlists with the parasitics of both levels gave setup +39.4
+ps at SS and hold +1.9 ps at FF in release 1.4.
 
 ``make check-views`` times each model in a wrapper with its constraints and
 compares every port's worst slack with the top's own timing at SS, TT and
 FF. A model may read at most 10 ps more and 30 ps less slack than the top.
-The release 1.3 models read between 17.7 ps less and 2.5 ps more slack in
+The release 1.4 models read between 21.7 ps less and 2.2 ps more slack in
 every mode and corner, and no input reads more hold slack than flat timing
-(runs/handoff_views_14.rst).
+(runs/clean_signoff_14.rst).
 
 Supplies and bumps
 ------------------

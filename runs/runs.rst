@@ -307,9 +307,9 @@ and extracted wires.
      - 0
      - not run
      - 39,424 (die)
-   * - 1.4 metal-only ECO, status format (runs/eco_metal_trial.rst)
+   * - 1.4 metal-only ECO, status format, on the first spared lane (runs/eco_metal_trial.rst)
      - ``demod_lane``
-     - whole sign-off, every check passed but electrical (slew on a base buffer tree); 5 spares, 13 nets rerouted, no cell changed
+     - whole sign-off, every check passed but electrical (slew on a base buffer tree of that lane); 5 spares, 13 nets rerouted, no cell changed
      - +31.9
      - 0
      - +10.1 (FF)
@@ -334,3 +334,30 @@ and extracted wires.
      - 0
      - 0
      - not run
+   * - 1.4 release sign-off (runs/clean_signoff_14.rst)
+     - ``demod_lane``
+     - SIGNOFF PASS with spares, 1,175 hold buffers, frozen against 1.3
+     - +45.1
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0
+     - 6,924 (cells)
+   * - 1.4 release sign-off
+     - ``demod``
+     - SIGNOFF PASS, flat timing +39.4 and +1.9 ps, clock balance -10.5 ps, every check passed, check-views passed
+     - +119.7
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0
+     - 39,424 (die)
+   * - 1.4 metal-only ECO, status format, on the release lane
+     - ``demod_lane``
+     - SIGNOFF PASS, base_layers and V5 to M9 unchanged, 5 spares, 13 nets rerouted; top flat timing with it +39.4 and +1.9 ps
+     - +45.1
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0
+     - 6,924 (cells)

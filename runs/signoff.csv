@@ -1,19 +1,19 @@
 name,figure,value
 demod,bench_lane_msymps,62.5
 demod,bench_workload_msymps,55.57
-demod,cell_area_um2,3015.03
+demod,cell_area_um2,3042.35
 demod,core_area_um2,5349.58
 demod,die_area_um2,39424.3
 demod,excepted_endpoints,36
 demod,exceptions,10
-demod,hold_slack_ns,0.006012
+demod,hold_slack_ns,0.010347
 demod,max_delays_ns,13.962
 demod,period_ns,1
-demod,power_mw,64.0317
-demod,setup_slack_ns,0.111839
-demod,synth_cells,11116
-demod,timed_endpoints,34341
-demod,wire_length_um,183886
+demod,power_mw,64.063
+demod,setup_slack_ns,0.119667
+demod,synth_cells,11119
+demod,timed_endpoints,34377
+demod,wire_length_um,186110
 demod_eco,bench_lane_msymps,62.5
 demod_eco,bench_workload_msymps,55.57
 demod_eco,cell_area_um2,3657.15
@@ -31,18 +31,18 @@ demod_eco,timed_endpoints,33633
 demod_eco,wire_length_um,193878
 demod_lane,bench_lane_msymps,62.5
 demod_lane,bench_workload_msymps,55.57
-demod_lane,cell_area_um2,6896.43
+demod_lane,cell_area_um2,6924.29
 demod_lane,core_area_um2,15446.9
 demod_lane,die_area_um2,15989.9
 demod_lane,excepted_endpoints,0
 demod_lane,exceptions,4
-demod_lane,hold_slack_ns,0.008501
+demod_lane,hold_slack_ns,0.010267
 demod_lane,period_ns,1
-demod_lane,power_mw,30.3451
-demod_lane,setup_slack_ns,0.039526
+demod_lane,power_mw,30.2924
+demod_lane,setup_slack_ns,0.045051
 demod_lane,synth_cells,40326
-demod_lane,timed_endpoints,32460
-demod_lane,wire_length_um,243198
+demod_lane,timed_endpoints,32532
+demod_lane,wire_length_um,245968
 demod_lane_eco,bench_lane_msymps,62.5
 demod_lane_eco,bench_workload_msymps,55.57
 demod_lane_eco,cell_area_um2,7454.93
@@ -59,15 +59,15 @@ demod_lane_eco,timed_endpoints,32190
 demod_lane_eco,wire_length_um,265233
 demod_lane_eco_status_format,bench_lane_msymps,62.5
 demod_lane_eco_status_format,bench_workload_msymps,55.57
-demod_lane_eco_status_format,cell_area_um2,6925.76
+demod_lane_eco_status_format,cell_area_um2,6924.29
 demod_lane_eco_status_format,core_area_um2,15446.9
 demod_lane_eco_status_format,die_area_um2,15989.9
 demod_lane_eco_status_format,excepted_endpoints,0
 demod_lane_eco_status_format,exceptions,4
-demod_lane_eco_status_format,hold_slack_ns,0.010052
+demod_lane_eco_status_format,hold_slack_ns,0.010268
 demod_lane_eco_status_format,period_ns,1
-demod_lane_eco_status_format,power_mw,30.3994
-demod_lane_eco_status_format,setup_slack_ns,0.03191
+demod_lane_eco_status_format,power_mw,30.2926
+demod_lane_eco_status_format,setup_slack_ns,0.045051
 demod_lane_eco_status_format,synth_cells,40793
 demod_lane_eco_status_format,timed_endpoints,32532
-demod_lane_eco_status_format,wire_length_um,245554
+demod_lane_eco_status_format,wire_length_um,246061
