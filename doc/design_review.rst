@@ -558,8 +558,8 @@ release 1.4 (runs/clean_signoff_14.rst).
      - the floorplan check at the release layout, and on a settings file
        whose spares exceed 0.5 %
      - passed: lane logic 51.8 % with spares 0.35 %, hub logic 50.2 %
-       with spares 0.32 %, flattened FLATTENED; nine rows of lane islands
-       (0.52 %) fail
+       with spares 0.32 % (placed), flattened 52.4 % (release run); nine
+       rows of lane islands (0.52 %) fail
    * - DR-21
      - Spare flops with a tied clock or scan enable break the scan
        stages: the stitching stage stops on a clock group outside the
@@ -570,7 +570,9 @@ release 1.4 (runs/clean_signoff_14.rst).
        data tied low. An ECO rewires only the data input.
      - the scan shift check through every chain with the spares in the
        flop totals
-     - passed: SCANSHIFT
+     - passed: all 43 chains of the slice shifted through with 20,923
+       flops, 84 more than release 1.3's, the 36 spare flops of each
+       lane copy and the hub's 12 (release run)
    * - DR-22
      - The lane trial could never reach SIGNOFF PASS, because the locked
        bench expects the old epoch word.
@@ -579,7 +581,9 @@ release 1.4 (runs/clean_signoff_14.rst).
        copies in the build folder; the ECO configuration runs the patched
        bench and tb/ stays the locked bench.
      - SIGNOFF PASS of the lane trial's ECO configuration
-     - ECO22
+     - passed: ``demod_lane_eco_status_format`` SIGNOFF PASS on the
+       release lane with the patched bench, 15 of 15 bench runs and the
+       restart bench in coverage; tb/ unchanged (lock passed)
    * - DR-23
      - A whole-cone netlist difference needs more spares than lie within
        reach: the cell-adding stage added 66 cells and removed 30 for the
@@ -591,7 +595,11 @@ release 1.4 (runs/clean_signoff_14.rst).
        naming the spare kind it lacks.
      - both trial ECOs, with spares used and nets rerouted in their
        records
-     - ECO23
+     - passed for two of three: the status format took 2 NAND2, 2 NOR2
+       and 1 INV with 13 nets rerouted, the hub flag 4 NAND2, 2 NOR2, 3
+       INV and a spare flop with 28; the lane flag mapped onto 11 spares
+       but fails equiv (undecided multipliers), listed open; a 5 um reach
+       stopped the stage naming kind and count
    * - DR-24
      - The ECO's routing layers and the frozen layer list were wrong: a
        lane ECO on M6 or M7 collides with the top's ADC bus, and
@@ -602,4 +610,7 @@ release 1.4 (runs/clean_signoff_14.rst).
        M9 at the top.
      - the trial ECOs' sign-off with those tables, and the top's routing
        and design rule checks with the ECO lane's abstract
-     - ECO24
+     - passed: frozen layers V5 to M9 (lane) and V7 to M9 (top) 0
+       changes in both trials; the ECO lane's abstract equals the base
+       lane's, so the release top's routing and DRC stand; flat timing
+       with the ECO lane +39.4 and +1.9 ps

@@ -2,12 +2,93 @@ Metal-only ECO trials
 =====================
 
 The metal-only ECO stage (``make eco-metal``, ``eco/README.rst``) was run with
-three trial changes on the release 1.4 layouts with spare islands: the lane
-of 36 islands (13_final, 100,529 components) and the top of 12 hub islands
-(12_final), both built from the base netlists of release 1.3's RTL. Each
-trial started from the base layout, not from another trial. Reach was 40 um
-and routing took the level's own layers (M2 to M5 in the lane, M2 to M7 at
-the top).
+three trial changes. Reach was 40 um and routing took the level's own layers
+(M2 to M5 in the lane, M2 to M7 at the top). Each trial started from the base
+layout, not from another trial.
+
+The status format trial (lane, spare gates) and the LANE_CTRL flag trial
+(hub, a spare flop) were taken through whole sign-off runs on the release 1.4
+layouts, whose DEF files the build of the merged tree gave byte for byte (lane
+``1a6bd449...``, top ``a7eab7c8...``), with ``SIGNOFF_FLAGS=--record``
+(section "On the release layouts"). The sections after it record the stage's
+development on the first spared lane (before the register files' write clock
+window) and top, where the lane run flag trial was left failing.
+
+On the release layouts
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Level
+     - Spares used
+     - Nets rerouted
+     - Cells added, removed, resized, moved
+     - Setup SS, hold FF (sign-off)
+     - Verdict
+   * - ``status_format``
+     - lane
+     - 2 NAND2, 2 NOR2, 1 INV
+     - 13
+     - 0, 0, 0, 0
+     - +45.1, +10.3 ps
+     - SIGNOFF PASS
+   * - ``ctrl_written``
+     - top
+     - 4 NAND2, 2 NOR2, 3 INV, 1 flop
+     - 28
+     - 0, 0, 0, 0
+     - +117.5, +10.4 ps
+     - SIGNOFF PASS
+
+The status format trial's whole run::
+
+   PASS  frozen       12 of 12 items passed, 202 s
+   PASS  electrical   13 of 13 items passed, 243 s
+   PASS  equiv        6 of 6 items passed, 248 s
+   PASS  bench        15 of 15 items passed, 516 s
+   PASS  rtl          7 of 7 items passed, 1273 s
+   PASS  mutants      2 of 2 items passed, 1449 s
+   SIGNOFF PASS demod_lane_eco_status_format: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its ``[frozen]`` items base_layers, ports, pins, outline and the layers V5,
+M6, V6, M7, V7, M8, V8 and M9 each read 0 changes. The stage's own timing
+after extraction was +33.9 ps setup at SS and +10.6 ps hold at FF, the base
+layout's, and the abstract it wrote equals the base lane's
+(``eco_check_lef: 243 pins, outline 117.504 BY 136.08, as before; the files
+are equal``), so the top's routing and design rule checks of the release
+hold for the ECO lane unchanged. The top's flat timing check with the ECO
+lane's sign-off netlist and parasitics and the release top passed::
+
+   func         SS            39.4       28.1            1290
+   func         FF           250.6        1.9            1290
+   shift        FF          4789.3        1.9            1398
+   flat_timing: PASS
+
+The LANE_CTRL flag trial's whole run, with the release lane's whole run as
+the lane level (``levels``)::
+
+   PASS  frozen       8 of 8 items passed, 115 s
+   PASS  equiv        6 of 6 items passed, 344 s
+   PASS  bench        16 of 16 items passed, 463 s
+   PASS  slack        54 of 54 items passed, 510 s
+   PASS  drc          3 of 3 items passed, 1704 s
+   PASS  mutants      2 of 2 items passed, 1796 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS demod_eco_ctrl_written: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The new register ``u_regs.ctrl_written`` lies on ``spare04_flop0``, whose D
+input alone was rewired, and sign-off's equiv check paired it by function
+(5,356 of 5,356 registers' clocks, the hub's 5,355 and the new one). The
+stage counted 21 touched nets; sign-off's frozen figures count 28 rerouted
+nets, the touched nets and the signal nets near their pins whose wires the
+stage took off for pin access. The frozen items base_layers, ports, pins,
+outline and the layers V7, M8, V8 and M9 each read 0 changes, and the top
+drew 64.06 mW, as the release top.
+
+First spared layouts
+--------------------
 
 .. list-table::
    :header-rows: 1
@@ -252,7 +333,7 @@ In the status trial's whole run the spares were judged the same way, with
 Not run
 -------
 
-No whole run of the ``lane_ran`` or ``ctrl_written`` configurations was made,
-nor of the base lane, which the top's ``levels`` check needs. The flat timing
-check was run for the status trial only. Hold repair with spare buffers is
-not scripted; no trial needed it.
+No whole run of the ``lane_ran`` configuration was made after its equiv
+check failed, and it stays a failing trial. The flat timing check was run
+for the status trial only, the one lane change. Hold repair with spare
+buffers is not scripted; no trial needed it.

@@ -361,3 +361,12 @@ and extracted wires.
      - 0
      - 0
      - 6,924 (cells)
+   * - 1.4 metal-only ECO, LANE_CTRL flag, on the release top
+     - ``demod``
+     - SIGNOFF PASS, base_layers and V7 to M9 unchanged, a spare flop and 9 spare gates, 28 nets rerouted
+     - +117.5
+     - 0
+     - +10.4 (FF)
+     - 0
+     - 0
+     - 39,424 (die)

@@ -29,6 +29,21 @@ demod_eco,setup_slack_ns,0.061271
 demod_eco,synth_cells,19441
 demod_eco,timed_endpoints,33633
 demod_eco,wire_length_um,193878
+demod_eco_ctrl_written,bench_lane_msymps,62.5
+demod_eco_ctrl_written,bench_workload_msymps,55.57
+demod_eco_ctrl_written,cell_area_um2,3042.35
+demod_eco_ctrl_written,core_area_um2,5349.58
+demod_eco_ctrl_written,die_area_um2,39424.3
+demod_eco_ctrl_written,excepted_endpoints,36
+demod_eco_ctrl_written,exceptions,10
+demod_eco_ctrl_written,hold_slack_ns,0.010429
+demod_eco_ctrl_written,max_delays_ns,13.962
+demod_eco_ctrl_written,period_ns,1
+demod_eco_ctrl_written,power_mw,64.0631
+demod_eco_ctrl_written,setup_slack_ns,0.117527
+demod_eco_ctrl_written,synth_cells,11125
+demod_eco_ctrl_written,timed_endpoints,34380
+demod_eco_ctrl_written,wire_length_um,186364
 demod_lane,bench_lane_msymps,62.5
 demod_lane,bench_workload_msymps,55.57
 demod_lane,cell_area_um2,6924.29
