@@ -85,6 +85,18 @@ def main():
     if len(boxes) != expected_islands:
         faults.append(f"{len(boxes)} islands, the settings place {expected_islands}")
 
+    # islands clear of every region: the lane 1 domain and the hub's fences
+    text = Path(args.def_file).read_text()
+    section = re.search(r"^REGIONS \d+ ;(.*?)^END REGIONS", text, re.M | re.S)
+    regions = []
+    if section:
+        for name, x0, y0, x1, y1 in re.findall(r"- (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section.group(1)):
+            regions.append((name, *(int(v) / design.units for v in (x0, y0, x1, y1))))
+    for number, box in zip(sorted(islands), boxes):
+        for name, x0, y0, x1, y1 in regions:
+            if box[0] < x1 and x0 < box[2] and box[1] < y1 and y0 < box[3]:
+                faults.append(f"island {number} lies in the region {name}")
+
     # reach: distance from every point of the core to the nearest island's outline
     reach = float("inf")
     worst = None
@@ -114,6 +126,7 @@ def main():
     print(f"spare area {spare_area:.1f} um2, {share:.2f}% of the {core_area:.0f} um2 core "
           f"({area[0]:.3f} {area[1]:.3f} {area[2]:.3f} {area[3]:.3f})")
     print(f"reach {reach:.1f} um at {worst}, limit {reach_limit} um")
+    print(f"regions kept clear: {', '.join(r[0] for r in regions) or 'none in the layout'}")
     print("mix per island: " + ", ".join(f"{kind} {count} {master}" for kind, (master, count) in mix.items()))
     print("spares by master: " + ", ".join(f"{master} {count}" for master, count in sorted(counts.items())))
     for fault in faults[:20]:

@@ -89,6 +89,13 @@ fails the spares check::
 Removing an inner island leaves its place within 19.2 um of a neighbour, so the
 corner island was the one to take out.
 
+The spares check also faults an island that lies in any region of the
+layout, which at the top are ``PD_L1`` and the fences of the ADC bus and the
+lane 1 clamps. Added after the release run, it passed on the release run's
+placed DEF files of both levels and, on a copy of the top's with the
+``PD_L1`` region widened west to x = 150 um, faulted the six islands of the
+east column (``FAULT island 07 lies in the region PD_L1``).
+
 Sign-off on the spared levels
 -----------------------------
 
