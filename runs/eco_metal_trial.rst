@@ -87,6 +87,17 @@ stage took off for pin access. The frozen items base_layers, ports, pins,
 outline and the layers V7, M8, V8 and M9 each read 0 changes, and the top
 drew 64.06 mW, as the release top.
 
+The stage's stop on spares out of reach was run on the release lane with
+the status format trial and a reach of 5 um in place of 40
+(``make eco-metal LEVEL=lane ECO_RTL_PATCH=eco/status_format/rtl.patch
+ECO=build/eco_reach/status_format ECO_REACH=5``), and ended with exit 2
+before any layout change::
+
+   eco_metal: 1 more inv spares are needed within 5 um than are free there
+   eco_metal: 2 more nand spares are needed within 5 um than are free there
+   eco_metal: 2 more nor spares are needed within 5 um than are free there
+   eco_metal: stop: not enough spares within reach
+
 First spared layouts
 --------------------
 
