@@ -1983,22 +1983,28 @@ check-lane-clock`` on the sign-off parasitics):
 
    * - Corner
      - Range
+     - Release 1.4 lane
      - Release 1.3 lane
      - Release 1.2 lane
      - Release 1.1 lane
    * - SS
-     - 232 to 285 ps
+     - 225 to 285 ps
+     - 228.9 to 269.6 ps, mean 249.9 ps
      - 239.2 to 277.1 ps, mean 256.7 ps
      - 228.0 to 262.1 ps, mean 246.0 ps
      - 218.5 to 235.1 ps, mean 223.8 ps
    * - FF
-     - 143 to 180 ps
+     - 137 to 180 ps
+     - 140.3 to 167.7 ps, mean 155.7 ps
      - 150.0 to 173.1 ps, mean 161.6 ps
      - 139.1 to 163.3 ps, mean 152.1 ps
      - 134.5 to 147.7 ps, mean 141.3 ps
 
-The ranges are the release lane's spread with 7 to 8 ps on each side, less
-than the top's hold margin at the lane's ports. The top's clock tree,
+The ranges were set as release 1.3's spread with 7 to 8 ps on each side,
+less than the top's hold margin at the lane's ports. Release 1.4 lowers the
+floor to 225 and 137 ps, because the register files' write clocks now lead
+their launching registers by design and the earliest of them sets the low
+end (3.9 and 3.3 ps above the floor in the release lane). The top's clock tree,
 repairs and flat timing are redone whenever the lane's views change (the
 top's tree stage depends on them), so the range guards against a lane that
 drifts from the views the top was built on, such as one whose tree takes
