@@ -10,9 +10,9 @@ from pathlib import Path
 SCRIPT = Path(__file__).parent / "view_timing.tcl"
 
 # A model may read up to 10 ps more slack than the flat run, which the 10 ps hold uncertainty still
-# covers, and up to 30 ps less, which costs the SoC no more than the setup uncertainty.
+# covers, and up to 10 ps less, so that the SoC loses no more than that to the view.
 OPTIMISTIC_PS = 10.0
-PESSIMISTIC_PS = 30.0
+PESSIMISTIC_PS = 10.0
 
 PORT = re.compile(r"^\s*(input|output)\s+(\[\s*\d+\s*:\s*\d+\s*\]\s*)?([^;]+);", re.M)
 ABSOLUTE = re.compile(r"(^|[\s\"{\[])/(var|work|opt|tmp|home|root|usr)/")

@@ -11,6 +11,8 @@ HANDOFF := $(BUILD)/handoff/demod
 HANDOFF_WORK := $(BUILD)/handoff/work
 HANDOFF_THREADS := $(FLOW_THREADS)
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
+# the timer's own settings for the model session, set in tools/
+HANDOFF_TIMER_SETTINGS ?=
 
 HANDOFF_MODES := func func_l1off shift
 HANDOFF_CORNERS := SS TT FF
@@ -67,16 +69,22 @@ $(HANDOFF)/demod.gds: $(HANDOFF_WORK)/demod_pins.def flow/merge_gds.py
 	tail -1 $(HANDOFF_WORK)/merge_gds.log
 
 # models in the layout tool, constraints in OpenSTA, one session for each mode and corner
-# The timer's model goes to the work folder, and its hold arcs lose the input wire delays on the way out.
+# The timer's model goes to the work folder, and its input arcs lose on the way out the delay that the
+# SoC's driver counts on the lumped pin capacitance.
 define handoff_views
 $(HANDOFF)/$(call handoff_model_name,$(1),$(2)): $(HANDOFF_WORK)/inputs.sha flow/handoff_model.tcl \
-		flow/handoff_common.tcl flow/hold_arcs.py
+		flow/handoff_drive.tcl flow/handoff_common.tcl flow/input_arcs.py $(HANDOFF_TIMER_SETTINGS)
 	@mkdir -p $(HANDOFF_WORK)/models
 	$$(call handoff_session,$$(PNR),handoff_model,model_$(1)_$(2),\
 		HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_OUT=$(HANDOFF_WORK)/models/$$(@F) \
-		HANDOFF_WIRES=$(HANDOFF_WORK)/models/wires_$(1)_$(2).tsv)
-	python3 flow/hold_arcs.py --model $(HANDOFF_WORK)/models/$$(@F) \
-		--wires $(HANDOFF_WORK)/models/wires_$(1)_$(2).tsv --out $$@
+		HANDOFF_PATHS=$(HANDOFF_WORK)/models/paths_$(1)_$(2).tsv HANDOFF_TIMER_SETTINGS=$(HANDOFF_TIMER_SETTINGS))
+	$$(call handoff_session,$$(PNR),handoff_drive,drive_$(1)_$(2),\
+		HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_MODEL=$(HANDOFF_WORK)/models/$$(@F) \
+		HANDOFF_PATHS=$(HANDOFF_WORK)/models/paths_$(1)_$(2).tsv \
+		HANDOFF_OUT=$(HANDOFF_WORK)/models/drivers_$(1)_$(2).tsv)
+	python3 flow/input_arcs.py --model $(HANDOFF_WORK)/models/$$(@F) \
+		--paths $(HANDOFF_WORK)/models/paths_$(1)_$(2).tsv \
+		--drivers $(HANDOFF_WORK)/models/drivers_$(1)_$(2).tsv --out $$@
 
 $(HANDOFF)/demod_$(1)_$(call handoff_lower,$(2)).sdc: $(HANDOFF_WORK)/inputs.sha flow/handoff_sdc.tcl \
 		flow/handoff_common.tcl

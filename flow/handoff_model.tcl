@@ -6,8 +6,11 @@ read_top $corner
 set model_sdc $results/model_[file rootname [file tail $output]].sdc
 set input [open $sdc_file]
 set stream [open $model_sdc w]
+set driver_lines {}
 foreach line [split [read $input] \n] {
-    if {![string match "set_driving_cell*" [string trim $line]]} {
+    if {[string match "set_driving_cell*" [string trim $line]]} {
+        lappend driver_lines [string trim $line]
+    } else {
         puts $stream $line
     }
 }
@@ -19,15 +22,20 @@ set SIGNOFF_MODE $mode
 read_sdc $model_sdc
 set_propagated_clock [all_clocks]
 read_spef $signoff_dir/parasitics/$corner.spef
+if {[info exists ::env(HANDOFF_TIMER_SETTINGS)] && $::env(HANDOFF_TIMER_SETTINGS) ne ""} {
+    source $::env(HANDOFF_TIMER_SETTINGS)
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 write_timing_model -library_name [file rootname [file tail $output]] -cell_name $DESIGN_NAME $output
 puts "handoff: wrote $output"
 
-# input wire delays on the hold paths
-# The model gives each input the whole net's capacitance and also times its arcs through the net's wire,
-# so the SoC's driver would count the wire twice. hold_arcs.py adds these delays to the hold constraints.
+# input wires on the setup and hold paths
+# The model gives each input the whole net's capacitance and also times its arcs through the net's wire.
+# The SoC's timer drives that capacitance as one lump, so part of the wire is counted twice. Each path is
+# timed to the output of its first cell from an ideal step at the pin, and again behind the constraints'
+# own driver on the routed net. input_arcs.py sets both against that driver on the lump.
 set clock_ports {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -41,36 +49,84 @@ foreach port [all_inputs] {
     }
 }
 
-set hold_loads {}
+set input_paths {}
 foreach port $data_inputs {
     foreach clock [all_clocks] {
-        set ends [find_timing_paths -from $port -to $clock -path_delay min -group_path_count 1]
-        if {![llength $ends]} {
-            continue
-        }
         set sources [get_property $clock sources]
-        if {[llength $sources] != 1 || [get_ports -quiet [get_full_name $sources]] eq ""} {
-            error "handoff: clock [get_full_name $clock] has no single port as its source"
+        foreach {side check} {max setup min hold} {
+            set ends [find_timing_paths -from $port -to $clock -path_delay $side -group_path_count 1]
+            if {![llength $ends]} {
+                continue
+            }
+            if {[llength $sources] != 1 || [get_ports -quiet [get_full_name $sources]] eq ""} {
+                error "handoff: clock [get_full_name $clock] has no single port as its source"
+            }
+            set points [get_property [lindex $ends 0] points]
+            set load [get_property [lindex $points 1] pin]
+            set reference $load
+            if {[llength $points] > 2} {
+                set next [get_property [lindex $points 2] pin]
+                if {[get_full_name [get_cells -of_objects $next]] eq [get_full_name [get_cells -of_objects $load]]} {
+                    set reference $next
+                }
+            }
+            lappend input_paths [list $port [get_full_name $sources] $check $side $reference]
         }
-        set load [get_property [lindex [get_property [lindex $ends 0] points] 1] pin]
-        lappend hold_loads [list $port [get_full_name $sources] $load]
     }
 }
 
-set wires $::env(HANDOFF_WIRES)
-set stream [open $wires w]
-puts $stream "port\tclock\tload\tslew\trise\tfall"
-foreach slew {0 5 10 20 40 80 160 320 640} {
-    set_input_transition $slew $data_inputs
-    foreach entry $hold_loads {
-        lassign $entry port clock_port load
-        set line [list [get_full_name $port] $clock_port [get_full_name $load] $slew]
-        foreach edge {rise fall} {
-            set delay [expr {[get_property $load arrival_min_$edge] - [get_property $port arrival_min_$edge]}]
-            lappend line [format %.4f $delay]
+# arrivals at the pin and at the path's first cell, rise and fall
+proc arrivals {} {
+    global input_paths
+    set times {}
+    foreach entry $input_paths {
+        lassign $entry port clock_port check side reference
+        set key [list [get_full_name $port] $clock_port $check]
+        foreach pin [list $port $reference] {
+            foreach edge {rise fall} {
+                dict lappend times $key [get_property $pin arrival_${side}_$edge]
+            }
         }
-        puts $stream [join $line \t]
     }
+    return $times
+}
+
+set_input_transition 0 $data_inputs
+set steps [arrivals]
+
+# the constraints' drivers on the data inputs alone, so that the clocks keep their ideal steps
+set data_names {}
+foreach port $data_inputs {
+    lappend data_names [get_full_name $port]
+}
+foreach line $driver_lines {
+    if {![regexp {^set_driving_cell\s+(.*\S)\s+(\[[^\]]*\])$} $line -> options objects]} {
+        error "handoff: cannot read '$line'"
+    }
+    set driven {}
+    foreach object [subst $objects] {
+        if {[get_full_name $object] in $data_names} {
+            lappend driven $object
+        }
+    }
+    set_driving_cell {*}$options $driven
+}
+set routed [arrivals]
+
+# Both count from the port's external delay, which the step shows at the pin.
+set stream [open $::env(HANDOFF_PATHS) w]
+puts $stream "port\tclock\tcheck\treference\tstep_rise\tstep_fall\trouted_rise\trouted_fall"
+foreach entry $input_paths {
+    lassign $entry port clock_port check side reference
+    set key [list [get_full_name $port] $clock_port $check]
+    lassign [dict get $steps $key] start_rise start_fall step_rise step_fall
+    lassign [dict get $routed $key] - - routed_rise routed_fall
+    set line [list {*}$key [get_full_name $reference]]
+    foreach value [list [expr {$step_rise - $start_rise}] [expr {$step_fall - $start_fall}] \
+                       [expr {$routed_rise - $start_rise}] [expr {$routed_fall - $start_fall}]] {
+        lappend line [format %.4f $value]
+    }
+    puts $stream [join $line \t]
 }
 close $stream
-puts "handoff: [llength $hold_loads] hold loads of [llength $data_inputs] inputs in $wires"
+puts "handoff: [llength $input_paths] setup and hold paths of [llength $data_inputs] inputs in $::env(HANDOFF_PATHS)"

@@ -44,7 +44,8 @@ proc resolve_reference {line} {
 }
 
 # The model folds the capture clock's latency into its setup arcs, where -ignore_clock_latency cannot
-# take it out again. Each bound is shortened by that latency instead, port by port.
+# take it out again. Each bound is shortened by that latency instead, port by port. The latency counts
+# from the clock port's load, because the SoC's timer ignores its own clock driver on these paths too.
 proc resolve_bound {line} {
     regexp {(\S+)$} $line -> value
     set lines {}
@@ -57,7 +58,14 @@ proc resolve_bound {line} {
         set end [lindex $ends 0]
         set clock [get_name [get_property $end endpoint_clock]]
         set source [lindex [get_property [get_clocks $clock] sources] 0]
-        set latency [expr {[arrival [get_property $end endpoint_clock_pin] $clock min] - [arrival $source $clock min]}]
+        set clock_pin [get_property $end endpoint_clock_pin]
+        # capture clock path, register first
+        set clock_path [[$end target_clk_path] pins]
+        if {[get_full_name [lindex $clock_path end]] ne [get_full_name $source]} {
+            error "handoff: the capture clock path of [get_full_name $port] starts at no clock port"
+        }
+        set entry [lindex $clock_path end-1]
+        set latency [expr {[arrival $clock_pin $clock min] - [arrival $entry $clock min]}]
         lappend lines [format "set_max_delay -ignore_clock_latency -from \[get_ports {%s}\] %.3f" \
             [get_full_name $port] [expr {$value - $latency}]]
     }
