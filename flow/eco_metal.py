@@ -926,11 +926,24 @@ def map_spares(args):
             net = database.cells[inst]["pins"][pin]
             heads[port] = chain_head(database, base, net) or (inst, pin)
 
+    # Synthesis gives an end that equals a kept net or a new register a buffer of its own. The end is wired
+    # to that net instead, so that no spare goes to it; hold repair adds a buffer where one is needed.
+    read_nets = collections.Counter(net for _, master, pins in cells for pin, net in pins.items() if pin != "Y")
+    through = set()
+    for name, master, pins in cells:
+        source, target = pins.get("A"), pins.get("Y")
+        if KIND_OF_FUNCTION.get(function_of(master)) == "buf" and not read_nets[target] \
+                and (source in record["kept"] or source in record["registers"]):
+            assigns[target] = source
+            through.add(name)
+            layout = record["kept"].get(source) or record["registers"].get(source)
+            print(f"eco_metal: {' '.join(record['ends'].get(target, [target]))} takes {layout} without a spare buffer")
+
     # the mapped gates as nodes, with the layout points they join
     nodes = {}
     for name, master, pins in cells:
         function = function_of(master)
-        if function.startswith("TIE"):
+        if function.startswith("TIE") or name in through:
             continue
         kind = KIND_OF_FUNCTION.get(function)
         if kind is None:
@@ -981,19 +994,22 @@ def map_spares(args):
                 where[name] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
 
     # nearest free spare of each kind within reach, flops first
+    def reach_of(kind):
+        return args.flop_reach if kind == "flop" and args.flop_reach is not None else args.reach
+
     chosen, shortage = {}, collections.Counter()
     order = sorted(nodes, key=lambda name: (nodes[name]["kind"] != "flop", -len(anchors.get(name, [])), name))
     for name in order:
         kind = nodes[name]["kind"]
         options = sorted((distance(centre(database, spare), where[name]), spare) for spare in free.get(kind, [])
                          if spare not in chosen.values())
-        if not options or options[0][0] > args.reach:
+        if not options or options[0][0] > reach_of(kind):
             shortage[kind] += 1
             continue
         chosen[name] = options[0][1]
     if shortage:
         for kind, count in sorted(shortage.items()):
-            print(f"eco_metal: {count} more {kind} spares are needed within {args.reach:g} um than are free there")
+            print(f"eco_metal: {count} more {kind} spares are needed within {reach_of(kind):g} um than are free there")
         raise SystemExit("eco_metal: stop: not enough spares within reach")
 
     # nets of the mapped logic in the layout
@@ -1043,6 +1059,9 @@ def map_spares(args):
                 target = tie(target, point)
             patch.connect(spare, pin, target)
         used.append((node["kind"], spare, name, distance(point, where[name])))
+        if node["kind"] == "flop":
+            print(f"eco_metal: {name[5:]} on {spare}, {distance(point, where[name]):.1f} um from the point that its "
+                  f"loads and inputs balance (reach {reach_of('flop'):g} um)")
 
     # ends onto the logic side of their buffer chains
     for port, head in heads.items():
@@ -1114,10 +1133,11 @@ def map_spares(args):
     patch.write(out / "patch.tcl")
     kinds = collections.Counter(kind for kind, _, _, _ in used)
     with open(out / "reports" / "spares.rpt", "w") as report:
-        report.write(f"reach {args.reach:g} um\n")
-        report.write("spares used by kind (used, free before)\n")
+        report.write(f"reach {args.reach:g} um, flops {reach_of('flop'):g} um\n")
+        report.write(f"islands {len({SPARE.match(name).group(1) for names in spares.values() for name in names})}\n")
+        report.write("spares used by kind (used, free before, in the layout)\n")
         for kind in SPARE_FUNCTIONS:
-            report.write(f"  {kind:5s} {kinds.get(kind, 0):3d} {len(free.get(kind, [])):4d}\n")
+            report.write(f"  {kind:5s} {kinds.get(kind, 0):3d} {len(free.get(kind, [])):4d} {len(spares.get(kind, [])):4d}\n")
         report.write(f"nets kept from the layout {len(record['kept'])}\n")
         report.write(f"new nets {len(patch.nets)}\n")
         report.write(f"nets touched {len(patch.touched)}\n")
@@ -1133,6 +1153,51 @@ def map_spares(args):
         for name in dead:
             report.write(f"  {name} {database.cells[name]['master']}\n")
     print(f"eco_metal: spares used {dict(kinds)}, base gates tied off {len(dead)}, nets touched {len(patch.touched)}")
+
+
+# spares used and left, for the release record
+
+def spares_left(args):
+    islands_listed = [line.split()[0] for line in Path(args.base_report).read_text().splitlines()[1:] if line.strip()]
+    if not islands_listed:
+        raise SystemExit(f"eco_metal: {args.base_report} lists no islands")
+    text = Path(args.map_report).read_text()
+    counts = {}
+    for found in re.finditer(r"^  (\w+)\s+(\d+)\s+(\d+)\s+(\d+)$", text, re.M):
+        counts[found.group(1)] = [int(value) for value in found.group(2, 3, 4)]
+    if set(counts) != set(SPARE_FUNCTIONS):
+        raise SystemExit(f"eco_metal: {args.map_report} gives no used, free and total count for "
+                         f"{sorted(set(SPARE_FUNCTIONS) - set(counts))}")
+    found = re.search(r"^islands (\d+)$", text, re.M)
+    if not found or int(found.group(1)) != len(islands_listed):
+        raise SystemExit(f"eco_metal: the layout holds {found.group(1) if found else 'no count of'} islands, "
+                         f"{args.base_report} lists {len(islands_listed)}")
+    patch_spares = set(re.findall(r"^  (spare\d+_\w+) ", text.split("\nend, rewired at")[0], re.M))
+    hold = collections.Counter()
+    hold_lines = []
+    for line in Path(args.hold_spares).read_text().split("\n") if args.hold_spares else []:
+        if not line.strip():
+            continue
+        round_number, spare, kind, end, far = line.split()
+        if spare in patch_spares or kind not in ("buf", "inv"):
+            raise SystemExit(f"eco_metal: hold repair lists {spare} ({kind}), which the patch uses or no repair takes")
+        hold[kind] += 1
+        hold_lines.append(f"  {round_number:>5s} {spare:16s} {kind:4s} {float(far):6.1f}  {end}")
+    with open(args.out, "w") as report:
+        report.write(f"spare cells by kind on {len(islands_listed)} islands\n")
+        report.write(f"  {'kind':5s} {'layout':>6s} {'free':>5s} {'patch':>5s} {'hold':>5s} {'left':>5s}\n")
+        for kind in SPARE_FUNCTIONS:
+            used, free, total = counts[kind]
+            left = free - used - hold[kind]
+            if left < 0 or total % len(islands_listed):
+                raise SystemExit(f"eco_metal: {kind}: {total} in the layout on {len(islands_listed)} islands, "
+                                 f"{free} free, {used} used by the patch and {hold[kind]} by hold repair")
+            report.write(f"  {kind:5s} {total:6d} {free:5d} {used:5d} {hold[kind]:5d} {left:5d}\n")
+        report.write("\nhold repair (round, spare, kind, distance from the end in um, end)\n")
+        report.writelines(line + "\n" for line in hold_lines)
+        if not hold_lines:
+            report.write("  none\n")
+    print(Path(args.out).read_text(), end="")
 
 
 def main():
@@ -1161,14 +1226,22 @@ def main():
     command.add_argument("--residual", required=True, help="folder of the residual stage")
     command.add_argument("--mapped", required=True, help="the residual logic in island cells")
     command.add_argument("--reach", type=float, required=True, help="farthest spare from its gate's loads and inputs (um)")
+    command.add_argument("--flop-reach", type=float, help="the same for spare flops, by default --reach")
     command.add_argument("--tag", required=True, help="prefix of new net names")
     command.add_argument("--inserted", nargs="*", default=[], help="outputs that layout drives and the netlist ties")
+    command.add_argument("--out", required=True)
+    command = commands.add_parser("left", help="spares used and left by kind")
+    command.add_argument("--base-report", required=True, help="the base layout's island report")
+    command.add_argument("--map-report", required=True, help="the map step's spare report")
+    command.add_argument("--hold-spares", help="spares taken by hold repair, one a line")
     command.add_argument("--out", required=True)
     args = parser.parse_args()
     if args.command == "liberty":
         write_spare_liberty(args.liberty, args.out)
     elif args.command == "residual":
         residual(args)
+    elif args.command == "left":
+        spares_left(args)
     else:
         map_spares(args)
 

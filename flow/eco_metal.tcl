@@ -7,6 +7,9 @@ foreach name {ECO_START ECO_PATCH ECO_LAYERS} {
     }
 }
 lassign [split $::env(ECO_LAYERS) -] bottom_layer top_layer
+set hold_round [expr {[info exists ::env(ECO_HOLD_ROUND)] ? $::env(ECO_HOLD_ROUND) : 0}]
+set hold_rounds [expr {[info exists ::env(ECO_HOLD_ROUNDS)] ? $::env(ECO_HOLD_ROUNDS) : 0}]
+set hold_reach [expr {[info exists ::env(ECO_HOLD_REACH)] ? $::env(ECO_HOLD_REACH) : 40.0}]
 
 # the signed-off layout, timed as after its final stage; the top names its corners in one list
 set ::clock_tree_built 1
@@ -247,15 +250,98 @@ foreach net $rerouted {
     }
 }
 
-set channel [open $results/reports/eco_route.rpt w]
+# nets rerouted by the patch and by each round of hold repair before this one
+set touched_file $results/touched.txt
+if {$hold_round == 0} {
+    set touched_before {}
+} else {
+    set channel [open $touched_file]
+    set touched_before [split [string trim [read $channel]] "\n"]
+    close $channel
+}
+set touched_names [lsort -unique [concat $touched_before [lmap net $rerouted {$net getName}]]]
+set channel [open $touched_file w]
+puts $channel [join $touched_names "\n"]
+close $channel
+
+set channel [open $results/reports/eco_route.rpt [expr {$hold_round == 0 ? "w" : "a"}]]
+if {$hold_round > 0} {
+    puts $channel "\nafter hold repair round $hold_round"
+}
 puts $channel "nets rerouted [llength $rerouted]"
 puts $channel "route violations after each round $route_rounds"
 puts $channel "worst slack extracted (corner, max or min, ps) $slacks"
 close $channel
 puts "eco: nets rerouted [llength $rerouted], route violations after each round $route_rounds"
 puts "eco: worst slack extracted (corner, max or min, ps): $slacks"
-foreach {key value} $slacks {
-    if {$value < 0} {
-        error "eco: timing does not close with spares and routing alone ($key $value ps): stop"
+
+# used spare flops: the slack at their data input and from their output
+proc end_slack {kind corner args} {
+    set ends [find_timing_paths -path_delay $kind -scenes $corner -group_path_count 1 -endpoint_path_count 1 {*}$args]
+    if {![llength $ends]} {
+        return "none"
     }
+    return [format %.1f [get_property [lindex $ends 0] slack]]
+}
+
+lassign $corners slow_corner fast_corner
+foreach inst [$block getInsts] {
+    if {![regexp {^spare(\d+)_flop\d+$} [$inst getName] -> island]} {
+        continue
+    }
+    set data [[$inst findITerm D] getNet]
+    if {$data eq "NULL" || [$data getName] in [list spare${island}_lo spare${island}_hi]} {
+        continue
+    }
+    set name [$inst getName]
+    set line "[format %-16s $name] D setup $slow_corner [end_slack max $slow_corner -to $name/D],\
+        hold $fast_corner [end_slack min $fast_corner -to $name/D];\
+        QN setup $slow_corner [end_slack max $slow_corner -from $name/CLK], hold $fast_corner [end_slack min $fast_corner -from $name/CLK]"
+    report_to eco_flops.rpt [list puts $line]
+    puts "eco: spare flop $line"
+}
+
+foreach {key value} $slacks {
+    if {[lindex $key 1] eq "max" && $value < 0} {
+        error "eco: setup does not close with spares and routing alone ($key $value ps): stop"
+    }
+}
+
+# hold repair
+set hold_misses [dict filter $slacks script {key value} {expr {[lindex $key 1] eq "min" && $value < 0}}]
+set hold_report $results/reports/eco_hold.rpt
+set hold_spares $results/reports/eco_hold_spares.txt
+if {$hold_round == 0} {
+    close [open $hold_spares w]
+    set channel [open $hold_report w]
+    puts $channel "hold repair with spare buffers, at most $hold_rounds rounds within $hold_reach um"
+    close $channel
+}
+
+# the ends repaired in the round before: setup and hold on the paths that their spares lengthen
+set last_round $results/hold_$hold_round.ends
+if {[file exists $last_round]} {
+    set channel [open $last_round]
+    set repaired [split [string trim [read $channel]] "\n"]
+    close $channel
+    foreach pin [lmap line $repaired {lindex $line 0}] {
+        set line "round $hold_round [format %-40s $pin] setup $slow_corner [end_slack max $slow_corner -to $pin],\
+            hold $fast_corner [end_slack min $fast_corner -to $pin], hold $slow_corner [end_slack min $slow_corner -to $pin]"
+        set channel [open $hold_report a]
+        puts $channel "  after $line"
+        close $channel
+        puts "eco: hold repaired, $line"
+    }
+}
+
+if {![dict size $hold_misses]} {
+    set channel [open $hold_report a]
+    puts $channel "no hold miss after round $hold_round"
+    close $channel
+    puts "eco: no hold miss after round $hold_round"
+} elseif {$hold_round >= $hold_rounds} {
+    error "eco: hold misses ($hold_misses ps) remain after $hold_round of at most $hold_rounds rounds of repair\
+        with spares: stop"
+} else {
+    source $flow_dir/eco_hold.tcl
 }

@@ -31,6 +31,43 @@ dict for {island coordinates} $islands {
         [expr {[tcl::mathfunc::max {*}$ys] + $margin}]
 }
 
+# After an ECO, only the rerouted nets keep their wires and each used spare or new cell gets a box on M8, so
+# the change can be seen against the whole layout (this session only).
+if {[info exists ::env(PICTURE_PATCH)] && $::env(PICTURE_PATCH) ne ""} {
+    set used [dict create]
+    set touched [dict create]
+    set patch [open $::env(PICTURE_PATCH)]
+    while {[gets $patch line] >= 0} {
+        if {[regexp {^eco_connect \{(spare[^\}]*)\}} $line -> name] || [regexp {^eco_cell \{([^\}]*)\}} $line -> name]} {
+            dict set used $name 1
+        } elseif {[regexp {^eco_touched \{([^\}]*)\}} $line -> name]} {
+            dict set touched $name 1
+        }
+    }
+    close $patch
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {![dict exists $touched [$net getName]] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    set margin [ord::microns_to_dbu 2.0]
+    set missing 0
+    foreach name [dict keys $used] {
+        set inst [[ord::get_db_block] findInst [string map {\\ ""} $name]]
+        if {$inst eq "NULL"} {
+            incr missing
+            continue
+        }
+        set box [$inst getBBox]
+        odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer M8] [expr {[$box xMin] - $margin}] \
+            [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+    }
+    puts "picture: [dict size $used] used spares or new cells ($missing of them no longer in the layout), [dict size $touched] rerouted nets"
+}
+
 save_image -resolution $::env(PICTURE_RESOLUTION) \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     $::env(PICTURE_PNG)
