@@ -72,19 +72,41 @@ $(ECO_DIFF)/points.txt: $(ECO_DIFF)/inputs.sha
 	cp $(@D)/work/report.json $(@D)/report.json
 	cp $(@D)/work/points.txt $@
 
+# The points that one round of eqcheck finds different, without the proof that the rest is equal, for a change
+# whose comparison gives no answer (ECO_ENDS=signatures); the ECO netlist's proof and sign-off's checks stand
+# behind the rest.
+$(ECO_DIFF)/found.txt: $(ECO_DIFF)/inputs.sha
+	WORK=$(@D)/found TOP=$(ECO_LEVEL) OLD=$(SYNTH)/$(ECO_LEVEL)/$(ECO_LEVEL).v NEW=$(ECO_SYNTH)/$(ECO_LEVEL).v \
+		OLD_REGISTERS=$(SYNTH)/$(ECO_LEVEL)/registers.tsv NEW_REGISTERS=$(ECO_SYNTH)/registers.tsv CLOCKS="$(ECO_CLOCKS)" \
+		LIBS="$(SS_LIBS) $(MACRO_LIBS) $(abspath $(ECO_BOX_LIB))" THREADS=$(FLOW_THREADS) WALL=$(EQUIV_WALL) ROUNDS=1 \
+		tools/eco_diff.sh || test -s $(@D)/found/points.txt
+	cp $(@D)/found/points.txt $@
+
 # metal-only: the logic left between kept nets and changed ends, synthesized to the island cells for area
 $(ECO_METAL)/mapped.v: $(ECO_METAL)/residual.v $(ECO_METAL)/spares.lib
 	cd $(@D) && gatesyn --top eco_residual --lib spares.lib --goal area --threads $(FLOW_THREADS) -o mapped.v residual.v \
 		> mapped.log 2>&1 || { tail -20 mapped.log; false; }
 	grep -E 'FLOW-040|PROOF-001' $(@D)/mapped.log | sed 's/^Note: //'
 
-# metal-only: the patch wired onto the spares, routed on the level's own signal layers and extracted
-$(ECO_METAL)/14_eco.odb: $(ECO_METAL)/patch.tcl flow/eco_metal.tcl $(PNR_SCRIPTS) flow/corners.tcl flow/settings/$(ECO_LEVEL).tcl
-	ECO_START=$(ECO_BASE)/$(ECO_BASE_STAGE).odb ECO_PATCH=$(ECO_METAL)/patch.tcl ECO_LAYERS=$(ECO_LAYERS) \
-		DESIGN=$(ECO_LEVEL) RESULTS_DIR=$(ECO_METAL) SDC_FILE=constraints/$(ECO_LEVEL).sdc LANE_DIR=$(ECO_LANE_DIR) \
-		NUM_CORES=$(FLOW_THREADS) $(PNR) flow/eco_metal.tcl > $(ECO_METAL)/14_eco.log 2>&1 \
-		|| { grep '^eco:' $(ECO_METAL)/14_eco.log; tail -20 $(ECO_METAL)/14_eco.log; false; }
+# $(call eco_metal_session,start,patch,hold round,log)
+eco_metal_session = ECO_START=$(1) ECO_PATCH=$(2) ECO_HOLD_ROUND=$(3) ECO_HOLD_ROUNDS=$(ECO_HOLD_ROUNDS) \
+	ECO_HOLD_REACH=$(ECO_HOLD_REACH) ECO_LAYERS=$(ECO_LAYERS) DESIGN=$(ECO_LEVEL) RESULTS_DIR=$(ECO_METAL) \
+	SDC_FILE=constraints/$(ECO_LEVEL).sdc LANE_DIR=$(ECO_LANE_DIR) NUM_CORES=$(FLOW_THREADS) $(PNR) flow/eco_metal.tcl \
+	> $(4) 2>&1 || { grep '^eco:' $(4); tail -20 $(4); false; }
+
+# metal-only: the patch wired onto the spares, routed on the level's own signal layers and extracted; each
+# round of hold repair starts a session of its own on the layout that the round before saved
+$(ECO_METAL)/14_eco.odb: $(ECO_METAL)/patch.tcl flow/eco_metal.tcl flow/eco_hold.tcl $(PNR_SCRIPTS) flow/corners.tcl flow/settings/$(ECO_LEVEL).tcl
+	rm -f $(ECO_METAL)/hold_*.tcl $(ECO_METAL)/hold_*.ends $(ECO_METAL)/14_eco_hold*.log $(ECO_METAL)/14_eco_round*.odb
+	$(call eco_metal_session,$(ECO_BASE)/$(ECO_BASE_STAGE).odb,$(ECO_METAL)/patch.tcl,0,$(ECO_METAL)/14_eco.log)
 	grep '^eco:' $(ECO_METAL)/14_eco.log
+	for round in $$(seq 1 $(ECO_HOLD_ROUNDS)); do \
+		test -f $(ECO_METAL)/hold_$$round.tcl || break; \
+		mv $(ECO_METAL)/14_eco.odb $(ECO_METAL)/14_eco_round$$((round - 1)).odb; \
+		$(call eco_metal_session,$(ECO_METAL)/14_eco_round$$((round - 1)).odb,$(ECO_METAL)/hold_$$round.tcl,$$round,$(ECO_METAL)/14_eco_hold$$round.log) \
+			|| exit 1; \
+		grep '^eco:' $(ECO_METAL)/14_eco_hold$$round.log; \
+	done
 
 # metal-only lane views, one corner a session, and the abstract held to the base lane's
 ECO_METAL_VIEWS := $(ECO_METAL)/demod_lane.lef $(foreach corner,ss tt ff,$(ECO_METAL)/demod_lane_$(corner).lib)
@@ -94,3 +116,16 @@ $(ECO_METAL_VIEWS) &: $(ECO_METAL)/14_eco.odb flow/eco_views.tcl flow/eco_check_
 	$(call eco_view,TT,$(ECO_METAL))
 	$(call eco_view,FF,$(ECO_METAL))
 	python3 flow/eco_check_lef.py $(ECO_BASE)/demod_lane.lef $(ECO_METAL)/demod_lane.lef
+
+# the ECO's sign-off netlist against the patched one, register by register, in one round of eqcheck: any
+# differing point or no answer fails
+$(ECO_NETLIST)/inputs.sha: $(ECO_NETLIST)/$(ECO_LEVEL).v FORCE
+	$(call stamp,$(ECO_NETLIST)/$(ECO_LEVEL).v $(ECO_SYNTH_RTL) $(wildcard $(SYNTH)/$(ECO_LEVEL)/stages/*) tools/equiv.sh,$(EQUIV_VERSION))
+
+# The ECO netlist is proved against the patched RTL with the base run's stages as hints, since its unchanged
+# logic is the base's own. Against the patched netlist, whose operators synthesis may have built anew, the
+# proof of lost_lock had no answer after 420 s; this one took about two minutes.
+$(ECO_NETLIST)/proved: $(ECO_NETLIST)/inputs.sha
+	$(call equivalence,$(@D)/work,$(ECO_LEVEL),$(ECO_NETLIST)/$(ECO_LEVEL).v,$(SYNTH)/$(ECO_LEVEL)/stages,$(ECO_SYNTH_RTL),$(ECO_CLOCKS),$(ECO_BOX))
+	grep -q 'Verdict: EQUIVALENT' $(@D)/work/run.log
+	cp $(@D)/work/run.log $@

@@ -20,6 +20,8 @@ endef
 # place and route: laypnr; pictures: openroad
 PNR := laypnr -exit
 OPENROAD := openroad -no_splash -exit
+# hand-off models: gates' inputs on one net switch one by one, as OpenSTA times them
+HANDOFF_TIMER_SETTINGS := tools/handoff_model.tcl
 
 # project checks: four-state netlist simulation in poppy, flat timing in laypnr
 # The checks fill in {files}, {top} and {seed}.
