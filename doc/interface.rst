@@ -221,8 +221,9 @@ Symbol stream
 
 A symbol beat carries one soft symbol, the slicer input of the decision
 feedback equalizer, for every symbol of every enabled channel in every
-state of adaptation. Symbols of one channel leave in order. The order between
-channels, and between a lane's symbols and status packets, is set by arrival
+state of adaptation. Release 1.4 leaves out the symbol after a lost lock
+(see `Where requests meet`_). Symbols of one channel leave in order. The
+order between channels, and between a lane's symbols and status packets, is set by arrival
 at the output merge and is not otherwise defined.
 
 The output merge takes at most one beat per cycle into the 32-beat output
@@ -492,9 +493,9 @@ two echoes, locks within 24,000 symbols (3.5 ms at 6.952 Mbaud) from any
 carrier phase, with no carrier offset and with offsets of +50 kHz and -50
 kHz. The acquisition time is counted from the first sample to the symbol
 that enters the decision-directed state for the last time. A start that
-locks falsely loses lock and starts again (``CH_STATE`` returns to 0), and
-most of the longer acquisition times are starts that needed two to four
-attempts:
+locks falsely loses lock and starts again (the state and count in
+``CH_STATE`` return to 0), and most of the longer acquisition times are
+starts that needed two to four attempts:
 
 .. list-table::
    :header-rows: 1
@@ -563,7 +564,10 @@ most recent symbol or sample that updated them.
        in the decision-directed state the loss-of-lock count, which rises
        with each symbol whose averaged error fails the lock test and falls
        with each that passes. The channel starts again when it reaches
-       ``64*(acq_min + 1)``.
+       ``64*(acq_min + 1)``. Bit 16 ``lost`` (from release 1.5): the
+       channel has lost lock since this bit was last read as 1, since
+       its restart or since the lane's reset. Bits 19:17 read 0. Release
+       1.4 reads 0 in bits 19:16.
    * - 9
      - ``CH_GAIN``
      - AGC gain, bits 13:0.
@@ -582,10 +586,36 @@ most recent symbol or sample that updated them.
    * - 14
      - ``CH_SYMBOLS``
      - Symbols delivered since the channel last started afresh (a restart,
-       or a start after a lost lock), bits 15:0, wrapping.
+       or a start after a lost lock), bits 15:0, wrapping. From release 1.5
+       the symbol after a lost lock is delivered but not counted, because
+       it writes no back-end state. The register then counts the symbols
+       that updated the channel's state since its last start.
    * - 15
      - ``CH_EPOCH``
      - Bits 1:0 epoch held by the back end, bits 3:2 by the front end.
+
+Lost-lock flag
+~~~~~~~~~~~~~~
+
+From release 1.5 each channel holds a sticky flag, read in bit 16 of
+``CH_STATE``. It is set by every lost lock of the channel, in the same
+update as the count of the symbol that reaches the limit. It is cleared by
+a read of the channel's ``CH_STATE`` that returns it as 1, when the back end
+starts the channel for a new epoch (a restart, or ``enable`` written from 0
+to 1), and by any reset of the lane (``rst_n``, the lane's reset bit in
+``LANE_CTRL``, and the reset at the end of BIST). The start after a lost
+lock keeps it. Reads of other status registers or of other channels leave
+it as it is, and so does a read answered with code 1, which does not reach
+the lane.
+
+Until the first symbol of a new epoch reaches the back end, ``CH_STATE``
+and the other back-end registers keep the old epoch's values, the flag
+included. A symbol of the old epoch that the restart discards does not set
+the flag.
+
+With the slice idle between reads, a channel that loses lock twice and
+whose ``CH_STATE`` is read once before the first lost lock, twice between
+the two and once after the second reads 0, 1, 0 and 1 in bit 16.
 
 Where requests meet
 -------------------
@@ -609,14 +639,43 @@ Where requests meet
        symbol, and so is a symbol of the old epoch in the decision stage.
        The first symbol of the new epoch starts from the start values.
    * - Loss of lock
-     - The soft symbol after the one whose count reaches the limit is not
-       delivered, and the symbol after that starts the channel from the
-       start values with the carrier frequency kept. The output stream
+     - Symbol ``n`` is the one whose loss-of-lock count reaches
+       ``64*(acq_min + 1)``. From release 1.5 the channel delivers one soft
+       symbol for every symbol it is given, ``n + 1`` included. The value of
+       ``n + 1`` is the slicer input computed from the state that ``n`` left
+       (feedforward and feedback taps, carrier phase and frequency, the
+       decisions up to ``d(n)``), as if the channel had kept its lock for one
+       more symbol. The back end writes no state for ``n + 1``, so taps,
+       carrier loop, adaptation state and error records stay as ``n`` left
+       them, and ``CH_SYMBOLS`` does not count it. The front end handles it as
+       any other symbol. Symbol ``n + 2`` starts the channel from the start
+       values with the carrier frequency that ``n`` left, as in release 1.4,
+       and the ``lost`` flag is set from ``n`` on. The lane may leave one
+       16-cycle slot idle at a lost lock. Its 62.5 Msymbol/s leaves room for
+       that above the 55.6 Msymbol/s of eight channels at 6.952 Mbaud. The
+       cycle in which each soft symbol leaves the lane is not specified.
+
+       Release 1.4 does not deliver ``n + 1`` and does not count it, and the
+       symbol after it starts the channel as above. Its output stream
        therefore lacks exactly one soft symbol of the channel at each lost
        lock.
+   * - Read of ``CH_STATE`` in the cycle in which a lost lock sets the
+       ``lost`` flag
+     - The read returns the flag as it stood before that cycle, and the
+       flag is 1 after it. A read that returns 1 and would clear the flag
+       in that cycle leaves it 1, because the lost lock is newer than the
+       read.
    * - Restart written while a start after a lost lock is pending
      - The restart wins: the first symbol of the new epoch starts from the
-       start values, carrier frequency included.
+       start values, carrier frequency included, and clears the ``lost``
+       flag. A symbol ``n + 1`` of the old epoch that the restart discards
+       delivers nothing.
+   * - Restart and a lost lock together
+     - Every symbol of the old epoch that the back end delivers comes before
+       the first symbol of the new epoch, which clears the flag. A lost
+       lock of the old epoch, whenever the restart is written, therefore
+       leaves the flag 0 from that first symbol on, and a read between
+       the two returns 1.
    * - Restart written just behind a sample beat of the channel
      - A sample counts in the epoch of the configuration word that the lane
        reads for it, which holds the registers as they stand at the edge

@@ -556,6 +556,32 @@ later symbol ``n + 2`` still finds the marked record as the older one. The
 corner position ``q0`` and the gap ``g`` are channel flip-flops, read in
 cycle 25 and written in cycle 27.
 
+**Lost lock from release 1.5.** The fix is an ECO on release 1.4's lane
+(``eco/lost_lock``), so the RTL in ``rtl/`` stays release 1.4's and the
+patch holds the change. It did not fit the spare cells, so it adds cells to
+the lane's layout with its abstract unchanged (runs/eco_lost_lock.rst). Symbol ``n + 1`` is delivered with the
+slicer input from the state that ``n`` left. Its decision stage takes the
+carrier lookup and the first feedback tap at the end of cycle 19 instead of
+cycle 20, before a fresh start of ``n + 2`` in the following slot writes the
+start values at the end of that slot's cycle 3 (cycle 19 of ``n + 1``). The
+register is read from cycle 21 on and taken again in cycle 35, so no other
+symbol sees a change. The epoch check moves with it and also discards a
+symbol whose channel the following slot starts for a new epoch. In cycle 27
+``n + 1`` still writes no state and shifts the cleared record in, but raises
+its valid. ``CH_SYMBOLS`` does not count it, because the symbol counters
+share each channel's state clock gate. The start after the lost lock is
+unchanged and needs no idle slot.
+
+Each channel's lost-lock flag is a plain flop on ``core_clk``. The record's
+lost-lock mark of a commit settles about 1,060 ps into cycle 27 at SS, too
+late to reach eight flags spread over the lane's spare islands, so one register (``lost_pending``)
+takes it, and the flag of the channel in ``chan`` is set a cycle later. The
+status read returns the flag or the pending mark of its channel, so it sees
+a lost lock from the cycle after the count update, as the count itself. A
+``CH_STATE`` read of the channel clears the flag, and so does a fresh start
+for a new epoch; a clear wins over the pending mark, which the read has
+already returned.
+
 Word map
 ^^^^^^^^
 
