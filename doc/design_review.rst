@@ -614,3 +614,92 @@ release 1.4 (runs/clean_signoff_14.rst).
        changes in both trials; the ECO lane's abstract equals the base
        lane's, so the release top's routing and DRC stand; flat timing
        with the ECO lane +39.4 and +1.9 ps
+
+Release 1.5 review
+------------------
+
+Release 1.5 takes the lost-lock fix through an ECO on release 1.4's lane.
+Rows DR-25 to DR-29 were raised on the release plan before the change.
+The bench results come from the simulator's Verilator build of the patched
+bench (eco/lost_lock/README.rst), the spare budget and the attempts from the
+ECO stages on the release lane (runs/eco_lost_lock.rst), and the release
+figures from the clean sign-off of release 1.5 (runs/clean_signoff_15.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 27 8 26 22 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - DR-25
+     - The symbol delivered at a lost lock took its value from the start
+       that follows it: in mid-burst the next symbol's fresh start writes
+       the start values in cycle 19 of ``n + 1``, before ``n + 1`` reads
+       phase and ``d(n)`` in cycle 20.
+     - serious
+     - The interface states ``n + 1``'s value as the slicer input from the
+       state that ``n`` left. The decision stage takes the carrier lookup
+       and first feedback tap in cycle 19, before the start writes, and
+       raises the valid of ``n + 1``, which still writes no state.
+     - the ``lost_lock`` run (lost locks in mid-burst, at burst ends and
+       split over two bursts on channels 0, 7, 8 and 15, every symbol
+       compared), and the patch that only raises the valid
+     - passed on the patched RTL; the valid-only patch fails every
+       mid-burst and split lost lock (``channel 7 symbol 513: got 16c3f,
+       expected 0cc62``) and passes at the read point and burst end
+   * - DR-26
+     - Eight flag flops did not fit the islands within the stage's reach,
+       and the fallback changes the base layers.
+     - serious
+     - The spare budget was taken from the stage's residual and map steps
+       before the patch was final, at 40 and 60 um, and the flag's set was
+       moved a cycle behind one pending register when the commit cycle's
+       mark proved too late. After three attempts with spares the fix went
+       through the ECO stage on every layer, with ports, pins, pin order
+       and outline held to release 1.4's.
+     - the map logs at 40 and 60 um, the three routed attempts, and the
+       release lane's sign-off with its frozen table
+     - missed in metal: at 40 um the map stops short of flops, NAND2,
+       NOR2 and inverters; at 60 um setup at SS misses by 621, 443 and 466
+       ps; on every layer +33.6 ps setup and +10.6 ps hold at the stage,
+       304 cells added and 16 removed, abstract equal to release 1.4's
+   * - DR-27
+     - Putting the fix in ``rtl/`` broke the ECO rule and the stage's
+       inputs.
+     - serious
+     - ``rtl/``, ``tb/``, ``tests/`` and ``model/`` stay release 1.4's; the
+       RTL, model, bench and cases are patches in ``eco/lost_lock`` that
+       make applies to a copy, and ``make signoff`` builds the base from
+       the unchanged sources and holds both DEF files to release 1.4's
+       hashes before the change.
+     - ``make eco-patch-check`` (the patches apply to release 1.4's files,
+       which the tree still holds) and the hash step of the release run
+     - passed: every patch applies to release 1.4; both DEF files equal
+       release 1.4's in the release run
+   * - DR-28
+     - A flag cleared only by a restart hid every lost lock after the
+       first.
+     - serious
+     - The flag is also cleared by the ``CH_STATE`` read that returns it
+       set, decoded in the lane; a lost lock in the cycle of that read
+       leaves it set, as "Where requests meet" states.
+     - the ``lost_lock_flag`` run (two lost locks, reads before, between
+       and after them) and the ``lost_lock_read`` run (a read in the cycle
+       of a lost lock, with the flag clear and set)
+     - passed: the reads give 0, 1, 0, 1, and two reads met a lost lock in
+       its cycle
+   * - DR-29
+     - The 1.4 RTL could not fail only the new runs, because the 256-QAM
+       acquisition case holds lost locks.
+     - moderate
+     - The expected failures are the new runs and every case whose model
+       trace holds a lost lock, which the case generator lists; no case
+       loses its stimulus.
+     - the patched bench and cases on the 1.4 RTL, and on the patched RTL
+     - passed: on the 1.4 RTL exactly ``acquire256`` and the four new
+       runs fail (the generator lists ``acquire256 lost_lock``); every run
+       passes on the patched RTL

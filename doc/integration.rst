@@ -41,6 +41,32 @@ at 1.25 times the workload is 1.39 % on ``VDD`` and 1.29 % on ``VDD_L1``.
 Outline, pins, pin order, bumps, port budgets and the power intent are
 unchanged.
 
+Release 1.5 makes the lost-lock fix as an ECO on release 1.4's lane. Its
+clean sign-off (runs/clean_signoff_15.rst) signs off the
+patched lane and the top with both patched lanes. The SoC sees these
+changes from release 1.4:
+
+- At a lost lock the channel delivers the soft symbol that release 1.4
+  dropped, so every symbol given to a channel yields exactly one soft
+  symbol and the FEC decoder's count of the channel's symbols holds. Its
+  value is the slicer input from the state that the symbol before it left.
+  The start after the lost lock is as before.
+- ``CH_STATE`` bit 16 is a sticky lost-lock flag per channel, set at each
+  lost lock, cleared by the ``CH_STATE`` read that returns it set and by
+  the channel's restart. A lost lock in the cycle of that read leaves it
+  set. Firmware that polls ``CH_STATE`` therefore sees every lost lock,
+  also one that falls between two reads. Bits 19:17 read 0.
+- ``CH_SYMBOLS`` does not count the delivered symbol after a lost lock.
+
+No port, address, configuration register, stream field, pin, pin order,
+bump, port budget or power intent changes. The lane's abstract is release
+1.4's, the top's layout is release 1.4's, and the hand-off views are made
+again from the release run. The lane draws 30.32 mW at the workload
+(30.29 mW in release 1.4), within the 30.4 mW that the top counts for each
+lane, so the slice's power (64.06 mW) and the drop at 1.25 times the
+workload (1.39 % on ``VDD``, 1.29 % on ``VDD_L1``) are unchanged. The flat
+timing of the slice is +39.5 ps setup at SS and +1.4 ps hold at FF.
+
 Outline
 -------
 
@@ -144,21 +170,33 @@ only, because a session with several corners gives every model the slow
 clock-to-output. The session reads the top's final netlist, the lane's own
 Liberty views at that corner and the top's SPEF, with the mode's
 constraints less ``set_driving_cell``. The SoC's timer therefore adds the
-real driver of every input once. Each input pin carries the capacitance of
-its whole port net, so the SoC's driver already charges the wire to the
-first cell. The hold arcs leave out the delay of that wire, as the layout's
-timer gives it from an ideal ramp at the pin, because it would otherwise be
-counted twice and read optimistic for hold. The setup arcs keep it, which is
-pessimistic for setup. Paths inside a lane are timed through its view. Flat
-timing of both netlists with the parasitics of both levels gave setup +39.4
-ps at SS and hold +1.9 ps at FF in release 1.4.
+real driver of every input once. Paths inside a lane are timed through its
+view. Flat timing of both netlists with the parasitics of both levels gave
+setup +39.4 ps at SS and hold +1.9 ps at FF in release 1.4.
+
+Each input pin carries the capacitance of its whole port net, and the arcs
+behind it are timed through the net's wire. The SoC's timer puts its driver
+on that capacitance as one lump, which is slower than the same driver on
+the routed net, and then counts the wire again inside the arc. The setup
+and hold arcs of every data input are therefore shifted by that excess,
+which is taken for the constraints' driving cell (``BUFx4_ASAP7_75t_R``).
+It comes out of the setup arcs and goes into the hold arcs. At SS it is at
+most 17.8 ps for setup and 16.0 ps for hold (``adc_in_data[144]``), and
+under 0.3 ps at the AXI inputs, whose port buffers sit at the pin. With a
+driver of another strength the excess differs, by an amount that no run has
+measured. The bounds of the asynchronous inputs are shortened by the
+capture clock latency behind the clock port's driver, which the model folds
+into its setup arcs.
 
 ``make check-views`` times each model in a wrapper with its constraints and
 compares every port's worst slack with the top's own timing at SS, TT and
-FF. A model may read at most 10 ps more and 30 ps less slack than the top.
-The release 1.4 models read between 21.7 ps less and 2.2 ps more slack in
-every mode and corner, and no input reads more hold slack than flat timing
-(runs/clean_signoff_14.rst).
+FF. A model may read at most 10 ps more and 10 ps less slack than the top.
+The current hand-off flow, run on the release 1.4
+layouts, gives models that read between 3.3 ps less and 6.1 ps more slack in
+every mode and corner (runs/handoff_views_15.rst). The most optimistic ports are the
+asynchronous inputs, whose model latency still holds the clock port's wire.
+The release 1.4 models themselves read up to 21.7 ps less and fail that
+check.
 
 Supplies and bumps
 ------------------

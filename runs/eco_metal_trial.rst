@@ -1,18 +1,26 @@
 Metal-only ECO trials
 =====================
 
+Commits named here that the repository's history does not hold (516f4f6, 8013ab2, a207455, ac9835b, b996cfa, fefb415) were
+development states of the release 1.5 work. They were squashed into the
+commits that add this file, so a run named after one of them cannot be
+rebuilt from that commit; the text says what each run held.
+
 The metal-only ECO stage (``make eco-metal``, ``eco/README.rst``) was run with
-three trial changes. Reach was 40 um and routing took the level's own layers
-(M2 to M5 in the lane, M2 to M7 at the top). Each trial started from the base
-layout, not from another trial.
+five trial changes. Reach was 40 um (60 um for the spare flops of the eight
+flag trial) and routing took the level's own layers (M2 to M5 in the lane, M2
+to M7 at the top). Each trial started from the base layout, not from another
+trial.
 
 The status format trial (lane, spare gates) and the LANE_CTRL flag trial
 (hub, a spare flop) were taken through whole sign-off runs on the release 1.4
 layouts, whose DEF files the build of the merged tree gave byte for byte (lane
 ``1a6bd449...``, top ``a7eab7c8...``), with ``SIGNOFF_FLAGS=--record``
-(section "On the release layouts"). The sections after it record the stage's
-development on the first spared lane (before the register files' write clock
-window) and top, where the lane run flag trial was left failing.
+(section "On the release layouts"). The lane run flag trial, which adds a
+register, was taken through sign-off's logic checks on the release lane once
+the configuration named the ECO netlist (section "Lane run flag on the
+release lane"). The sections after it record the stage's development on the
+first spared lane (before the register files' write clock window) and top.
 
 On the release layouts
 ----------------------
@@ -98,6 +106,181 @@ before any layout change::
    eco_metal: 2 more nor spares are needed within 5 um than are free there
    eco_metal: stop: not enough spares within reach
 
+Lane run flag on the release lane
+---------------------------------
+
+The trial was run on the release lane, with the release synthesis as the
+base netlist (``make eco-metal LEVEL=lane
+ECO_RTL_PATCH=eco/lane_ran/rtl.patch``, ``ECO_BASE`` at the release lane's
+folder). The stage found one changed end (``sts_data[4]``) beside the new
+register, laid both onto 3 NAND2, 4 NOR2, 3 INV and ``spare16_flop0``,
+rerouted 24 nets and kept the base layout's slack (+33.9 ps setup at SS, +10.6 ps hold at FF). With the patched
+synthesized netlist as ``files.synth``, as the stage then wrote it, the
+equiv check failed as on the first spared lane (``signoff run ... --only
+equiv``)::
+
+   ERROR equiv        5 of 6 items passed, 723 s
+           error registers: 120 of 7787 registers' next states are undecided: u_back_end.u_feedback.product_i[1][10], ...
+
+The 120 registers are the products of taps 1 to 3 in the feedback filter,
+60 of ``product_i`` and 60 of ``product_q``.
+
+Cause
+~~~~~
+
+The patched synthesis follows the base run's operator choices, but it built
+10 of the lane's 202 operators anew: six of the eight tap products of the
+feedback filter and four 23-bit operators. Four of the rebuilt products use
+AND rows where the base has radix-4 digits, and two keep radix-4 digits
+planned for other times. The equivalence checker proves them equal to the
+base's, and sign-off's check does not decide them. The first record of the
+trial blamed the clock tree of the synthesis estimate, which grows with the
+register count. In the trial's synthesis that figure does move the time at
+which the tap products are due, by 0.005 ps, but it is not the cause. Probes on copies of ``demod_lane.sv``,
+each synthesized with the lane's own script and the base run's choices, gave
+these counts (run by hand in a scratch folder, not part of the flow):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change to the lane
+     - Registers
+     - Operators built as the base
+   * - ``lane_ran`` added but not read (synthesis drops it)
+     - 7742
+     - 202
+   * - bit 4 of the epoch word reads ``lane_run``, no new register
+     - 7742
+     - 190
+   * - the same bit reads ``lane_init``
+     - 7742
+     - 190
+   * - the same bit reads ``bist_busy``
+     - 7742
+     - 190
+   * - ``lane_ran``, the trial's patch
+     - 7743
+     - 192
+   * - the trial's patch, clock tree figure held to the base's tree
+     - 7743
+     - 192
+   * - eight flags (below)
+     - 7750
+     - 186
+
+The same products are rebuilt whenever the status word reads a signal that
+it did not read before, with or without a new register, while a constant in
+that bit (the status format trial) rebuilds none. The rebuilt products have
+the same inputs, outputs and word-level form as in the base run, and
+synthesis still takes them as operators that the base run's choices do not
+cover. A choices file with the base's lines filed under the new operators'
+names was counted as followed for 200 of 202 operators, yet gave the same
+netlist as before. No setting of the patched run was found that builds
+these operators as the base.
+
+Fix
+~~~
+
+Sign-off now gets a netlist whose unchanged logic is the base's own. The
+ECO netlist (``flow/eco_netlist.py``, ``make eco-netlist``) is the base
+netlist in which every end that the layout rewired takes its cone from the
+patched netlist back to registers, ports and macros, and every new register
+is added with its cone. It is proved equal to the patched netlist by the
+equivalence checker in one register-by-register round, in which any
+differing or open point fails, and only then is the configuration written
+with it as ``files.synth``. No configuration entry leaves a register out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``files.synth``
+     - Registers undecided
+     - equiv
+   * - before
+     - patched synthesized netlist (192 of 202 operators as the base)
+     - 120 of 7787
+     - ERROR, 5 of 6 items, 723 s
+   * - after
+     - ECO netlist (the base's cells, 66 cells of the patched netlist in the
+       cones of ``sts_data[4]`` and ``lane_ran``)
+     - 0 of 7787
+     - PASS, 6 of 6 items, 140 s
+
+The ECO netlist's proof against the patched netlist ended equivalent in
+31 s, with every register paired (``eco_cut: 0 registers renamed, 0 cut to
+inputs``). Written from a residual record without the ``sts_data[4]`` end,
+the same proof failed::
+
+   eco_cut: 1 more points differ, 1 in all
+   eco_diff: still differing after 1 rounds
+   sts_data[4]$_DFF_P_:data
+
+The after run covered four checks (``signoff run
+build/eco/lane_ran/signoff/demod_lane_eco_lane_ran.toml --only
+equiv,rtl,frozen,structure -j 4``)::
+
+   PASS  structure    6 of 6 items passed, 59 s
+   PASS  equiv        6 of 6 items passed, 140 s
+   PASS  frozen       12 of 12 items passed, 152 s
+   PASS  rtl          7 of 7 items passed, 629 s
+   SIGNOFF PARTIAL demod_lane_eco_lane_ran (not signed off): 4 passed; ...
+
+``equiv`` proved 7787 of 7787 registers' next states and 7743 of 7743
+clocks and resets against the ECO netlist. ``rtl`` proved 6721 of 7790 next states and
+found no difference in 64 random runs, as for the base lane. The frozen
+items base_layers, ports, pins, outline and V5 to M9 read 0 changes each.
+
+Eight new registers
+~~~~~~~~~~~~~~~~~~~
+
+A throwaway patch, not kept in ``eco/``, added eight flags to the lane, each
+set by an existing signal (``be_sym_valid``, ``fe_cfg_req``, ``be_cfg_req``,
+``bist_go``, ``init_active``, ``sts_req_q``, ``mbist_done[0]``,
+``sample_take``), two of them cleared by ``bist_finish``, and read their
+parity as bit 4 of the epoch word. Its synthesis built 186 of the 202
+operators as the base. The stage took 8 spare flops, 6 NAND2, 18 NOR2,
+4 OAI22, 7 XOR2 and 13 INV, rerouted 104 nets and ended at +19.6 ps setup at
+SS and +10.6 ps hold at FF. The ECO netlist took 182 cells from the patched
+netlist and was proved equal to it with every register paired.
+Its configuration went through the same four checks, and through the equiv
+check once more with the patched synthesized netlist as ``files.synth``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``files.synth``
+     - Registers undecided
+     - equiv
+   * - patched synthesized netlist (186 of 202 operators as the base)
+     - 206 of 7787 (the feedback products of taps 1 to 3 and 86 products of
+       the feedforward filter)
+     - ERROR, 5 of 6 items, 803 s
+   * - ECO netlist
+     - 0 of 7787
+     - PASS, 6 of 6 items, 152 s
+
+::
+
+   PASS  structure    6 of 6 items passed, 68 s
+   PASS  equiv        6 of 6 items passed, 152 s
+   PASS  frozen       12 of 12 items passed, 164 s
+   PASS  rtl          7 of 7 items passed, 611 s
+
+``equiv`` proved 7750 of 7750 registers' clocks and resets, the eight new
+ones among them, and ``rtl`` found no difference in 64 random runs.
+
+At the top
+~~~~~~~~~~
+
+The LANE_CTRL flag trial was run again on the release top (``make eco-metal
+LEVEL=top ECO_RTL_PATCH=eco/ctrl_written/rtl.patch``, ``ECO_BASE`` and
+``ECO_LANE_DIR`` at the release folders). Its patched synthesis built all
+4 of the hub's operators as the base, and its ECO netlist took 179 cells of
+the patched netlist, the cone of ``u_status.held_value[4]`` and the new
+register. Sign-off's equiv check alone (``--only equiv``) passed, 6 of 6 in
+42 s, with 5368 of 5368 next states proved against the ECO netlist.
+
 First spared layouts
 --------------------
 
@@ -157,7 +340,7 @@ net with the minterms that it gains::
 The spares came from islands 16, 17 and 23, 8.5 to 14.7 um from the points
 that their loads and inputs balance. The whole sign-off run of the generated
 configuration ``demod_lane_eco_status_format`` (with ``--record``) ended as
-follows:
+follows::
 
    PASS  frozen       12 of 12 items passed, 382 s
    PASS  equiv        6 of 6 items passed, 2418 s
@@ -246,9 +429,10 @@ were written, and the quick checks passed (``structure``, ``bench`` 15 of 15,
            error registers: 120 of 7787 registers' next states are undecided: u_back_end.u_feedback.product_i[1][10], ...
 
 The undecided registers lie behind multipliers that the patch does not
-touch. A new register moves the synthesis estimate enough that 10 of the
-lane's 202 operators are built another way, and sign-off's checker cannot
-prove the rebuilt multipliers equal to the base ones in the layout. The
+touch. Synthesis builds 10 of the lane's 202 operators another way (the
+cause is in section "Lane run flag on the release lane"), and sign-off's
+checker cannot prove the rebuilt multipliers equal to the base ones in the
+layout. The
 status change adds no register, and its netlist builds all 202 operators as
 the base run did. These were tried:
 
@@ -277,9 +461,9 @@ status request, a plain copy of ``lane_run``, set by ``lane_init``) built 190
 or 192 of the 202 operators as well. The register-by-register comparison
 proves the patched netlist equal to the base one at every end but the
 changed one, so the fault is one of proof, not of function, but the trial
-is not signed off. A fix would give sign-off a netlist whose unchanged logic
-is the base's own, such as the base netlist with the same patch, proved equal
-to the patched netlist by the equivalence checker.
+was not signed off then. The ECO netlist, whose unchanged logic is the
+base's own, has since taken the place of the patched netlist in the
+configuration (section "Lane run flag on the release lane").
 
 LANE_CTRL written flag
 ----------------------
@@ -316,6 +500,218 @@ checks alone:
        monitor checks on arrival (the first patch failed ``backpressure``:
        ``read of 001: got code 0 value 00012, expected code 0 value 00002``)
 
+Hold repair with spare buffers
+------------------------------
+
+The status request trial (``eco/hold_trial``) adds a register,
+``sts_req_seen``, that takes the ``sts_req`` input. These runs were made on
+the release 1.4 lane (``ECO_BASE=/var/cache/lymington/build/pnr/demod_lane``)
+with the stage of commit 516f4f6 for the repaired layout (fefb415 gave the
+same lines) and of ac9835b for the stops. The stage put the register on
+``spare17_flop0``, 10.8 um from its point, and wired its D input to the port
+net itself. Synthesis had given that end a buffer of its own, which the map
+step now takes as a wire. The port's minimum input delay is 0 from the mean
+clock arrival, so the path missed hold at both corners. With
+``ECO_HOLD_ROUNDS=0`` (``ECO=build/eco_hold0/hold_trial``) the stage stopped
+after routing::
+
+   eco: worst slack extracted (corner, max or min, ps): {SS max} 33.9 {SS min} -48.5 {FF max} 174.7 {FF min} -36.5
+   eco: spare flop spare17_flop0    D setup SS 219.0, hold FF -36.5; QN setup SS 747.1, hold FF 27.7
+   eco: hold misses ({SS min} -48.5 {FF min} -36.5 ps) remain after 0 of at most 0 rounds of repair with spares: stop
+
+With the default of three rounds it mended the miss in two::
+
+   eco: hold round 1: 1 ends to repair with 1 spares (spare17_flop0/D -48.5 ps)
+   eco: hold repaired, round 1 spare17_flop0/D  setup SS 193.7, hold FF -24.7, hold SS -23.4
+   eco: hold round 2: 1 ends to repair with 2 spares (spare17_flop0/D -24.7 ps)
+   eco: hold repaired, round 2 spare17_flop0/D  setup SS 96.2, hold FF 15.7, hold SS 61.8
+   eco: no hold miss after round 2
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Spares added (distance from the pin)
+     - Nets rerouted
+     - ``spare17_flop0/D`` hold FF, SS (ps)
+     - ``spare17_flop0/D`` setup SS (ps)
+     - Worst setup SS, hold FF (ps)
+   * - patch
+     - 2 NAND2, 3 NOR2, 2 INV, 1 flop
+     - 19
+     - -36.5, -48.5
+     - 219.0
+     - +33.9, -36.5
+   * - round 1
+     - ``spare17_buf1`` (0.6 um)
+     - 3
+     - -24.7, -23.4
+     - 193.7
+     - +33.9, -24.7
+   * - round 2
+     - ``spare16_buf1`` (19.8 um), ``spare17_buf0`` (0.9 um)
+     - 5
+     - +15.7, +61.8
+     - 96.2
+     - +33.9, +10.6
+
+The first buffer gained 23.8 ps at the worst corner, so the second round put
+two stages in the chain. Island 17 had one buffer and one inverter left, so
+the second stage came from island 16, whose buffer lay nearer than any pair of
+free inverters. The worst slacks after round 2 are the base layout's. The
+report of spares (``reports/spares_left.rpt``)::
+
+   spare cells by kind on 36 islands
+     kind  layout  free patch  hold  left
+     nand      72    72     2     0    70
+     nor       72    72     3     0    69
+     inv       72    72     2     0    70
+     buf       72    72     0     3    69
+     flop      36    36     1     0    35
+
+Partial sign-off runs of the generated configuration
+``demod_lane_eco_hold_trial`` (``--only frozen,slack,bench``)::
+
+   PASS  frozen       13 of 13 items passed, 196 s
+   PASS  bench        15 of 15 items passed, 467 s
+   PASS  slack        36 of 36 items passed, 661 s
+   figures: ... setup_slack_ns=0.045051 hold_slack_ns=0.010268
+
+The frozen items base_layers, ports, pins, pin_order, outline and the layers
+V5 to M9 each read 0 changes, with 0 cells added, removed, resized or moved
+and 22 nets rerouted (the 19 of the patch and 3 more that the rounds added).
+The bench check was run again after the bench patch's helper was renamed, with
+the same result (``PASS bench 15 of 15 items passed, 83 s``). The patched RTL
+with the unpatched bench (a copy of the configuration whose design file names
+the bench files of ``tb/`` and ``tests/``) failed 8 of the 15 runs::
+
+   fail run/test=workload: BENCH FAIL, after: ERROR 47281.8 ns: status packet 7 of the case: got 0010f 00015, expected 0010f 00005
+
+The stage's other stops were seen on the same trial, each in a folder of
+its own. With ``ECO_HOLD_ROUNDS=1`` one round was not enough::
+
+   eco: hold misses ({SS min} -23.4 {FF min} -24.7 ps) remain after 1 of at most 1 rounds of repair with spares: stop
+
+With ``ECO_HOLD_REACH=0.5`` no spare lay near enough::
+
+   eco: too few free spare buffers or inverter pairs within 0.5 um of the ends that miss hold: spare17_flop0/D (-48.5 ps at SS) needs 1, finds 0: stop
+
+Two register-to-register forms of the flag, tried while the step was
+written, met hold without repair: a copy of ``lane_run`` (+55.9 ps at FF
+through a buffer) and its complement taken from the ``lane_run`` register's
+QN (+36.7 ps at FF). In the second, the spare flop's clock shared the tree
+with the launching register's down to the leaf buffers (19.7 ps of
+reconvergence credit), and the ``SDFHx1``'s clock to QN took 45.5 ps at FF.
+
+Reach of the spare flops
+------------------------
+
+With ``ECO_FLOP_REACH=5`` and the gates' 40 um
+(``ECO=build/eco_flop5/hold_trial``), the map step stopped before any
+layout change::
+
+   eco_metal: 1 more flop spares are needed within 5 um than are free there
+   eco_metal: stop: not enough spares within reach
+
+The eight flag trial (``eco/flop_reach``) needs eight spare flops near one
+point. At commit a207455 and the default 40 um it stopped one flop short::
+
+   eco_metal: 1 more flop spares are needed within 40 um than are free there
+   eco_metal: stop: not enough spares within reach
+
+With ``ECO_FLOP_REACH=60`` the flops lay 16.5 to 40.5 um from their points,
+with the gates still within 40 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Spare flop
+     - Distance (um)
+     - D setup SS, hold FF after repair (ps)
+   * - ``sts_req_seen[0]``
+     - ``spare22_flop0``
+     - 16.5
+     - +111.1, +21.8
+   * - ``sts_req_seen[1]``
+     - ``spare16_flop0``
+     - 20.2
+     - +101.2, +17.4
+   * - ``sts_req_seen[2]``
+     - ``spare21_flop0``
+     - 21.1
+     - +105.7, +21.6
+   * - ``sts_req_seen[3]``
+     - ``spare15_flop0``
+     - 25.0
+     - +120.1, +13.1
+   * - ``sts_req_seen[4]``
+     - ``spare23_flop0``
+     - 35.6
+     - +107.0, +24.0
+   * - ``sts_req_seen[5]``
+     - ``spare28_flop0``
+     - 38.4
+     - +95.5, +28.2
+   * - ``sts_req_seen[6]``
+     - ``spare17_flop0``
+     - 39.3
+     - +103.2, +9.0
+   * - ``sts_req_seen[7]``
+     - ``spare20_flop0``
+     - 40.5
+     - +106.8, +21.0
+
+The patch took 6 NAND2, 12 NOR2, 4 INV, 1 OAI22 and the 8 flops, tied off
+5 base gates and touched 64 nets (59 rerouted). Two flops on the islands
+nearest the port missed hold (``spare17_flop0`` -18.1 ps and
+``spare16_flop0`` -0.6 ps at FF), and two rounds mended them with
+``spare17_buf1``, ``spare16_buf1`` and ``spare17_buf0``. The worst setup
+slack at SS fell from the base layout's +33.9 to +23.7 ps, on the path from
+``sts_req`` to ``sts_req_q``, because the port now also drives the eight
+flops' wires. The worst hold at FF after repair was +9.0 ps, at
+``spare17_flop0``. Partial sign-off runs of ``demod_lane_eco_flop_reach``
+(``--only frozen,slack,bench``)::
+
+   PASS  frozen       13 of 13 items passed, 132 s
+   PASS  bench        15 of 15 items passed, 359 s
+   PASS  slack        36 of 36 items passed, 554 s
+   figures: ... setup_slack_ns=0.031532 hold_slack_ns=0.007821
+
+Sign-off's worst paths are the stage's: setup at SS +31.5 ps from
+``sts_req`` to ``sts_req_q`` (the stage read +23.7) and hold at FF +7.8 ps
+from ``sts_req`` to ``spare17_flop0/D`` (the stage read +9.0). The setup
+figure keeps 11.5 ps over the configuration's 20 ps goal. The frozen items
+each read 0 changes, with 68 nets rerouted and no cell added, removed,
+resized or moved.
+
+Pin order in the frozen table
+-----------------------------
+
+The status format trial was taken through the stage again at commit 516f4f6
+(the same 5 spares, 13 nets and slacks as before), and its configuration
+now keeps ``pin_order``. ``signoff validate`` passed, and a partial run
+(``--only frozen``) gave::
+
+   PASS  frozen       13 of 13 items passed, 132 s
+
+with pin_order and the other twelve items at 0 changes and 13 nets
+rerouted.
+
+The LANE_CTRL flag trial (``LEVEL=top``, with
+``ECO_LANE_DIR=/var/cache/lymington/build/pnr/demod_lane``) was taken
+through the stage at commit b996cfa as well. It gave the release record's
+spares (4 NAND2, 2 NOR2, 3 INV and ``spare04_flop0``, 14.7 um from its
+point), 21 touched nets and slacks, and needed no hold repair::
+
+   eco: worst slack extracted (corner, max or min, ps): {SS max} 98.2 {SS min} 43.0 {FF max} 275.2 {FF min} 11.8
+   eco: spare flop spare04_flop0    D setup SS 183.7, hold FF 25.8; QN setup SS 550.9, hold FF 39.5
+   eco: no hold miss after round 0
+
+Its configuration keeps ``pin_order`` with the layers V7 to M9, and
+``--only frozen`` passed 9 of 9 items (86 s), each at 0 changes, with 28
+nets rerouted.
+
 How sign-off treats the spares
 ------------------------------
 
@@ -341,10 +737,40 @@ spared base lane, with no configuration entry for the spares:
 In the status trial's whole run the spares were judged the same way, with
 5 of them in use.
 
+Lane run flag, whole sign-off
+-----------------------------
+
+With the ECO netlist as ``files.synth`` the lane flag trial was taken
+through a whole ``make eco-metal-signoff ECO_RTL_PATCH=eco/lane_ran/rtl.patch
+SIGNOFF_FLAGS=--record`` on the release 1.4 lane of the working build (the
+stage rerun at commit 8013ab2: 1 spare flop, 3 NAND2, 4 NOR2 and 3 INV, 24
+nets rerouted, the flop 6.1 um from its point). Every register stays in the
+comparison and the configuration has no entry that leaves one out::
+
+   PASS  frozen       13 of 13 items passed, 217 s
+   PASS  electrical   13 of 13 items passed, 1017 s
+   PASS  slack        36 of 36 items passed, 1023 s
+   PASS  equiv        6 of 6 items passed, 1234 s
+   PASS  bench        15 of 15 items passed, 1446 s
+   PASS  rtl          7 of 7 items passed, 2238 s
+   SIGNOFF PASS demod_lane_eco_lane_ran: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures (runs/signoff.csv): 30.29 mW, +45.1 ps setup at SS, +10.3 ps
+hold at FF, 6,924.3 um2 of cells. The flat timing check was not run with
+this lane, which is a trial and not part of the design.
+
 Not run
 -------
 
-No whole run of the ``lane_ran`` configuration was made after its equiv
-check failed, and it stays a failing trial. The flat timing check was run
-for the status trial only, the one lane change. Hold repair with spare
-buffers is not scripted; no trial needed it.
+The lane flag trial's whole run is above. The
+eight-flag patch went through the same four checks alone, and the LANE_CTRL
+flag trial through equiv alone. The status format trial was not run again
+with the ECO netlist. Outputs of the lane are all registered, so no trial
+rewired an output port, and the ECO netlist's path for an output end (a
+buffer from the patched cone, the old driver left open) has not run. The
+flat timing check was run for the status trial only, the one lane change.
+The hold trial and the eight flag trial (``eco/flop_reach``) were taken
+through the frozen, bench and slack checks alone, before the ECO netlist
+was merged with the hold repair; their equiv and rtl checks, a whole run and
+the flat timing check were not made. Hold repair at the top (``LEVEL=top``)
+was not exercised, since the top trial met hold.

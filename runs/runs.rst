@@ -370,3 +370,75 @@ and extracted wires.
      - 0
      - 0
      - 39,424 (die)
+   * - 1.4 metal-only ECO, status request flag with hold repair, on the release lane (runs/eco_metal_trial.rst)
+     - ``demod_lane``
+     - stage to configuration; hold -48.5 ps (SS) and -36.5 ps (FF) after the patch, mended in two rounds with 3 spare buffers; frozen (pin_order too), slack and bench passed, no whole run
+     - +45.1
+     - 0
+     - +10.3 (FF)
+     - 0
+     - not run
+     - 6,924 (cells, none changed)
+   * - 1.4 metal-only ECO, eight status request flags, on the release lane (runs/eco_metal_trial.rst)
+     - ``demod_lane``
+     - stage to configuration with ECO_FLOP_REACH=60 (stops one flop short at 40); 8 spare flops 16.5 to 40.5 um from their points, 2 hold misses mended with 3 spare buffers; frozen, slack and bench passed, no whole run
+     - +31.5
+     - 0
+     - +7.8 (FF)
+     - 0
+     - not run
+     - 6,924 (cells, none changed)
+   * - 1.5 lost-lock fix, metal-only, first patch form at 60 um (runs/eco_lost_lock.rst)
+     - ``demod_lane``
+     - routed on spares (8 flops, 84 gates, 169 nets); stopped on setup
+     - -621.1 (stage)
+     - not read
+     - +10.6 (FF, stage)
+     - 0
+     - 0 (router)
+     - 6,924 (cells, none changed)
+   * - 1.5 lost-lock fix, metal-only, final patch form at 60 um
+     - ``demod_lane``
+     - routed on spares (9 flops, 101 gates, 186 nets); stopped on setup
+     - -443.3 (stage)
+     - not read
+     - +10.6 (FF, stage)
+     - 0
+     - 0 (router)
+     - 6,924 (cells, none changed)
+   * - 1.5 lost-lock fix, metal-only, residual timed from the layout
+     - ``demod_lane``
+     - routed on spares (9 flops, 97 gates, 179 nets); stopped on setup
+     - -466.1 (stage)
+     - not read
+     - +10.6 (FF, stage)
+     - 0
+     - 0 (router)
+     - 6,924 (cells, none changed)
+   * - 1.5 lost-lock fix, ECO on every layer (clean sign-off, runs/clean_signoff_15.rst)
+     - ``demod_lane``
+     - SIGNOFF PASS; 304 cells added, 16 removed, 647 nets rerouted; ports, pins, pin order, outline unchanged
+     - +40.7
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0
+     - 6,956 (cells)
+   * - 1.5 release top with both patched lanes (clean sign-off)
+     - ``demod``
+     - SIGNOFF PASS; layout equal to release 1.4's
+     - +119.9
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0
+     - 39,424 (die)
+   * - 1.4 metal-only ECO, lane run flag, whole sign-off with the ECO netlist (runs/eco_metal_trial.rst)
+     - ``demod_lane``
+     - SIGNOFF PASS (29 passed), 1 spare flop and 10 spare gates, 24 nets rerouted
+     - +45.1
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0
+     - 6,924 (cells, none changed)

@@ -44,6 +44,21 @@ demod_eco_ctrl_written,setup_slack_ns,0.117527
 demod_eco_ctrl_written,synth_cells,11125
 demod_eco_ctrl_written,timed_endpoints,34380
 demod_eco_ctrl_written,wire_length_um,186364
+demod_eco_lost_lock,bench_lane_msymps,62.5
+demod_eco_lost_lock,bench_workload_msymps,55.57
+demod_eco_lost_lock,cell_area_um2,3042.35
+demod_eco_lost_lock,core_area_um2,5349.58
+demod_eco_lost_lock,die_area_um2,39424.3
+demod_eco_lost_lock,excepted_endpoints,36
+demod_eco_lost_lock,exceptions,10
+demod_eco_lost_lock,hold_slack_ns,0.010347
+demod_eco_lost_lock,max_delays_ns,13.962
+demod_eco_lost_lock,period_ns,1
+demod_eco_lost_lock,power_mw,64.063
+demod_eco_lost_lock,setup_slack_ns,0.119877
+demod_eco_lost_lock,synth_cells,11119
+demod_eco_lost_lock,timed_endpoints,34377
+demod_eco_lost_lock,wire_length_um,186110
 demod_lane,bench_lane_msymps,62.5
 demod_lane,bench_workload_msymps,55.57
 demod_lane,cell_area_um2,6924.29
@@ -72,6 +87,34 @@ demod_lane_eco,setup_slack_ns,0.042418
 demod_lane_eco,synth_cells,45923
 demod_lane_eco,timed_endpoints,32190
 demod_lane_eco,wire_length_um,265233
+demod_lane_eco_lane_ran,bench_lane_msymps,62.5
+demod_lane_eco_lane_ran,bench_workload_msymps,55.57
+demod_lane_eco_lane_ran,cell_area_um2,6924.29
+demod_lane_eco_lane_ran,core_area_um2,15446.9
+demod_lane_eco_lane_ran,die_area_um2,15989.9
+demod_lane_eco_lane_ran,excepted_endpoints,0
+demod_lane_eco_lane_ran,exceptions,4
+demod_lane_eco_lane_ran,hold_slack_ns,0.010268
+demod_lane_eco_lane_ran,period_ns,1
+demod_lane_eco_lane_ran,power_mw,30.2926
+demod_lane_eco_lane_ran,setup_slack_ns,0.04505
+demod_lane_eco_lane_ran,synth_cells,40392
+demod_lane_eco_lane_ran,timed_endpoints,32534
+demod_lane_eco_lane_ran,wire_length_um,246127
+demod_lane_eco_lost_lock,bench_lane_msymps,62.5
+demod_lane_eco_lost_lock,bench_workload_msymps,55.57
+demod_lane_eco_lost_lock,cell_area_um2,6956.21
+demod_lane_eco_lost_lock,core_area_um2,15446.9
+demod_lane_eco_lost_lock,die_area_um2,15989.9
+demod_lane_eco_lost_lock,excepted_endpoints,0
+demod_lane_eco_lost_lock,exceptions,4
+demod_lane_eco_lost_lock,hold_slack_ns,0.010265
+demod_lane_eco_lost_lock,period_ns,1
+demod_lane_eco_lost_lock,power_mw,30.3162
+demod_lane_eco_lost_lock,setup_slack_ns,0.040745
+demod_lane_eco_lost_lock,synth_cells,40687
+demod_lane_eco_lost_lock,timed_endpoints,32570
+demod_lane_eco_lost_lock,wire_length_um,250984
 demod_lane_eco_status_format,bench_lane_msymps,62.5
 demod_lane_eco_status_format,bench_workload_msymps,55.57
 demod_lane_eco_status_format,cell_area_um2,6924.29
