@@ -350,10 +350,17 @@ bench-check:
 # 10 of the 15 cores. The early runs take 3, which splits their 9 (top) and 6 (lane) timing sessions
 # into even rounds. Synthesis and layout take FLOW_THREADS in any case.
 CI_STEPS := test-model acquire-sweep cases-current bench-check synth-lane synth-top early-top \
-	place-lane equiv-placed-lane check-floorplan-lane early-placed-lane
+	place-lane equiv-placed-lane check-floorplan-lane early-placed-lane ci-eco-patches
 CI_NEEDS := early-top:synth-top place-lane:synth-lane equiv-placed-lane:place-lane \
 	check-floorplan-lane:place-lane early-placed-lane:place-lane
 CI_THREADS := bench-check:10 acquire-sweep:3 early-top:3 equiv-placed-lane:2 early-placed-lane:3
+# The committed ECO patches against the tree's own sources, the lost-lock cases regenerated from the
+# patched model and the patched model's tests. The sources' equality with release 1.4 is checked against
+# the tag v1.4 by a plain make eco-patch-check, since a clone need not hold tags.
+.PHONY: ci-eco-patches
+ci-eco-patches:
+	$(MAKE) eco-patch-check eco-test-model ECO_RTL_PATCH=eco/lost_lock/rtl.patch ECO_PATCH_BASE=HEAD
+
 .PHONY: ci
 ci:
 	@python3 .ci/steps.py --logs $(BUILD)/ci --make "$(MAKE)" --needs "$(CI_NEEDS)" --threads "$(CI_THREADS)" \
