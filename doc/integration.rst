@@ -42,7 +42,7 @@ Outline, pins, pin order, bumps, port budgets and the power intent are
 unchanged.
 
 Release 1.5 makes the lost-lock fix as an ECO on release 1.4's lane. Its
-clean sign-off (runs/clean_signoff_15.rst) signs off the
+clean sign-off (runs/clean_signoff_15.rst, commit 5d3ad4a) signs off the
 patched lane and the top with both patched lanes. The SoC sees these
 changes from release 1.4:
 

@@ -253,6 +253,55 @@ ended ``ci: 11 passed, 0 failed``::
    check-floorplan-lane     passed       73     76
    early-placed-lane        passed       73    390
 
+Release commit, again, and the ECO patch step
+---------------------------------------------
+
+``.ci/run`` ran on a fresh clone of 5d3ad4a, the release commit, with an
+empty home folder, while the release sign-off run of that commit signed
+off the patched lane beside it (runs/clean_signoff_15.rst). It took 303 s
+(5 min 03 s) and ended ``ci: 11 passed, 0 failed``::
+
+   test-model               passed        0      6
+   acquire-sweep            passed        0    147
+   cases-current            passed        0     21
+   bench-check              passed        0    301
+   synth-lane               passed        0     10
+   synth-top                passed        0      5
+   early-top                passed        5     96
+   place-lane               passed       10     41
+   equiv-placed-lane        passed       41     85
+   check-floorplan-lane     passed       41     43
+   early-placed-lane        passed       41    233
+
+Commit 32c1830 adds a twelfth step, ``ci-eco-patches``: every committed
+ECO patch applies without fuzz to the tree's sources, the lost-lock cases
+regenerate from the patched model and change exactly where its trace holds
+a lost lock, and the patched model's 40 tests pass. It takes one core for
+about 55 s and runs from the start. Before it was added it failed once on
+a clone whose ``rtl/lane/demod_back_end.sv`` had one edited line
+(``FAIL: rtl, tb, tests, model differ from HEAD``, make exit 2). On a fresh
+clone of 32c1830, with the hand-off views of the release run being written
+beside it, ``.ci/run`` took 273 s (4 min 33 s) and ended ``ci: 12 passed,
+0 failed``::
+
+   test-model               passed        0      6
+   acquire-sweep            passed        0    128
+   cases-current            passed        0     21
+   bench-check              passed        0    271
+   synth-lane               passed        0     10
+   synth-top                passed        0      5
+   early-top                passed        5     84
+   place-lane               passed       10     38
+   equiv-placed-lane        passed       38     74
+   check-floorplan-lane     passed       38     40
+   early-placed-lane        passed       38    200
+   ci-eco-patches           passed        0     55
+
+The step checks the patches against the tree's own commit, because a clone
+need not hold the tag ``v1.4``; ``make eco-patch-check`` with its default
+base checks that ``rtl/``, ``tb/``, ``tests/`` and ``model/`` equal release
+1.4's, and runs outside CI.
+
 Open
 ----
 
