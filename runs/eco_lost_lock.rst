@@ -159,6 +159,24 @@ stages as hints, in about two minutes. The same netlist against the patched
 synthesized netlist had not been proved after 420 s and was stopped. Sign-off's
 ``equiv`` compares the layout with that netlist.
 
+The whole comparison was run once more with a wall of 10,800 s
+(``make build/eco/lost_lock/diff/demod_lane/points.txt
+ECO_RTL_PATCH=eco/lost_lock/rtl.patch LEVEL=lane EQUIV_WALL=10800``) on the
+build of the release run of 5d3ad4a (runs/clean_signoff_15.rst). Its first
+round found the same four ends; its second round used the whole wall
+(10,819 s) and ended without an answer::
+
+   Verdict: INCONCLUSIVE (exit 2): budget-exhausted 17 compare points are not decided:
+   u_back_end.u_decision.first_i[6]$_DFF_P_:data, ... first_i[13]$_DFF_P_:data, ...
+   eco_diff: no answer from the equivalence checker (exit 2)
+
+The undecided points are the data inputs of ``u_decision.first_i`` from bit
+6 up (cones of 2,474 to 3,416 gates over 84 to 90 inputs and registers),
+which synthesis of the patched RTL built another way. The ECO netlist keeps
+the base's cones there, and its proof against the patched RTL (above) and
+sign-off's ``equiv`` and ``rtl`` checks cover them; the comparison of the two
+synthesized netlists stays undecided.
+
 The proof was seen to fail on two bad inputs: the base netlist itself, and a
 copy of the ECO netlist whose ``sts_data[16]`` keeps its release 1.4 input
 (``_3927_``). In both the checker ended::
