@@ -1,5 +1,6 @@
 """Bit-accurate reference model of the Lymington-DEMOD slice."""
 
+import copy
 from collections import namedtuple
 
 import tables
@@ -272,6 +273,7 @@ class BackEnd:
         self.symbols = 0
         self.corner_last = 0
         self.corner_gap = GAP_LIMIT + 1
+        self.lost = False
 
 
 def equalizer_stage(state, mid, cen, word):
@@ -436,11 +438,11 @@ class Lane:
         state = self.back[local]
         newest, older = state.records
         if newest is not None and newest.relock:
-            state.records = [None, newest]
-            return None
+            return self.after_lost_lock(local, symbol, back, trace)
         if older is not None and older.relock:
             self.back[local] = BackEnd(back.epoch)
             self.back[local].carrier_freq = state.carrier_freq
+            self.back[local].lost = state.lost
             state = self.back[local]
         n = state.symbols
         if trace:
@@ -454,13 +456,38 @@ class Lane:
                   rec=(int(record.directed), record.si, record.sq, record.sri, record.srq),
                   theta=state.theta, fc=state.carrier_freq, state=state.state,
                   count=state.count, avg=state.average)
+        if record.relock:
+            state.lost = True
+            if trace:
+                trace("lost", channel, n, limit=state.count)
+        return z
+
+    def after_lost_lock(self, local, symbol, back, trace=None):
+        """Symbol n + 1 after the lost lock of n: its soft symbol from the state n left, which stays as it is."""
+        channel = self.index * LANE_CHANNELS + local
+        index, mid, cen, _ = symbol
+        state = self.back[local]
+        n = state.symbols
+        held = copy.deepcopy(state)
+        if trace:
+            trace("take", channel, n, k=index, mid=mid, cen=cen)
+        y, fbp, b1 = equalizer_stage(held, mid, cen, back)
+        if trace:
+            trace("eq", channel, n, y=y, fbp=fbp, b1=b1)
+        z, decision, _ = decision_stage(held, y, fbp, b1, back)
+        if trace:
+            trace("hold", channel, n, z=z, d=decision)
+
+        # the marked record passes on, so that n + 2 starts the channel again; CH_SYMBOLS counts only
+        # symbols that write the channel's state, so n + 1 is delivered without being counted
+        state.records = [None, state.records[0]]
         return z
 
     def status(self, local, field):
         front = self.front[local]
         back = self.back[local]
         if field == 0:
-            return (back.count << 2) | back.state
+            return (int(back.lost) << 16) | (back.count << 2) | back.state
         if field == 1:
             return front.agc.gain
         if field == 2:
@@ -474,6 +501,13 @@ class Lane:
         if field == 6:
             return back.symbols
         return (front.epoch << 2) | back.epoch
+
+    def read_status(self, local, field):
+        """A status read through the lane's port; a CH_STATE read that returns the lost-lock flag clears it."""
+        value = self.status(local, field)
+        if field == 0:
+            self.back[local].lost = False
+        return value
 
 
 # hub
@@ -622,7 +656,7 @@ class Slice:
             lane = channel >> 3
             if not self.lane_running(lane):
                 return CODE_NOT_RUNNING, address, 0
-            return CODE_OK, address, self.lanes[lane].status(channel & 7, offset - 8)
+            return CODE_OK, address, self.lanes[lane].read_status(channel & 7, offset - 8)
         return CODE_NO_REGISTER, address, 0
 
     def channel_status(self, channel):

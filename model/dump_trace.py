@@ -19,6 +19,10 @@ back_chCC.txt, per symbol taken by the back end:
   dec     n = symbol count   z (soft symbol), d (decision indices),
                              rec (directed, s.i, s.q, s.ri, s.rq),
                              theta, fc, state, count, avg (after this symbol)
+  lost    n = symbol count   limit (the count that reached the limit),
+                             after the dec line of the symbol that loses lock
+  hold    n = symbol count   z, d of the symbol after a lost lock, which
+                             follows its take and eq lines and writes no state
 
 A channel restarted by a new epoch starts its indices from 0 again.
 """

@@ -6,6 +6,8 @@ import pathlib
 import sys
 from dataclasses import dataclass, field
 
+import numpy as np
+
 import channel
 import demod_model as model
 import tables
@@ -305,6 +307,165 @@ def case_control():
     return beats
 
 
+# lost locks
+
+# channel, constellation, SNR, seed, lock threshold, where each lost lock falls against the channel's bursts:
+#   idle   n + 1 ends the channel's last burst before a read point, so the slice is idle before n + 2
+#   mid    n, n + 1 and n + 2 in one burst, in consecutive slots
+#   end    n + 1 ends a burst, and bursts of other channels follow
+#   split  n ends a burst, and n + 1 and n + 2 open the channel's next one
+# The lock thresholds are looser than those of the acquire case, so that every start locks within a few
+# hundred symbols.
+LOST_LOCK_PLAN = (
+    (0, 0, 30.0, 601, 50, ("idle", "mid", "end", "split")),
+    (7, 2, 33.0, 607, 23, ("idle", "mid", "end", "split")),
+    (8, 1, 30.0, 608, 56, ("idle", "mid", "end", "split")),
+    (15, 3, 33.0, 612, 22, ("idle", "mid", "end", "split")),
+)
+LOST_LOCK_SYMBOLS = 4000
+
+# Noise at about 3.5 dB SNR starts 30 symbols after each lock and lasts 100 symbols. The averaged error then
+# fails the lock test on every symbol, and the count reaches its limit of 64 within the noise.
+NOISE_DELAY = 30
+NOISE_SYMBOLS = 100
+NOISE_SIGMA = 300.0
+TAIL_SYMBOLS = 120
+BURST_LEAD = 8
+
+
+@dataclass
+class LostLockChannel:
+    """One channel's samples with their noise, the sample that completes each symbol, and its lost locks."""
+
+    stream: Stream
+    variants: tuple
+    samples: list = field(default_factory=list)
+    completed: list = field(default_factory=list)
+    lost: list = field(default_factory=list)
+    noise: list = field(default_factory=list)
+
+
+def lost_lock_channel(channel_index, code, snr_db, seed, lock_thr, variants):
+    link = channel.Link(code=code, rolloff=tables.ROLLOFFS[channel_index % 4], snr_db=snr_db,
+                        timing_phase=(seed % 7) * 0.55, phase_deg=10.0 * (seed % 5),
+                        echoes=(echo(2.0, 0.05, 40 + 30 * (seed % 4)),), level=450.0, seed=seed)
+    changes = dict(cma_len=0, acq_min=0, lock_thr=lock_thr)
+    entry = LostLockChannel(Stream(channel_index, link, LOST_LOCK_SYMBOLS, changes), variants)
+    registers = entry.stream.registers()
+    registers[model.CH_CTRL] |= 1 << 2
+    front, back = model.front_word(registers), model.back_word(registers)
+    lane, local = model.Lane(channel_index >> 3), channel_index & 7
+    clean = link.transmit(LOST_LOCK_SYMBOLS)
+    noise_start = None
+    generator = None
+    directed = False
+    end = None
+    for index, (i, q) in enumerate(clean):
+        sample = (int(i), int(q))
+        if noise_start is not None and noise_start <= index < noise_start + 4 * NOISE_SYMBOLS:
+            extra = NOISE_SIGMA * generator.standard_normal(2)
+            sample = tuple(int(np.clip(round(value + offset), -2048, 2047)) for value, offset in zip(sample, extra))
+        entry.samples.append(sample)
+        if lane.process_sample(local, sample, front, back) is None:
+            continue
+        entry.completed.append(index)
+        state = lane.back[local]
+        if state.records[0] is not None and state.records[0].relock:
+            entry.lost.append(len(entry.completed) - 1)
+            if len(entry.lost) == len(variants):
+                end = len(entry.completed) + TAIL_SYMBOLS
+        if state.state == model.DIRECTED and not directed and len(entry.noise) < len(variants):
+            noise_start = index + 1 + 4 * NOISE_DELAY
+            generator = np.random.default_rng(seed * 100 + len(entry.noise))
+            entry.noise.append(len(entry.completed) + NOISE_DELAY)
+        directed = state.state == model.DIRECTED
+        if end is not None and len(entry.completed) == end:
+            break
+    if end is None or len(entry.completed) < end:
+        raise ValueError(f"channel {channel_index}: {len(entry.lost)} lost locks in {LOST_LOCK_SYMBOLS} symbols")
+    entry.samples = entry.samples[:entry.completed[-1] + 1]
+    return entry
+
+
+def channel_bursts(first, last, cuts):
+    """Bursts of at most BURST samples over samples first to last - 1, each cut a burst boundary."""
+    bursts = []
+    position = first
+    for cut in sorted(set(cut for cut in cuts if first < cut < last)) + [last]:
+        while position < cut:
+            size = min(BURST, cut - position)
+            bursts.append((position, position + size))
+            position += size
+    return bursts
+
+
+def interleave_bursts(bursts):
+    """Round-robin over the channels' burst lists, alternating lanes while both have bursts."""
+    order = []
+    pending = {lane: [c for c in sorted(bursts) if c >> 3 == lane and bursts[c]] for lane in (0, 1)}
+    queues = {channel_index: list(items) for channel_index, items in bursts.items()}
+    lane = 0 if pending[0] else 1
+    while pending[0] or pending[1]:
+        if not pending[lane]:
+            lane ^= 1
+        channel_index = pending[lane].pop(0)
+        order.append((channel_index, queues[channel_index].pop(0)))
+        if queues[channel_index]:
+            pending[lane].append(channel_index)
+        lane ^= 1
+    return order
+
+
+def lost_lock_layout():
+    """Channels, their read points and bursts: (entries, segments), a segment holding (channel, burst) pairs."""
+    entries = [lost_lock_channel(*plan) for plan in LOST_LOCK_PLAN]
+    segments = [{} for _ in range(5)]
+    for entry in entries:
+        lost, completed = entry.lost, entry.completed
+        assert entry.variants[0] == "idle"
+        # read points: before the first lost lock, between n + 1 and n + 2 of the first, between the second
+        # and the third, and after the last
+        points = [completed[entry.noise[0]] + 1, completed[lost[0] + 1] + 1, completed[lost[2] - 8] + 1,
+                  completed[lost[-1] + 2 + TAIL_SYMBOLS // 2] + 1]
+        cuts = []
+        for n, variant in zip(lost, entry.variants):
+            cuts.append(completed[n] + 1 - BURST_LEAD)
+            if variant == "end":
+                cuts.append(completed[n + 1] + 1)
+            elif variant == "split":
+                cuts.append(completed[n] + 1)
+        bounds = [0] + points + [len(entry.samples)]
+        for index in range(5):
+            segments[index][entry.stream.channel] = channel_bursts(bounds[index], bounds[index + 1], cuts)
+    return entries, [interleave_bursts(segment) for segment in segments]
+
+
+def channel_state_reads(channels, offsets):
+    beats = []
+    for channel_index in channels:
+        for offset in offsets:
+            beats += model.read_packet(model.channel_address(channel_index, offset))
+    return beats
+
+
+def case_lost_lock():
+    entries, segments = lost_lock_layout()
+    channels = [entry.stream.channel for entry in entries]
+    samples = {entry.stream.channel: entry.samples for entry in entries}
+    beats = configure([entry.stream for entry in entries])
+    reads = (channel_state_reads(channels, range(8, 16)),
+             channel_state_reads(channels, range(8, 16)) + channel_state_reads(channels, (8,)),
+             channel_state_reads(channels, range(8, 16)),
+             channel_state_reads(channels, range(8, 16)))
+    for index, segment in enumerate(segments):
+        for channel_index, (first, last) in segment:
+            beats += [model.sample_beat(channel_index, i, q) for i, q in samples[channel_index][first:last]]
+        if index < len(reads):
+            beats += reads[index]
+    beats += status_reads(channels)
+    return beats
+
+
 CASE_BUILDERS = {
     "acquire": case_acquire,
     "acquire256": case_acquire256,
@@ -316,6 +477,7 @@ CASE_BUILDERS = {
     "restart_late1": lambda: case_restart_late(1),
     "restart_late2": lambda: case_restart_late(2),
     "control": case_control,
+    "lost_lock": case_lost_lock,
 }
 
 
@@ -330,43 +492,113 @@ def run_case(beats, trace=None):
 
 
 class StateWatch:
-    """Records the symbol at which each channel enters each adaptation state."""
+    """Records the symbol at which each channel enters each adaptation state, and its lost locks."""
 
     def __init__(self):
         self.entries = {}
+        self.delivered = {}
+        self.lost = {}
 
     def __call__(self, unit, channel_index, index, **fields):
         if unit == "dec":
             self.entries.setdefault(channel_index, {}).setdefault(fields["state"], index)
+        if unit in ("dec", "hold"):
+            self.delivered[channel_index] = self.delivered.get(channel_index, 0) + 1
+        elif unit == "lost":
+            self.lost.setdefault(channel_index, []).append(self.delivered[channel_index] - 1)
+
+
+def pause_points(beats):
+    """Indices of the first beats of control packets that lie between sample beats."""
+    samples = [index for index, word in enumerate(beats) if not (word >> 28) & 1]
+    if not samples:
+        return []
+    return [index for index in range(samples[0] + 1, samples[-1])
+            if (beats[index] >> 28) & 1 and not (beats[index - 1] >> 28) & 1]
 
 
 def write_case(name, beats):
     watch = StateWatch()
-    slice_model, output = run_case(beats, watch)
+    slice_model = model.Slice(watch)
+    points = set(pause_points(beats))
+    paused = []
+    counts = [0] * model.CHANNELS
+    completing = {}
+    for index, word in enumerate(beats):
+        if index in points:
+            paused.append((index, list(counts)))
+        before = len(slice_model.output)
+        slice_model.beat(word)
+        for out in slice_model.output[before:]:
+            if not (out >> 24) & 1:
+                counts[(out >> 20) & 0xF] += 1
+                completing.setdefault((out >> 20) & 0xF, []).append(index)
+    output = slice_model.output
     directory = CASES / name
     directory.mkdir(parents=True, exist_ok=True)
-    counts = [0] * model.CHANNELS
-    for word in output:
-        if not (word >> 24) & 1:
-            counts[(word >> 20) & 0xF] += 1
     status = [value for index in range(model.CHANNELS) for value in slice_model.channel_status(index)]
     (directory / "in.hex").write_text(hex_lines(beats, 8))
     (directory / "out.hex").write_text(hex_lines(output, 8))
     (directory / "status.hex").write_text(hex_lines(status, 5))
     (directory / "meta.hex").write_text(hex_lines([len(beats), len(output)] + counts, 8))
-    return slice_model, counts, watch.entries
+    if paused:
+        words = [len(paused)]
+        for index, before in paused:
+            words += [index] + before
+        (directory / "pauses.hex").write_text(hex_lines(words, 8))
+    return slice_model, counts, watch, completing
 
 
-def summary(name, beats, slice_model, counts, entries):
+def bursts_of(beats):
+    """For every sample beat, its burst: the first and last index of its run of beats of one channel."""
+    runs = {}
+    first = None
+    for index, word in enumerate(beats):
+        if (word >> 28) & 1:
+            first = None
+            continue
+        if first is None or (beats[index - 1] >> 24) & 0xF != (word >> 24) & 0xF:
+            first = index
+        runs[index] = first
+    last = {}
+    for index in sorted(runs, reverse=True):
+        last.setdefault(runs[index], index)
+    return {index: (runs[index], last[runs[index]]) for index in runs}
+
+
+def lost_lock_position(beats, bursts, completing, symbol):
+    """Where symbols n to n + 2 of a lost lock fall against the channel's bursts."""
+    indices = completing[symbol:symbol + 3]
+    if len(indices) < 3:
+        return "n + 2 never given"
+    runs = [bursts[index] for index in indices]
+    if runs[0] == runs[1] == runs[2]:
+        return "mid-burst"
+    if runs[0] == runs[1]:
+        between = beats[runs[1][1] + 1:runs[2][0]]
+        if any((word >> 28) & 1 and (word >> 20) & 0xF == model.OP_READ for word in between):
+            return "burst end, read point before n + 2"
+        return "burst end"
+    if runs[1] == runs[2]:
+        return "n ends a burst, n + 1 and n + 2 open the next"
+    return "n, n + 1 and n + 2 in three bursts"
+
+
+def summary(name, beats, slice_model, counts, watch, completing):
     lines = [f"{name}: {len(beats)} input beats, {sum(counts)} symbols"]
+    bursts = bursts_of(beats) if watch.lost else {}
     for index in range(model.CHANNELS):
         if not counts[index]:
             continue
         status = slice_model.channel_status(index)
-        states = entries.get(index, {})
+        states = watch.entries.get(index, {})
         lines.append(f"  ch {index:2d}: {counts[index]} symbols, acquisition at {states.get(1, '-')}, "
                      f"decision-directed at {states.get(2, '-')}, final state {status[0] & 3}, "
                      f"CH_ERROR {status[5]}")
+        for symbol in watch.lost.get(index, []):
+            first, last = bursts[completing[index][symbol]]
+            lines.append(f"    lost lock at the channel's symbol {symbol} (beat {completing[index][symbol]}, burst "
+                         f"{first} to {last}): {lost_lock_position(beats, bursts, completing[index], symbol)}")
     return "\n".join(lines)
 
 
@@ -375,9 +607,14 @@ def main():
     parser.add_argument("cases", nargs="*", help="case names (default: all)")
     arguments = parser.parse_args()
     names = arguments.cases or list(CASE_BUILDERS)
+    lost = []
     for name in names:
         beats = CASE_BUILDERS[name]()
-        print(summary(name, beats, *write_case(name, beats)), flush=True)
+        written = write_case(name, beats)
+        print(summary(name, beats, *written), flush=True)
+        if written[2].lost:
+            lost.append(name)
+    print(f"cases with a lost lock: {' '.join(lost) if lost else 'none'}")
     return 0
 
 

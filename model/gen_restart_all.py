@@ -189,6 +189,9 @@ def main():
               f"(decision-directed at {directed}), "
               f"{counts[channel_index] - old_counts[channel_index]} after, final state {status[0] & 3}, "
               f"CH_ERROR {status[5]}, CH_EPOCH {status[7]:#x}")
+    for channel_index, symbols in sorted(watch.lost.items()):
+        print(f"  ch {channel_index:2d}: lost lock at symbols {', '.join(str(symbol) for symbol in symbols)}")
+    print(f"cases with a lost lock: {'restart_all' if watch.lost else 'none'}")
     return 0
 
 

@@ -1,3 +1,4 @@
+import copy
 import math
 import pathlib
 import sys
@@ -218,22 +219,154 @@ def test_frequency_detector_is_off_for_cross_constellations():
     assert state.carrier_freq - before == model.rnd(pe, 10 + word.car_ki)
 
 
-def test_lost_lock_drops_one_symbol_and_starts_again():
-    registers = gen_cases.channel_registers(4, 0, acq_min=0)
-    back = model.back_word(registers)
+def losing_lane(carrier_freq=471):
+    """A lane whose channel 0 is decision-directed with an error average far above the lock test."""
+    back = model.back_word(gen_cases.channel_registers(4, 0, acq_min=0))
     lane = model.Lane(0)
     state = lane.back[0]
     state.state = model.DIRECTED
-    state.carrier_freq = 471
+    state.carrier_freq = carrier_freq
     state.average = 4095
-    outputs = []
-    for _ in range(70):
-        outputs.append(lane.process_symbol(0, (0, (200, 200), (200, 200), 0), back))
-    dropped = [index for index, z in enumerate(outputs) if z is None]
-    assert dropped == [64]
+    return lane, back
+
+
+def constant_symbol(lane, back, index=0):
+    return lane.process_symbol(0, (index, (200, 200), (200, 200), 0), back)
+
+
+def test_lost_lock_delivers_the_next_symbol_from_the_state_left():
+    lane, back = losing_lane()
+    outputs = [constant_symbol(lane, back) for _ in range(64)]
+    state = lane.back[0]
+    assert state.records[0].relock and state.count == 64 and state.symbols == 64
+    left = copy.deepcopy(state)
+    y, fbp, b1 = model.equalizer_stage(copy.deepcopy(left), (200, 200), (200, 200), back)
+    expected, _, _ = model.decision_stage(copy.deepcopy(left), y, fbp, b1, back)
+
+    outputs.append(constant_symbol(lane, back))
+    assert outputs[64] == expected
+    after = lane.back[0]
+    assert after is state and after.symbols == 64 and after.records == [None, left.records[0]]
+    for name in vars(left):
+        if name != "records":
+            assert getattr(after, name) == getattr(left, name), name
+
+    for _ in range(5):
+        outputs.append(constant_symbol(lane, back))
+    assert all(z is not None for z in outputs)
     fresh = lane.back[0]
-    assert fresh.state == model.BLIND and fresh.symbols == 70 - 65
-    assert fresh.carrier_freq == state.carrier_freq != 0 and fresh.ffe[12] == (16384, 0)
+    assert fresh is not state and fresh.state == model.BLIND and fresh.symbols == 70 - 65
+    assert fresh.carrier_freq == left.carrier_freq != 0 and fresh.ffe[12] == (16384, 0)
+
+
+def test_symbol_after_a_lost_lock_is_not_taken_from_start_values():
+    lane, back = losing_lane()
+    for _ in range(64):
+        constant_symbol(lane, back)
+    left = copy.deepcopy(lane.back[0])
+    assert left.theta != 0 and left.decisions[0] != (0, 0)
+    y, fbp, b1 = model.equalizer_stage(copy.deepcopy(left), (200, 200), (200, 200), back)
+    early = copy.deepcopy(left)
+    early.theta = 0
+    early.decisions[0] = (0, 0)
+    under_rotated, _, _ = model.decision_stage(early, y, fbp, b1, back)
+    held = constant_symbol(lane, back)
+    assert held is not None and held != under_rotated
+
+
+def lost_lock_slice(channel_index=2):
+    """A slice whose channel is decision-directed and fails the lock test on every symbol."""
+    slice_model = model.Slice()
+    if channel_index >= 8:
+        slice_model.run(model.write_packet(0x001, gen_cases.LANE1_RELEASE))
+    enable_channel(slice_model, channel_index, code=4, acq_min=0)
+    lane = slice_model.lanes[channel_index >> 3]
+    local = channel_index & 7
+    back = model.back_word(slice_model.config[channel_index])
+    assert back.epoch == 1
+    lane.back[local] = model.BackEnd(1)
+
+    def force_lock():
+        state = lane.back[local]
+        state.state = model.DIRECTED
+        state.count = 0
+        state.average = 4095
+
+    def symbols(count):
+        return [lane.process_symbol(local, (0, (200, 200), (200, 200), 1), back) for _ in range(count)]
+
+    def read(offset):
+        before = len(slice_model.output)
+        slice_model.run(model.read_packet(model.channel_address(channel_index, offset)))
+        return status_packets(slice_model.output[before:])[0]
+
+    force_lock()
+    return slice_model, force_lock, symbols, read
+
+
+def test_lost_lock_flag_reads_zero_one_zero_one():
+    slice_model, force_lock, symbols, read = lost_lock_slice()
+    flags = []
+    symbols(40)
+    flags.append(read(8)[2] >> 16)
+    symbols(24)
+    flags.append(read(8)[2] >> 16)
+    flags.append(read(8)[2] >> 16)
+    symbols(2)
+    force_lock()
+    symbols(64)
+    flags.append(read(8)[2] >> 16)
+    flags.append(read(8)[2] >> 16)
+    assert flags == [0, 1, 0, 1, 0]
+
+
+def test_lost_lock_flag_and_symbol_count_between_the_two_symbols_after_it():
+    slice_model, force_lock, symbols, read = lost_lock_slice()
+    symbols(65)
+    code, _, value = read(8)
+    assert code == 0 and value == (1 << 16) | (64 << 2) | model.DIRECTED
+    assert read(14)[2] == 64
+    symbols(1)
+    assert read(8)[2] == model.BLIND | (1 << 2)
+    assert read(14)[2] == 1
+
+
+def test_flag_stays_across_the_start_after_a_lost_lock():
+    slice_model, force_lock, symbols, read = lost_lock_slice()
+    symbols(66)
+    assert slice_model.channel_status(2)[0] == (1 << 16) | (1 << 2)
+    symbols(9)
+    assert read(8)[2] == (1 << 16) | (10 << 2)
+    assert read(8)[2] == 10 << 2
+
+
+def test_restart_clears_the_flag_with_the_first_symbol_of_the_new_epoch():
+    slice_model, force_lock, symbols, read = lost_lock_slice()
+    symbols(64)
+    control = slice_model.config[2][model.CH_CTRL]
+    slice_model.run(model.write_packet(model.channel_address(2, 0), control | 2))
+    back = model.back_word(slice_model.config[2])
+    assert back.epoch == 2 and slice_model.channel_status(2)[0] >> 16 == 1
+
+    # n + 1 of the old epoch is discarded, and the old values stay until the new epoch's first symbol
+    lane = slice_model.lanes[0]
+    assert lane.process_symbol(2, (0, (200, 200), (200, 200), 1), back) is None
+    assert slice_model.channel_status(2)[0] >> 16 == 1
+    assert lane.process_symbol(2, (0, (200, 200), (200, 200), 2), back) is not None
+    assert lane.back[2].epoch == 2 and lane.back[2].carrier_freq == 0
+    assert read(8)[2] == model.BLIND | (1 << 2)
+
+
+def test_read_answered_with_code_one_leaves_the_flag_and_lane_reset_clears_it():
+    slice_model, force_lock, symbols, read = lost_lock_slice(channel_index=10)
+    symbols(64)
+    slice_model.run(model.write_packet(0x001, 0b0011))
+    assert read(8) == (model.CODE_NOT_RUNNING, model.channel_address(10, 8), 0)
+    slice_model.run(model.write_packet(0x001, gen_cases.LANE1_RELEASE))
+    assert slice_model.channel_status(10)[0] >> 16 == 1
+    slice_model.run(model.write_packet(0x001, 0b1011))
+    slice_model.run(model.write_packet(0x001, gen_cases.LANE1_RELEASE))
+    assert read(8) == (0, model.channel_address(10, 8), 0)
 
 
 def test_good_lock_stays():
@@ -434,6 +567,30 @@ def test_channel_output_does_not_depend_on_interleaving():
 
 
 # generated files
+
+LOST_LOCK_PLACES = {"idle": "burst end, read point before n + 2", "mid": "mid-burst", "end": "burst end",
+                    "split": "n ends a burst, n + 1 and n + 2 open the next"}
+
+
+def test_lost_lock_case_places_every_lost_lock_and_reads_the_flag(tmp_path, monkeypatch):
+    monkeypatch.setattr(gen_cases, "CASES", tmp_path)
+    beats = gen_cases.case_lost_lock()
+    slice_model, counts, watch, completing = gen_cases.write_case("lost_lock", beats)
+    bursts = gen_cases.bursts_of(beats)
+    packets = status_packets(slice_model.output)
+    for channel_index, code, snr_db, seed, lock_thr, variants in gen_cases.LOST_LOCK_PLAN:
+        lost = watch.lost[channel_index]
+        places = [gen_cases.lost_lock_position(beats, bursts, completing[channel_index], symbol) for symbol in lost]
+        assert places == [LOST_LOCK_PLACES[variant] for variant in variants]
+        states = [value for _, address, value in packets if address == model.channel_address(channel_index, 8)]
+        assert [value >> 16 for value in states] == [0, 1, 0, 1, 1, 0]
+        assert states[1] & 0xFFFF == states[2] == (64 << 2) | model.DIRECTED
+        symbols = [value for _, address, value in packets if address == model.channel_address(channel_index, 14)]
+        assert symbols[1] == lost[0] + 1
+    pause_words = gen_cases.pause_points(beats)
+    assert len(pause_words) == 4
+    written = [int(line, 16) for line in (tmp_path / "lost_lock" / "pauses.hex").read_text().splitlines()[1:]]
+    assert written[0] == 4 and written[1::17] == pause_words
 
 @pytest.mark.parametrize("name", ["single", "control", "restart", "restart_late1", "restart_late2"])
 def test_committed_case_matches_generator(name, tmp_path, monkeypatch):

@@ -70,6 +70,7 @@ module demod_lane (
   logic [19:0] be_sts_symbols;
   logic [1:0]  be_sts_epoch;
   logic [19:0] sts_value;
+  logic        sts_state_read;
   logic        status_clk;
 
   logic        bist_start_q;
@@ -211,6 +212,7 @@ module demod_lane (
     .sym_data         (be_sym_data),
     .sym_chan         (be_sym_chan),
     .sts_chan         (sts_chan_q),
+    .sts_state_read   (sts_state_read),
     .sts_state        (be_sts_state),
     .sts_carrier_freq (be_sts_carrier_freq),
     .sts_phase        (be_sts_phase),
@@ -378,6 +380,8 @@ module demod_lane (
   );
 
   // status
+  assign sts_state_read = sts_req_q && sts_field_q == 3'd0;
+
   always_comb
     case (sts_field_q)
       3'd0:    sts_value = be_sts_state;
