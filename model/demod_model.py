@@ -415,6 +415,8 @@ class Lane:
     def reset(self):
         self.front = [FrontEnd() for _ in range(LANE_CHANNELS)]
         self.back = [BackEnd() for _ in range(LANE_CHANNELS)]
+        # restarts taken by the front end since the back end's last kept symbol
+        self.restarted = [False] * LANE_CHANNELS
 
     def process_sample(self, local, sample, front, back, trace=None):
         """Runs one sample of channel local; returns the soft symbol it completes, or None."""
@@ -423,6 +425,7 @@ class Lane:
             return None
         if front.epoch != self.front[local].epoch:
             self.front[local] = FrontEnd(front.epoch)
+            self.restarted[local] = True
         symbol = self.front[local].process(sample, front, channel, trace)
         if symbol is None:
             return None
@@ -433,8 +436,9 @@ class Lane:
         index, mid, cen, epoch = symbol
         if not back.enable or epoch != back.epoch:
             return None
-        if back.epoch != self.back[local].epoch:
+        if back.epoch != self.back[local].epoch or self.restarted[local]:
             self.back[local] = BackEnd(back.epoch)
+            self.restarted[local] = False
         state = self.back[local]
         newest, older = state.records
         if newest is not None and newest.relock:
@@ -631,7 +635,9 @@ class Slice:
         old = registers[CH_CTRL]
         enable = value & 1
         epoch = (old >> 2) & 3
-        if enable and (not old & 1 or (value >> 1) & 1):
+        # a restart that the lane has not yet taken absorbs the next one
+        taken = self.lanes[channel >> 3].front[channel & 7].epoch == epoch
+        if enable and (not old & 1 or (value >> 1) & 1) and taken:
             epoch = (epoch + 1) & 3
         registers[CH_CTRL] = (value & 0x1F1) | (epoch << 2)
 

@@ -284,6 +284,8 @@ def lost_lock_slice(channel_index=2):
     local = channel_index & 7
     back = model.back_word(slice_model.config[channel_index])
     assert back.epoch == 1
+    # the symbols go straight to the back end, so the front end is given the epoch a sample would take
+    lane.front[local] = model.FrontEnd(1)
     lane.back[local] = model.BackEnd(1)
 
     def force_lock():
@@ -601,3 +603,46 @@ def test_committed_case_matches_generator(name, tmp_path, monkeypatch):
     gen_cases.write_case(name, gen_cases.CASE_BUILDERS[name]())
     for file_name in ("in.hex", "out.hex", "status.hex", "meta.hex"):
         assert (tmp_path / name / file_name).read_text() == (committed / file_name).read_text()
+
+
+def restart_storm(writes_between, samples_between):
+    """Channel 2 started, then four restarts with the given samples after each, then 40 more samples."""
+    rng = np.random.default_rng(7)
+    samples = [(int(i), int(q)) for i, q in rng.integers(-400, 400, size=(400, 2))]
+    slice_model = model.Slice()
+    enable_channel(slice_model, 2, code=4)
+    control = slice_model.config[2][model.CH_CTRL]
+    slice_model.run(sample_beats(2, samples[:200]))
+    for round_index in range(4):
+        slice_model.run(writes_between(control))
+        start = 200 + round_index * samples_between
+        slice_model.run(sample_beats(2, samples[start:start + samples_between]))
+    before = len(slice_model.output)
+    tail = 200 + 4 * samples_between
+    slice_model.run(sample_beats(2, samples[tail:tail + 40]))
+    return slice_model, symbols_of(slice_model.output[before:], 2), samples[tail - samples_between:tail + 40]
+
+
+def fresh_start(samples):
+    slice_model = model.Slice()
+    enable_channel(slice_model, 2, code=4)
+    slice_model.run(sample_beats(2, samples))
+    return symbols_of(slice_model.output, 2)
+
+
+@pytest.mark.parametrize("writes", [
+    lambda control: model.write_packet(model.channel_address(2, 0), control | 2),
+    lambda control: model.write_packet(model.channel_address(2, 0), control & ~1)
+    + model.write_packet(model.channel_address(2, 0), control),
+])
+def test_restarts_with_no_sample_between_count_as_one(writes):
+    slice_model, symbols, samples = restart_storm(writes, 0)
+    assert (slice_model.config[2][model.CH_CTRL] >> 2) & 3 == 2
+    assert symbols == fresh_start(samples)
+
+
+def test_restarts_with_one_sample_between_start_the_back_end_afresh():
+    slice_model, symbols, samples = restart_storm(
+        lambda control: model.write_packet(model.channel_address(2, 0), control | 2), 1)
+    assert (slice_model.config[2][model.CH_CTRL] >> 2) & 3 == 1
+    assert symbols == fresh_start(samples)[-len(symbols):]

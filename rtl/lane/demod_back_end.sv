@@ -8,6 +8,8 @@ module demod_back_end (
   input  logic        queue_valid,
   input  logic [44:0] queue_data,
   output logic        queue_pop,
+  input  logic        restart_take,
+  input  logic [2:0]  restart_chan,
   output logic        cfg_req,
   output logic [2:0]  cfg_chan,
   input  logic [73:0] cfg_data,
@@ -49,6 +51,7 @@ module demod_back_end (
   logic        fresh;
   logic        pending;
   logic [15:0] channel_epochs;
+  logic [7:0]  restart_pending;
   logic [7:0][5:0] pointer;
   logic [5:0]  entry_pointer;
   logic        entry_clk;
@@ -145,7 +148,7 @@ module demod_back_end (
   // back word arrives in cycle 3
   assign word_epoch = cfg_data[2:1];
   assign keep = cfg_data[0] && (word_epoch == entry_epoch);
-  assign fresh = keep && (word_epoch != channel_epochs[2 * entry_chan +: 2] || relock);
+  assign fresh = keep && (word_epoch != channel_epochs[2 * entry_chan +: 2] || restart_pending[entry_chan] || relock);
   assign entry_pointer = pointer[entry_chan];
 
   // the previous slot's decision stage has not yet stored its error record
@@ -153,6 +156,18 @@ module demod_back_end (
 
   // a channel that lost lock two symbols ago starts again
   assign relock = pending ? record_newest[6] : record_older[6];
+
+  // restarts taken by the front end since the channel's last kept symbol
+  // The epoch alone misses a multiple of four restarts between two symbols.
+  always_ff @(posedge clk)
+    if (!rst_n)
+      restart_pending <= '0;
+    else
+      for (int c = 0; c < 8; c++)
+        if (restart_take && restart_chan == 3'(c))
+          restart_pending[c] <= 1'b1;
+        else if (phase[3] && keep && entry_chan == 3'(c))
+          restart_pending[c] <= 1'b0;
 
   // epoch and ring position of each channel, written in cycle 3 of a kept symbol
   for (genvar c = 0; c < 8; c++) begin : g_chan
@@ -287,7 +302,7 @@ module demod_back_end (
     .dfe_sum_q        (dfe_sum_q),
     .first_tap        (first_tap),
     .restart          (phase[3] && fresh),
-    .restart_relock   (word_epoch == channel_epochs[2 * entry_chan +: 2]),
+    .restart_relock   (word_epoch == channel_epochs[2 * entry_chan +: 2] && !restart_pending[entry_chan]),
     .restart_follows  (pending),
     .restart_chan     (entry_chan),
     .record_chan      (entry_chan),

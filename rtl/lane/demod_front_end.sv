@@ -15,6 +15,8 @@ module demod_front_end (
   output logic        queue_valid,
   output logic [44:0] queue_data,
   input  logic        queue_pop,
+  output logic        restart_take,
+  output logic [2:0]  restart_chan,
   input  logic [2:0]  sts_chan,
   output logic [19:0] sts_gain,
   output logic [19:0] sts_timing_freq,
@@ -38,6 +40,7 @@ module demod_front_end (
   logic [7:0][11:0]  step_head_next;
   logic [7:0][11:0]  step_tail_next;
   logic [7:0][1:0]   step_count_next;
+  logic [7:0][2:0]   symbols_in_flight;
 
   // sample waiting for its configuration word
   logic              waiting;
@@ -55,6 +58,7 @@ module demod_front_end (
   logic [3:0]        kp;
   logic [3:0]        ki;
   logic              restart;
+  logic              restart_wait;
   logic [11:0]       count_now;
   logic [11:0]       count_less;
   logic              emit;
@@ -117,7 +121,8 @@ module demod_front_end (
     step_known = restart || step_count[chan] != 2'd0;
     step = restart ? 12'd2048 : step_head[chan];
     discard = word_ready && !enable;
-    hold = emit && (!step_known || (centre && token_full));
+    restart_wait = restart && symbols_in_flight[chan] != 3'd0;
+    hold = (emit && (!step_known || (centre && token_full))) || restart_wait;
     advance = word_ready && enable && !hold;
     token_push = advance && emit && centre;
   end
@@ -151,6 +156,21 @@ module demod_front_end (
     sample <= sample_data;
     chan <= sample_chan;
   end
+
+  assign restart_take = advance && restart;
+  assign restart_chan = chan;
+
+  // symbols of each channel from token to queue pop
+  // A restart waits until the channel has none in flight, so that no item outlives the
+  // restarts that its two-bit epoch can tell apart.
+  always_ff @(posedge clk)
+    if (!rst_n)
+      symbols_in_flight <= '0;
+    else
+      for (int c = 0; c < 8; c++)
+        symbols_in_flight[c] <= symbols_in_flight[c] + 3'(token_push && chan == 3'(c))
+                                - 3'(timing_valid && timing_stale && timing_chan == 3'(c))
+                                - 3'(queue_pop && queue_data[42:40] == 3'(c));
 
   // channel control state; each channel keeps the steps of its next two symbols
   always_comb

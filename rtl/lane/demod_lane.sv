@@ -45,6 +45,9 @@ module demod_lane (
   logic        fe_cfg_req;
   logic [2:0]  fe_cfg_chan;
   logic [28:0] fe_cfg_data;
+  logic        fe_cfg_load;
+  logic        restart_take;
+  logic [2:0]  restart_chan;
   logic        be_cfg_req;
   logic [2:0]  be_cfg_chan;
   logic [73:0] be_cfg_data;
@@ -138,13 +141,18 @@ module demod_lane (
       sts_field_q <= '0;
       bist_start_q <= 1'b0;
       fe_cfg_data <= '0;
+      fe_cfg_load <= 1'b0;
       be_cfg_data <= '0;
     end else begin
       sts_req_q <= sts_req;
       sts_chan_q <= sts_chan;
       sts_field_q <= sts_field;
       bist_start_q <= bist_start;
-      fe_cfg_data <= cfg_fe_data;
+      // The front end's word is the one read for its request and is held while the sample waits,
+      // because the hub counts a restart as taken from the requests it sees.
+      fe_cfg_load <= cfg_fe_req;
+      if (fe_cfg_load)
+        fe_cfg_data <= cfg_fe_data;
       be_cfg_data <= cfg_be_data;
     end
 
@@ -182,6 +190,8 @@ module demod_lane (
     .queue_valid     (queue_valid),
     .queue_data      (queue_data),
     .queue_pop       (queue_pop),
+    .restart_take    (restart_take),
+    .restart_chan    (restart_chan),
     .sts_chan        (sts_chan_q),
     .sts_gain        (fe_sts_gain),
     .sts_timing_freq (fe_sts_timing_freq),
@@ -205,6 +215,8 @@ module demod_lane (
     .queue_valid      (queue_valid),
     .queue_data       (queue_data),
     .queue_pop        (queue_pop),
+    .restart_take     (restart_take),
+    .restart_chan     (restart_chan),
     .cfg_req          (be_cfg_req),
     .cfg_chan         (be_cfg_chan),
     .cfg_data         (be_cfg_data),

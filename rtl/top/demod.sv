@@ -57,6 +57,7 @@ module demod (
   logic [1:0]       sym_valid;
   logic [1:0][19:0] sym_data;
   logic [1:0][2:0]  sym_chan;
+  logic [1:0]       cfg_fe_req;
   logic [1:0][2:0]  cfg_fe_chan;
   logic [1:0][28:0] cfg_fe_data;
   logic [1:0][2:0]  cfg_be_chan;
@@ -80,6 +81,8 @@ module demod (
   logic [2:0]       lane1_cfg_fe_chan;
   logic [2:0]       lane1_cfg_be_chan;
   logic [19:0]      lane1_sts_data;
+  logic             lane1_cfg_fe_req;
+  logic             lane_answer_pending;
   logic             lane1_run;
   logic             lane1_init;
   logic             lane1_bist_busy;
@@ -186,6 +189,7 @@ module demod (
     .read(read),
     .read_address(read_address),
     .read_ready(read_ready),
+    .write_hold(lane_answer_pending),
     .bad_packet(bad_packet)
   );
 
@@ -210,6 +214,7 @@ module demod (
     .lane_rst_n(lane_rst_n),
     .l1_iso(l1_iso),
     .l1_clk_en(l1_clk_en),
+    .cfg_fe_req(cfg_fe_req),
     .cfg_fe_chan(cfg_fe_chan),
     .cfg_fe_data(cfg_fe_data),
     .cfg_be_chan(cfg_be_chan),
@@ -223,6 +228,7 @@ module demod (
     .read(read),
     .read_address(read_address),
     .read_ready(read_ready),
+    .lane_answer_pending(lane_answer_pending),
     .register_value(register_value),
     .register_known(register_known),
     .lane_running(lane_running),
@@ -286,7 +292,7 @@ module demod (
     .sym_valid(sym_valid[0]),
     .sym_data(sym_data[0]),
     .sym_chan(sym_chan[0]),
-    .cfg_fe_req(),
+    .cfg_fe_req(cfg_fe_req[0]),
     .cfg_fe_chan(cfg_fe_chan[0]),
     .cfg_fe_data(cfg_fe_data[0]),
     .cfg_be_req(),
@@ -326,7 +332,7 @@ module demod (
     .sym_valid(lane1_sym_valid),
     .sym_data(lane1_sym_data),
     .sym_chan(lane1_sym_chan),
-    .cfg_fe_req(),
+    .cfg_fe_req(lane1_cfg_fe_req),
     .cfg_fe_chan(lane1_cfg_fe_chan),
     .cfg_fe_data(cfg_fe_data[1]),
     .cfg_be_req(),
@@ -351,13 +357,13 @@ module demod (
   assign lane1_clamp_en = !l1_iso || test_mode;
 
   demod_clamp #(
-    .WIDTH(80)
+    .WIDTH(81)
   ) u_lane1_clamp (
     .enable(lane1_clamp_en),
-    .data_in({lane1_smp_ready, lane1_sym_valid, lane1_sym_data, lane1_sym_chan, lane1_cfg_fe_chan,
+    .data_in({lane1_smp_ready, lane1_sym_valid, lane1_sym_data, lane1_sym_chan, lane1_cfg_fe_req, lane1_cfg_fe_chan,
               lane1_cfg_be_chan, lane1_sts_data, lane1_run, lane1_init, lane1_bist_busy, lane1_bist_done,
               lane1_bist_fail, lane1_scan_out}),
-    .data_out({smp_ready[1], sym_valid[1], sym_data[1], sym_chan[1], cfg_fe_chan[1], cfg_be_chan[1],
+    .data_out({smp_ready[1], sym_valid[1], sym_data[1], sym_chan[1], cfg_fe_req[1], cfg_fe_chan[1], cfg_be_chan[1],
                sts_data[1], lane_run[1], lane_init[1], bist_busy[1], bist_done[1], bist_fail[1],
                lane_scan_out[1]})
   );

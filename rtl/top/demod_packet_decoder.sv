@@ -15,6 +15,7 @@ module demod_packet_decoder (
   output logic        read,
   output logic [11:0] read_address,
   input  logic        read_ready,
+  input  logic        write_hold,
 
   output logic        bad_packet
 );
@@ -47,7 +48,9 @@ module demod_packet_decoder (
 
   assign operation = beat_data[23:20];
   assign first_read = state == IDLE && operation == OP_READ && beat_last;
-  assign beat_ready = !first_read || read_ready;
+  // A write's data beat waits while a lane status read is in flight, because the write could
+  // clamp, stop or reset the lane before its answer is held.
+  assign beat_ready = (!first_read || read_ready) && !(state == WRITE_DATA && write_hold);
   assign taken = beat_valid && beat_ready;
 
   assign read = taken && first_read;

@@ -27,6 +27,7 @@ module demod_regs (
   output logic             l1_iso,
   output logic             l1_clk_en,
 
+  input  logic [1:0]       cfg_fe_req,
   input  logic [1:0][2:0]  cfg_fe_chan,
   output logic [1:0][28:0] cfg_fe_data,
   input  logic [1:0][2:0]  cfg_be_chan,
@@ -69,6 +70,7 @@ module demod_regs (
 
   logic [15:0] enable;
   logic [15:0][1:0] epoch;
+  logic [15:0]      epoch_taken;
   logic [15:0][2:0] constellation;
   logic [15:0][1:0] rolloff;
   logic [15:0][11:0] agc_target;
@@ -247,6 +249,29 @@ module demod_regs (
       .gated_clk(ctrl_clk)
     );
 
+    // A new epoch starts only once the lane has taken the current one. A restart before that
+    // joins the one still waiting, so the lane never sees a multiple of four epochs as none.
+    logic       new_epoch;
+    logic [1:0] epoch_next;
+    logic       epoch_read;
+
+    assign new_epoch = word_write[0] && write_data[0] && (!enable[ch] || write_data[1]) && epoch_taken[ch];
+    assign epoch_next = new_epoch ? epoch[ch] + 2'd1 : epoch[ch];
+    assign epoch_read = cfg_fe_req[ch / 8] && cfg_fe_chan[ch / 8] == 3'(ch % 8) && enable[ch];
+
+    // A lane in reset or in BIST holds epoch 0 of every channel.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        epoch_taken[ch] <= 1'b1;
+      end else if (!lane_rst_n[ch / 8] || bist_in[ch / 8]) begin
+        epoch_taken[ch] <= epoch_next == 2'd0;
+      end else if (new_epoch) begin
+        epoch_taken[ch] <= 1'b0;
+      end else if (epoch_read) begin
+        epoch_taken[ch] <= 1'b1;
+      end
+    end
+
     always_ff @(posedge ctrl_clk) begin
       if (!rst_n) begin
         enable[ch] <= 1'b0;
@@ -254,10 +279,7 @@ module demod_regs (
         constellation[ch] <= 3'd4;
         rolloff[ch] <= 2'd0;
       end else begin
-        // enable rising or restart with enable set starts a new epoch, once a write
-        if (write_data[0] && (!enable[ch] || write_data[1])) begin
-          epoch[ch] <= epoch[ch] + 2'd1;
-        end
+        epoch[ch] <= epoch_next;
         enable[ch] <= write_data[0];
         constellation[ch] <= write_data[6:4];
         rolloff[ch] <= write_data[8:7];

@@ -6,6 +6,7 @@ module demod_status (
   input  logic            read,
   input  logic [11:0]     read_address,
   output logic            read_ready,
+  output logic            lane_answer_pending,
 
   input  logic [19:0]     register_value,
   input  logic            register_known,
@@ -46,6 +47,7 @@ module demod_status (
   logic            held_clk;
 
   assign read_ready = !busy;
+  assign lane_answer_pending = lane_wait != 4'd0;
   assign status_read = read_address[11:8] == 4'h1 && read_address[3];
   assign read_lane = read_address[7];
   assign lane_request = read && status_read && lane_running[read_lane];
