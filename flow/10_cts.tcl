@@ -199,20 +199,34 @@ if {![dict size $write_gates]} {
 set candidates {}
 foreach level {leaf up} {
     foreach {limit gate_cell} $CLOCK_GATE_SIZES {
-        foreach buffer_cell $CTS_BUFFERS {
+        foreach buffer_cell $WRITE_CLOCK_BUFFERS {
             lappend candidates [list $level $gate_cell $buffer_cell]
         }
     }
 }
 set chosen [choose_write_clocks $write_gates [dict keys $write_gates] $candidates]
+
+# A gate chosen late in a round can move one chosen before it, so rounds go on until none changes.
+for {set round 0} {$round < 3} {incr round} {
+    set changed 0
+    dict for {wrapper gate} $write_gates {
+        set means [dict create]
+        foreach corner [list $CORNER_SLOW $CORNER_FAST] {
+            dict set means $corner [launch_mean $gate $corner]
+        }
+        if {[lindex [write_clock_score $wrapper $means] 0] > 1.0} {
+            set before [lindex [dict get $chosen $wrapper] 1]
+            dict set chosen $wrapper [dict get [choose_write_clocks $write_gates [list $wrapper] $candidates] $wrapper]
+            if {[lindex [dict get $chosen $wrapper] 1] ne $before} {
+                set changed 1
+            }
+        }
+    }
+    if {!$changed} {
+        break
+    }
+}
 dict for {wrapper gate} $write_gates {
-    set means [dict create]
-    foreach corner [list $CORNER_SLOW $CORNER_FAST] {
-        dict set means $corner [launch_mean $gate $corner]
-    }
-    if {[lindex [write_clock_score $wrapper $means] 0] > 1.0} {
-        dict set chosen $wrapper [dict get [choose_write_clocks $write_gates [list $wrapper] $candidates] $wrapper]
-    }
     set_dont_touch [list [get_cells [[dict get $gate inst] getName]] [get_cells [[dict get $gate buffer] getName]]]
     report_to cts.rpt [list puts "write gate $wrapper: [lindex [dict get $chosen $wrapper] 1]"]
 }
