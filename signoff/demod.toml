@@ -180,13 +180,13 @@ sources.VSS = [
     ["M9", 216.636, 98.950], ["M9", 216.636, 101.450], ["M9", 216.636, 103.950], ["M9", 216.636, 106.450],
 ]
 
-# The SoC's floorplan, bumps and pin order stay as release 1.3's while the hub takes its spare islands.
+# The SoC's floorplan, bumps and pin order stay as release 1.5's while the top is laid out again.
 [frozen]
-start = "build/start13/build/pnr/demod/12_final.def"
+start = "build/start15/build/pnr/demod/12_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.4 lays the top out again with spare islands in the hub at release 1.3's outline, ports and pins; the start is release 1.3's top, built at its commit"
+reason = "the top is laid out again at release 1.5's outline, ports, pins and bumps; the start is release 1.5's top, built at its commit"
 
-# release 1.4 against release 1.3 (39,424 um2, 64.03 mW, +111.8 ps setup, +6.0 ps hold), lanes at their own figure
+# release 1.5: 39,424 um2, 64.06 mW, +119.9 ps setup, +10.3 ps hold, lanes at their own figure
 [[goal]]
 figure = "die_area_um2"
 max = 39500

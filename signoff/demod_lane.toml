@@ -65,14 +65,13 @@ reason = "the scan chains are stitched in layout; the RTL ties scan_out low and 
 macro_mw.fakeregfile_128x64 = 0.6
 macro_mw.fakeregfile_64x64 = 0.7
 
-# Spare islands join the base layers at the same outline and function, so the lane keeps its ports, pin shapes,
-# pin order and outline.
+# The lane is laid out again with its new logic, and the top and the SoC still take it in release 1.5's place.
 [frozen]
-start = "build/start13/build/pnr/demod_lane/13_final.def"
+start = "build/start15/build/eco/lost_lock/pnr/demod_lane/14_eco.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.4 lays the lane out again with spare islands at release 1.3's outline, ports and pins; the start is release 1.3's lane, built at its commit"
+reason = "the lane is laid out again at release 1.5's outline, ports and pins; the start is release 1.5's lane after its ECO, built at its commit"
 
-# release 1.4 against release 1.3 (30.35 mW, 6,896 um2, +39.5 ps setup, +8.5 ps hold)
+# release 1.5: 30.32 mW, 6,956 um2, +40.7 ps setup, +10.3 ps hold
 [[goal]]
 figure = "power_mw"
 max = 30.5
