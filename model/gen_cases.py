@@ -307,6 +307,67 @@ def case_control():
     return beats
 
 
+# control packets in order: a 256-QAM channel on each lane with the settings of the interface's table, whose
+# status registers the testbench reads with writes right behind the reads
+ORDER_PLAN = ((2, 701), (9, 702))
+ORDER_SYMBOLS = 30
+
+
+def order_streams():
+    streams = []
+    for channel_index, seed in ORDER_PLAN:
+        link = channel.Link(code=4, rolloff=0.12, snr_db=SNR_DB[4], timing_phase=1.1, phase_deg=15.0,
+                            echoes=(echo(2.0, 0.05, 40),), level=450.0, seed=seed)
+        streams.append(Stream(channel_index, link, ORDER_SYMBOLS))
+    return streams
+
+
+def case_status_order():
+    return standard_case(order_streams())
+
+
+# restarts with no symbol between them: channel 2 at 256-QAM runs 400 samples, takes four restarts in one of three
+# patterns, then runs 80 more samples
+RESTART_LEAD = 400
+RESTART_TAIL = 80
+RESTART_ROUNDS = 4
+
+
+def repeat_stream():
+    link = channel.Link(code=4, rolloff=0.12, snr_db=SNR_DB[4], timing_phase=0.7, phase_deg=25.0,
+                        echoes=(echo(2.5, 0.05, -60),), level=450.0, seed=710)
+    return Stream(2, link, (RESTART_LEAD + RESTART_ROUNDS + RESTART_TAIL) // channel.SAMPLES_PER_SYMBOL + 1)
+
+
+def epoch_reads(channel_index):
+    return model.read_packet(model.channel_address(channel_index, model.CH_CTRL)) + \
+        model.read_packet(model.channel_address(channel_index, 15))
+
+
+def case_restart_repeat(pattern):
+    """pattern: "restart" (four restarts), "toggle" (four times enable cleared and set) or "stepped" (four
+    restarts, each followed by one sample)."""
+    stream = repeat_stream()
+    samples = stream.beats()
+    address = model.channel_address(stream.channel, model.CH_CTRL)
+    control = stream.registers()[model.CH_CTRL]
+    beats = configure([stream]) + samples[:RESTART_LEAD] + epoch_reads(stream.channel)
+    position = RESTART_LEAD
+    for _ in range(RESTART_ROUNDS):
+        if pattern == "toggle":
+            beats += model.write_packet(address, control & ~1) + model.write_packet(address, control)
+        else:
+            beats += model.write_packet(address, control | 2)
+        if pattern == "stepped":
+            beats += samples[position:position + 1] + epoch_reads(stream.channel)
+            position += 1
+    if pattern != "stepped":
+        beats += epoch_reads(stream.channel)
+    beats += samples[position:position + RESTART_TAIL]
+    beats += status_reads([stream.channel]) + model.read_packet(address)
+    return beats
+
+
 # lost locks
 
 # channel, constellation, SNR, seed, lock threshold, where each lost lock falls against the channel's bursts:
@@ -478,6 +539,10 @@ CASE_BUILDERS = {
     "restart_late2": lambda: case_restart_late(2),
     "control": case_control,
     "lost_lock": case_lost_lock,
+    "status_order": case_status_order,
+    "restart_repeat": lambda: case_restart_repeat("restart"),
+    "restart_toggle": lambda: case_restart_repeat("toggle"),
+    "restart_stepped": lambda: case_restart_repeat("stepped"),
 }
 
 

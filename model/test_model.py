@@ -594,7 +594,8 @@ def test_lost_lock_case_places_every_lost_lock_and_reads_the_flag(tmp_path, monk
     written = [int(line, 16) for line in (tmp_path / "lost_lock" / "pauses.hex").read_text().splitlines()[1:]]
     assert written[0] == 4 and written[1::17] == pause_words
 
-@pytest.mark.parametrize("name", ["single", "control", "restart", "restart_late1", "restart_late2"])
+@pytest.mark.parametrize("name", ["single", "control", "restart", "restart_late1", "restart_late2", "status_order",
+                                  "restart_repeat", "restart_toggle", "restart_stepped"])
 def test_committed_case_matches_generator(name, tmp_path, monkeypatch):
     committed = gen_cases.CASES / name
     if not committed.exists():
@@ -646,3 +647,15 @@ def test_restarts_with_one_sample_between_start_the_back_end_afresh():
         lambda control: model.write_packet(model.channel_address(2, 0), control | 2), 1)
     assert (slice_model.config[2][model.CH_CTRL] >> 2) & 3 == 1
     assert symbols == fresh_start(samples)[-len(symbols):]
+
+
+@pytest.mark.parametrize("pattern", ["restart", "toggle", "stepped"])
+def test_repeat_cases_end_in_one_fresh_start(pattern):
+    stream = gen_cases.repeat_stream()
+    samples = stream.beats()
+    symbols = symbols_of(model.Slice().run(gen_cases.case_restart_repeat(pattern)), 2)
+    lead = gen_cases.RESTART_LEAD // channel.SAMPLES_PER_SYMBOL
+    first = gen_cases.RESTART_LEAD + (gen_cases.RESTART_ROUNDS - 1 if pattern == "stepped" else 0)
+    fresh = symbols_of(model.Slice().run(gen_cases.configure([stream]) + samples[first:]), 2)
+    assert len(symbols) == lead + gen_cases.RESTART_TAIL // channel.SAMPLES_PER_SYMBOL
+    assert symbols[lead:] == fresh[:len(symbols) - lead]

@@ -86,11 +86,13 @@ top = "demod_restart_tb"
 files = ["tests/restart_all_tb.sv"]
 plusargs = ["+test=restart_all"]
 
-# runs of the locked bench beyond the twelve that its design file may hold: lost locks and their flag
+# runs of the locked bench beyond the twelve that its design file may hold: lost locks and their flag, status reads
+# with writes right behind them, and restarts with no symbol between them
 [[extra_bench]]
 top = "demod_tb"
 files = ["tb/demod_tb.sv"]
-plusargs = ["+test=lost_lock", "+test=lost_lock_flag", "+test=lost_lock_read", "+test=lost_lock_restart"]
+plusargs = ["+test=lost_lock", "+test=lost_lock_flag", "+test=lost_lock_read", "+test=lost_lock_restart",
+            "+test=status_order", "+test=restart_repeat"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -28,6 +28,8 @@ module demod_tb;
   localparam logic [19:0] LANE1_CLAMPED_RESET = 20'h00B;
   localparam logic [19:0] LANE1_OFF = 20'h009;
   localparam logic [19:0] LANE0_RESET = 20'h006;
+  localparam logic [19:0] LANE1_RESET = 20'h00A;
+  localparam logic [19:0] LANE1_CLOCK_OFF = 20'h000;
 
   // channel registers
   localparam int CH_CTRL = 0;
@@ -35,6 +37,7 @@ module demod_tb;
   localparam int CH_TIMING = 2;
   localparam int CH_ACQ = 7;
   localparam int CH_STATE = 8;
+  localparam int CH_GAIN = 9;
   localparam int CH_CARRIER_FREQ = 11;
   localparam int CH_PHASE = 12;
   localparam int CH_SYMBOLS = 14;
@@ -296,6 +299,7 @@ module demod_tb;
   string cases_folder;
   logic [31:0] case_pauses [PAUSE_WORDS];
   int case_pause_count;
+  int pause_idle;
 
   // lost-lock runs
   int channel_beats [$];
@@ -549,6 +553,12 @@ module demod_tb;
             send(sample_word(8 * lane + index % 8, 24'($urandom())));
         end
       end
+    endtask
+
+    // one sample beat of the channel, and time for the lane to take it
+    static task automatic lone_sample(input int channel);
+      send(sample_word(channel, 24'($urandom())));
+      settle(64);
     endtask
 
     // output stream
@@ -986,7 +996,7 @@ module demod_tb;
                          case_symbols[channel].size() - expected_symbols[channel].size(), index,
                          case_pauses[position + 1 + channel]));
       end
-      settle(100);
+      settle(pause_idle);
       pace_due = real'(cycle);
     endtask
 
@@ -1578,22 +1588,35 @@ module demod_tb;
           write_register(channel_address(index, offset), CONFIG_RESET[offset]);
       end
 
-      // four epoch advances bring channel 5 back to its reset value
+      // epoch rules: a restart before the lane has taken a sample of the channel joins the one before it
       write_register(channel_address(5, CH_CTRL), 20'hFFFFC);
       expect_register(channel_address(5, CH_CTRL), CODE_OK, 20'h001F0, "CH_CTRL fields, disabled");
       write_register(channel_address(5, CH_CTRL), 20'h00041);
       expect_register(channel_address(5, CH_CTRL), CODE_OK, 20'h00045, "CH_CTRL epoch after enable");
       write_register(channel_address(5, CH_CTRL), 20'h00043);
+      expect_register(channel_address(5, CH_CTRL), CODE_OK, 20'h00045, "CH_CTRL restart before a sample");
+      expect_register(channel_address(5, CH_EPOCH), CODE_OK, 20'h0, "CH_EPOCH before a sample");
+      lone_sample(5);
+      expect_register(channel_address(5, CH_EPOCH), CODE_OK, 20'h4, "CH_EPOCH after a sample");
+      write_register(channel_address(5, CH_CTRL), 20'h00043);
       expect_register(channel_address(5, CH_CTRL), CODE_OK, 20'h00049, "CH_CTRL epoch after restart");
       write_register(channel_address(5, CH_CTRL), 20'h00041);
       expect_register(channel_address(5, CH_CTRL), CODE_OK, 20'h00049, "CH_CTRL epoch after enable alone");
+      lone_sample(5);
       write_register(channel_address(5, CH_CTRL), 20'h00040);
       write_register(channel_address(5, CH_CTRL), 20'h00043);
       expect_register(channel_address(5, CH_CTRL), CODE_OK, 20'h0004D, "CH_CTRL epoch after enable with restart");
       write_register(channel_address(5, CH_CTRL), 20'h00040);
       write_register(channel_address(5, CH_CTRL), 20'h00041);
+      expect_register(channel_address(5, CH_CTRL), CODE_OK, 20'h0004D, "CH_CTRL enable toggled before a sample");
+
+      // four epoch advances bring channel 5 back to its reset value
+      lone_sample(5);
+      write_register(channel_address(5, CH_CTRL), 20'h00040);
+      write_register(channel_address(5, CH_CTRL), 20'h00041);
       write_register(channel_address(5, CH_CTRL), 20'h00040);
       expect_register(channel_address(5, CH_CTRL), CODE_OK, CONFIG_RESET[CH_CTRL], "CH_CTRL after four epochs");
+      expect_register(channel_address(5, CH_EPOCH), CODE_OK, 20'hC, "CH_EPOCH after four epochs");
 
       // reads that meet a stopped lane or no register
       expect_register(channel_address(12, CH_STATE), CODE_NOT_RUNNING, 20'h0, "lane 1 off");
@@ -1901,6 +1924,8 @@ module demod_tb;
       logic [19:0] expected;
       logic [3:0] code;
       logic [19:0] value;
+      logic [1:0] held;
+      logic [1:0] epoch;
       int split;
       decode_fault();
       load_case("saturation");
@@ -1969,13 +1994,26 @@ module demod_tb;
       expect_clean_counters("bist");
 
       // Channels whose epoch has come round to 0 again are not restarted by a lane, so after a lane reset or a BIST
-      // they run from the words of the initialization sweep, which must equal the start values.
+      // they run from the words of the initialization sweep, which must equal the start values. Each restart is
+      // followed by one sample, because restarts with no sample between them join into one.
       for (int channel = 0; channel < 16; channel++) begin
         if (case_symbols[channel].size() == 0)
           continue;
+        held = case_status[8 * channel + CH_EPOCH - 8][1:0];
         read_register(channel_address(channel, CH_CTRL), code, value);
-        for (int step = 0; step < 4 - int'(value[3:2]); step++)
+        if (value[3:2] !== held)
+          fail($sformatf("channel %0d: CH_CTRL epoch %0d after the case, the lane holds %0d", channel, value[3:2],
+                         held));
+        epoch = value[3:2];
+        while (epoch != 2'd0) begin
           write_register(channel_address(channel, CH_CTRL), value | 20'h2);
+          epoch = epoch + 2'd1;
+          expect_register(channel_address(channel, CH_CTRL), CODE_OK, {value[19:4], epoch, value[1:0]},
+                          "CH_CTRL after a restart");
+          lone_sample(channel);
+          expect_register(channel_address(channel, CH_EPOCH), CODE_OK, {16'h0, epoch, held},
+                          "CH_EPOCH after the sample behind a restart");
+        end
         expect_register(channel_address(channel, CH_CTRL), CODE_OK, value & 20'hFFFF3, "CH_CTRL with the epoch at 0");
       end
       set_lane_ctrl(LANE0_RESET | 20'h8);
@@ -2436,6 +2474,107 @@ module demod_tb;
       finish_channel(channel, "lost_lock_restart");
     endtask
 
+    // control packets in order
+
+    // From reset, sends case status_order up to its last sample and leaves the slice idle for 700 cycles. Then a read
+    // of the channel's CH_GAIN goes in, and gap cycles later a write of data to address. The answer must be the
+    // model's CH_GAIN whatever the write does to the lane, and the write must then have taken effect.
+    static task automatic order_trial(input int channel, input logic [11:0] address, input logic [19:0] data,
+                                      input int gap, input string what);
+      logic [19:0] gain;
+      logic [19:0] held;
+      logic [1:0] epoch;
+      longint read_cycle;
+      longint head_cycle;
+      longint data_delay;
+      int errors_at_start;
+      errors_at_start = errors;
+      reset_slice();
+      expect_case(2'b11);
+      play(0, case_samples_end, 2'b11, 1'b1);
+      settle(700);
+      drain();
+      gain = case_status[8 * channel + CH_GAIN - 8][19:0];
+
+      post_read(channel_address(channel, CH_GAIN), CODE_OK, gain);
+      read_cycle = beat_cycle;
+      settle(gap);
+      send(control_word({OP_WRITE, 8'h00, address}, 1'b0));
+      head_cycle = beat_cycle;
+      send(control_word({4'h0, data}, 1'b1));
+      if (head_cycle - read_cycle != longint'(gap + 1))
+        fail($sformatf("%s: the write went %0d cycles after the read, not %0d", what, head_cycle - read_cycle,
+                       gap + 1));
+      data_delay = beat_cycle - head_cycle;
+      drain();
+
+      if (address == ADDR_LANE_CTRL) begin
+        lane_ctrl_touched = 1'b0;
+        expect_register(ADDR_LANE_CTRL, CODE_OK, data, {what, ", LANE_CTRL after the write"});
+        wait_lanes(running_bits(data));
+      end else begin
+        held = case_status[8 * channel + CH_EPOCH - 8][19:0];
+        epoch = held[1:0] + 2'd1;
+        expect_register(address, CODE_OK, (data & 20'h001F1) | {16'h0, epoch, 2'b00},
+                        {what, ", CH_CTRL after the write"});
+        expect_register(channel_address(channel, CH_EPOCH), CODE_OK, held, {what, ", CH_EPOCH before a sample"});
+      end
+      $display("%s behind a read of %03h after %0d idle cycles, data beat %0d cycles after the first: %0d errors",
+               what, channel_address(channel, CH_GAIN), gap, data_delay, errors - errors_at_start);
+    endtask
+
+    static task automatic order_trials(input int channel, input logic [11:0] address, input logic [19:0] data,
+                                       input string what);
+      if (case_status[8 * channel + CH_GAIN - 8][19:0] == 20'h0)
+        fail($sformatf("case status_order leaves CH_GAIN of channel %0d at 0, which a spoilt answer also reads",
+                       channel));
+      for (int gap = 0; gap <= 4; gap++)
+        order_trial(channel, address, data, gap, what);
+    endtask
+
+    // Case status_order runs 30 symbols on channels 2 and 9. A status read followed at once by a write that stops its
+    // lane, or by any other write, must return the value the lane held.
+    static task automatic test_status_order();
+      load_case("status_order");
+      power_on();
+      wait_lanes(20'h1);
+      play_case();
+      compare_case_status();
+      expect_clean_counters("status_order");
+      order_trials(9, ADDR_LANE_CTRL, LANE1_CLAMPED, "l1_iso");
+      order_trials(9, ADDR_LANE_CTRL, LANE1_RESET, "l1_rst");
+      order_trials(9, ADDR_LANE_CTRL, LANE1_CLOCK_OFF, "l1_clk_en cleared");
+      order_trials(2, ADDR_LANE_CTRL, LANE0_RESET, "l0_rst");
+      order_trials(9, channel_address(9, CH_CTRL), 20'h00043, "restart");
+    endtask
+
+    // restarts
+
+    static task automatic restart_section(input string name);
+      int errors_at_start;
+      errors_at_start = errors;
+      load_case(name);
+      play_case();
+      compare_case_status();
+      expect_clean_counters(name);
+      $display("case %s: %0d errors", name, errors - errors_at_start);
+    endtask
+
+    // Channel 2 runs 100 symbols and takes four restarts with no symbol between them: four restarts back to back,
+    // enable cleared and set four times, and four restarts each followed by one sample. Every symbol, the epochs read
+    // around the restarts and the status registers must equal the model's, whose first symbol after the restarts
+    // comes from a fresh start.
+    static task automatic test_restart_repeat();
+      power_on();
+      wait_lanes(20'h1);
+      pause_idle = 700;
+      restart_section("restart_repeat");
+      reset_slice();
+      restart_section("restart_toggle");
+      reset_slice();
+      restart_section("restart_stepped");
+    endtask
+
     static task automatic run(input string name);
       watchdog_cycles = name == "acquire256" ? 1500000 : name == "acquire" ? 800000
                         : name == "lost_lock_read" ? 600000 : 300000;
@@ -2455,6 +2594,8 @@ module demod_tb;
         "lost_lock_flag": test_lost_lock_flag();
         "lost_lock_read": test_lost_lock_read();
         "lost_lock_restart": test_lost_lock_restart();
+        "status_order": test_status_order();
+        "restart_repeat": test_restart_repeat();
         default: fail($sformatf("unknown test %s", name));
       endcase
     endtask
@@ -2542,6 +2683,7 @@ module demod_tb;
     core_reset_checked = 1'b0;
     case_in_count = 0;
     case_out_count = 0;
+    pause_idle = 100;
     case_lanes = 0;
     release_cycle = 0;
     tap_state = TAP_RESET;
