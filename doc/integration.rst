@@ -422,6 +422,10 @@ has initialized. The sequences below start from both lanes running
        rises, once its memories are initialized. Beats for channels 8 to
        15 sent before that are dropped and counted.
 
+Setting and clearing ``l1_iso`` while the clock runs and ``l1_rst`` stays
+clear keeps the state of lane 1's channels. Their streams are not defined
+until each channel is restarted.
+
 Control packets take effect in stream order, so a gap between two writes
 can be filled with idle cycles or other beats. The SoC cannot see the
 cycle in which a write takes effect, so it should read ``LANE_CTRL``
@@ -706,8 +710,7 @@ Known limits
      - every blind start locks, from any carrier phase and at 0 and
        +-50 kHz, but a start that locks falsely first loses lock and
        starts again, so acquisition can take up to 21,000 symbols (3 ms
-       at 6.952 Mbaud; median 2,800 to 3,800). Each lost lock drops one
-       soft symbol of the channel.
+       at 6.952 Mbaud; median 2,800 to 3,800).
      - ``make acquire-sweep``, 108 model starts at 36 dB
        (doc/interface.rst)
    * - Size against the estimate

@@ -177,6 +177,9 @@ outputs change only at clock edges.
      - The first ``tck`` rising edge that may be used is the first one at
        least 4 ``core_clk`` cycles after ``trst_n`` rises.
 
+A pulse of ``rst_n`` that fewer than two edges sample low either resets the
+core in full or is ignored.
+
 Lane 0 comes out of core reset running after its 128-cycle memory
 initialization. Lane 1 comes out clamped, held in reset and with its clock
 off.
@@ -211,18 +214,19 @@ that lane's input buffer of 32 beats.
 Burst rule
   The channelizer sends bursts of at most 32 beats of one channel. When
   channels of both lanes are active, consecutive bursts alternate between the
-  lanes. Under this rule each lane's buffer holds a whole burst while the
-  other lane's burst is sent, so neither lane runs dry at full input rate.
-  The rule is a condition for full throughput only; any order is processed
-  correctly.
+  lanes, and each lane's buffer holds a whole burst while the other lane's
+  burst is sent. The rule keeps both lanes busy at full input rate when each
+  lane's bursts carry at least the beats that its channels use while the
+  other lane's burst is sent. Alternating bursts of unequal length starve
+  the lane whose bursts are shorter. The rule is a condition for full
+  throughput only, and any order is processed correctly.
 
 Symbol stream
 -------------
 
 A symbol beat carries one soft symbol, the slicer input of the decision
 feedback equalizer, for every symbol of every enabled channel in every
-state of adaptation. Release 1.4 leaves out the symbol after a lost lock
-(see `Where requests meet`_). Symbols of one channel leave in order. The
+state of adaptation. Symbols of one channel leave in order. The
 order between channels, and between a lane's symbols and status packets, is set by arrival
 at the output merge and is not otherwise defined.
 
@@ -245,6 +249,10 @@ register until the merge takes it.
      - A lane's symbol that finds its holding register still occupied is
        dropped and the overflow counter counts it. A status packet waits in
        its own holding register (see `Status packets`_).
+   * - Lane stops (reset bit, BIST, clamp or clock off) with symbols on
+       their way
+     - A symbol that the stop takes before it reaches the hub's holding
+       register is lost without a count. One already held is delivered.
 
 Control packets
 ---------------
@@ -266,7 +274,8 @@ of the first beat are the operation and bits 11:0 the register address.
      - 1
      - Beat 0 with ``s_axis_tlast``. A status packet answers it.
 
-A packet whose ``s_axis_tlast`` comes before its last beat, or after it, or
+Other bits of a control beat are ignored. A packet whose ``s_axis_tlast``
+comes before its last beat, or after it, or
 whose operation is neither 1 nor 2, is discarded up to and including its
 ``s_axis_tlast`` beat and counts in ``BAD_PACKETS``; it has no other effect.
 Sample beats between the beats of a control packet are processed as usual
@@ -278,8 +287,8 @@ Status packets
 
 A status packet is two beats with ``m_axis_tuser`` high, the second with
 ``m_axis_tlast``. Beat 0 carries the result code in bits 19:16 and the
-register address in bits 11:0; beat 1 carries the register value in bits
-19:0.
+register address in bits 11:0, and its other bits are 0. Beat 1 carries the
+register value in bits 19:0.
 
 .. list-table::
    :header-rows: 1
@@ -522,10 +531,45 @@ starts that needed two to four attempts:
      - 11,980 symbols
 
 The starts are the carrier phases 0 to 350 degrees in steps of 10, each
-with its own data and noise, a roll-off of 0.12, and the echo pairs of the
-``acquire`` case's 256-QAM channels in turn (``make acquire-sweep``, which
-prints each start). 16-QAM at 50 kHz still needs ``CH_CARRIER`` 0x00, as
-the ``acquire`` case configures it.
+with its own data and noise and a roll-off of 0.12 (``make acquire-sweep``,
+which prints each start). They take the three echo pairs below in turn,
+each with its own offset of the symbol rate from a quarter of the sample
+rate, and timing phases of 0 to 3.3 samples in steps of 0.55 samples.
+Amplitudes are relative to the direct path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Carrier phases
+     - First echo
+     - Second echo
+     - Rate offset
+   * - 0, 30, 60 ... 330 degrees
+     - 3.0 symbols, 0.05 at 50 degrees
+     - 10.0 symbols, 0.02 at 120 degrees
+     - -20 ppm
+   * - 10, 40, 70 ... 340 degrees
+     - 5.0 symbols, 0.05 at 10 degrees
+     - 9.0 symbols, 0.02 at 80 degrees
+     - 0
+   * - 20, 50, 80 ... 350 degrees
+     - 2.5 symbols, 0.04 at -120 degrees
+     - 7.5 symbols, 0.025 at -20 degrees
+     - +20 ppm
+
+16-QAM at 50 kHz still needs ``CH_CARRIER`` 0x00, as the ``acquire`` case
+configures it.
+
+With the table's settings the sample rate may differ from four times the
+symbol rate by up to 20 ppm either way. In the model's sample-rate sweep
+(runs/sample_rate_tolerance.rst), with no carrier offset and the rate offset
+of every start set to one value, all 36 starts above locked at -20 ppm and
+at +20 ppm, while 8 missed lock at -50 ppm and 14 at +50 ppm. The
+``acquire`` case's 16-QAM to 128-QAM channels locked at up to 100 ppm
+either way. With ``tim_ki`` 4 and 6 the term ``rnd(e, 16 + tim_ki)`` stays
+0 at the table's signal levels, so the timing loop's frequency term ``f``
+and ``CH_TIMING_FREQ`` stay 0, and the loop follows a rate offset with its
+proportional term alone.
 
 ``mu_dfe`` must not exceed log2(2U), where U is the level unit of the
 constellation (7 for 16-QAM and 32-QAM, 6 for 64-QAM and 128-QAM, 5 for
@@ -548,7 +592,10 @@ Channel status registers
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Read from the lane through its status port. Values are those after the
-most recent symbol or sample that updated them.
+most recent symbol or sample that updated them. After a lane reset each
+channel's status registers hold the start values (``CH_GAIN`` 1024,
+``CH_ERROR`` 4095, the others 0). A read between a fresh start and the
+update of its first symbol may return the start values.
 
 .. list-table::
    :header-rows: 1
@@ -564,10 +611,9 @@ most recent symbol or sample that updated them.
        in the decision-directed state the loss-of-lock count, which rises
        with each symbol whose averaged error fails the lock test and falls
        with each that passes. The channel starts again when it reaches
-       ``64*(acq_min + 1)``. Bit 16 ``lost`` (from release 1.5): the
-       channel has lost lock since this bit was last read as 1, since
-       its restart or since the lane's reset. Bits 19:17 read 0. Release
-       1.4 reads 0 in bits 19:16.
+       ``64*(acq_min + 1)``. Bit 16 ``lost``: the channel has lost lock
+       since this bit was last read as 1, since its restart or since the
+       lane's reset. Bits 19:17 read 0.
    * - 9
      - ``CH_GAIN``
      - AGC gain, bits 13:0.
@@ -585,11 +631,10 @@ most recent symbol or sample that updated them.
      - Averaged decision error, bits 11:0.
    * - 14
      - ``CH_SYMBOLS``
-     - Symbols delivered since the channel last started afresh (a restart,
-       or a start after a lost lock), bits 15:0, wrapping. From release 1.5
-       the symbol after a lost lock is delivered but not counted, because
-       it writes no back-end state. The register then counts the symbols
-       that updated the channel's state since its last start.
+     - Symbols that updated the channel's state since it last started
+       afresh (a restart, or a start after a lost lock), bits 15:0,
+       wrapping. The symbol after a lost lock is delivered but not counted,
+       because it writes no back-end state.
    * - 15
      - ``CH_EPOCH``
      - Bits 1:0 epoch held by the back end, bits 3:2 by the front end.
@@ -597,7 +642,7 @@ most recent symbol or sample that updated them.
 Lost-lock flag
 ~~~~~~~~~~~~~~
 
-From release 1.5 each channel holds a sticky flag, read in bit 16 of
+Each channel holds a sticky flag, read in bit 16 of
 ``CH_STATE``. It is set by every lost lock of the channel, in the same
 update as the count of the symbol that reaches the limit. It is cleared by
 a read of the channel's ``CH_STATE`` that returns it as 1, when the back end
@@ -628,10 +673,13 @@ Where requests meet
      - Outcome
    * - Write to a channel's configuration during its burst
      - The register changes when the write beat is accepted. The front end
-       reads a channel's configuration with each sample and the back end
-       with each symbol, so the new value applies from the first sample or
-       symbol whose read follows the write. Which sample or symbol that is
-       depends on buffer occupancy and is not defined; write while the
+       reads a channel's configuration once with each sample, so the new
+       value applies from the first sample read after the write. The back
+       end uses the word that the hub holds during each symbol's slot. The
+       symbol in whose slot the write falls may use the old value for some
+       fields and taps and the new value for others, and every later symbol
+       uses the new value. Which sample or symbol first sees the write
+       depends on buffer occupancy and is not defined, so write while the
        channel is idle for a defined result.
    * - Restart of a channel with samples and symbols in flight
      - Items of the old epoch that have not reached the back end's
@@ -640,8 +688,8 @@ Where requests meet
        The first symbol of the new epoch starts from the start values.
    * - Loss of lock
      - Symbol ``n`` is the one whose loss-of-lock count reaches
-       ``64*(acq_min + 1)``. From release 1.5 the channel delivers one soft
-       symbol for every symbol it is given, ``n + 1`` included. The value of
+       ``64*(acq_min + 1)``. The channel delivers one soft symbol for
+       every symbol it is given, ``n + 1`` included. The value of
        ``n + 1`` is the slicer input computed from the state that ``n`` left
        (feedforward and feedback taps, carrier phase and frequency, the
        decisions up to ``d(n)``), as if the channel had kept its lock for one
@@ -649,16 +697,11 @@ Where requests meet
        carrier loop, adaptation state and error records stay as ``n`` left
        them, and ``CH_SYMBOLS`` does not count it. The front end handles it as
        any other symbol. Symbol ``n + 2`` starts the channel from the start
-       values with the carrier frequency that ``n`` left, as in release 1.4,
-       and the ``lost`` flag is set from ``n`` on. The lane may leave one
+       values with the carrier frequency that ``n`` left, and the ``lost``
+       flag is set from ``n`` on. The lane may leave one
        16-cycle slot idle at a lost lock. Its 62.5 Msymbol/s leaves room for
        that above the 55.6 Msymbol/s of eight channels at 6.952 Mbaud. The
        cycle in which each soft symbol leaves the lane is not specified.
-
-       Release 1.4 does not deliver ``n + 1`` and does not count it, and the
-       symbol after it starts the channel as above. Its output stream
-       therefore lacks exactly one soft symbol of the channel at each lost
-       lock.
    * - Read of ``CH_STATE`` in the cycle in which a lost lock sets the
        ``lost`` flag
      - The read returns the flag as it stood before that cycle, and the
@@ -744,14 +787,16 @@ clocked by ``tck`` edges detected in ``core_clk``.
    * - ``MBIST_CTRL``
      - 0x8
      - 2 bits, captured as 0. Update-DR with bit 0 set starts BIST on lane
-       0, with bit 1 set on lane 1. A lane that is not powered and clocked
-       ignores the start.
+       0, with bit 1 set on lane 1. A lane that is held in reset by its
+       ``LANE_CTRL`` bit, clamped, or without power or clock ignores the
+       start, and so does a lane whose BIST runs. At any other time the
+       start is taken, during the initialization sweep too.
    * - ``MBIST_STATUS``
      - 0x9
      - 20 bits, captured in Capture-DR: bits 4:0 lane 0 done, bits 9:5
        lane 0 fail, bits 14:10 lane 1 done, bits 19:15 lane 1 fail, one bit
-       a macro in the order T0, T1, T2, L0, L1. A lane that is clamped reads
-       all zeros.
+       a macro in the order T0, T1, T2, L0, L1. A lane that is clamped or
+       held in reset reads all zeros.
    * - ``BYPASS``
      - 0xF and every other code
      - 1 bit.

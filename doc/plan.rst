@@ -438,10 +438,12 @@ A square constellation (16-, 64- and 256-QAM) also measures its carrier
 frequency in the acquisition state. A corner hit (acquisition and ``r >
 (corner_thr << 4)``) has the position ``q = z.q*sgn(z.i) - z.i*sgn(z.q)``,
 which grows with the hit's angle from the quadrant's diagonal. The channel
-keeps the position ``q0`` of its last hit and the symbols ``g`` since then
-(1 after a hit, counting up to 9, and 9 outside acquisition). When a hit
-follows the last one within 8 symbols and the position has moved by less
-than the outer corner ``(S-1)*U``, the move is a frequency step:
+keeps the position ``q0`` of its last hit and the symbols ``g`` since then.
+Only a square constellation's hits set ``q0`` and reset ``g`` to 1. Every
+other symbol of the acquisition state counts ``g`` up to 9, and ``g`` is 9
+outside acquisition. When a hit follows the last one within 8 symbols and
+the position has moved by less than the outer corner ``(S-1)*U``, the move
+is a frequency step:
 
 ::
 
@@ -485,10 +487,12 @@ that only the feedback filter cancels kept many decisions wrong, has no
 restoring force in the decision-directed phase detector and stays above
 the lock threshold. Its count then reaches the limit, and the channel
 starts again. The error record of the symbol ``n`` that loses lock is
-marked. Symbol ``n + 1`` is dropped: it delivers no soft symbol and changes
-no state except that its record slot passes the marked record on. Symbol
-``n + 2`` starts from the back-end start values, except that ``fc`` keeps
-its value, so the next attempt begins at the frequency already found.
+marked. Symbol ``n + 1`` delivers its ``z``, computed from the state that
+``n`` left as if the lock had held for one more symbol, but writes no
+state. Only its record slot passes the marked record on, and
+``CH_SYMBOLS`` does not count it. Symbol ``n + 2`` starts from the back-end
+start values, except that ``fc`` keeps its value, so the next attempt
+begins at the frequency already found.
 
 Every gain, timing, tap and carrier update rounds with ``rnd``, while the
 averages ``p`` and ``avg`` use a plain shift. A floor shift adds a steady
@@ -518,7 +522,7 @@ requested, and the word arrives in cycle 3. ``cfg_chan`` then holds that
 channel until the next request, because the hub reloads the word every
 cycle. The symbol therefore works with the word that the hub holds in cycles
 1 to 16 of its slot. The equalizer stage of the symbol runs in cycles 0 to
-19 of its slot and the decision stage in cycles 20 to 27, so both reach into
+19 of its slot and the decision stage in cycles 19 to 27, so both reach into
 the following slot. Cycles below are counted from the start of the symbol's
 own slot. Every slot uses each memory port in the same cycles, and the
 tables show that no two slots use a port in the same cycle.
@@ -528,11 +532,12 @@ channel in cycle 3, by the rules of the Back end section. A taken symbol
 advances the channel's ring position. A fresh one also takes the word's
 epoch as the back-end epoch and writes the start values of the channel's
 flip-flops at the end of cycle 3. The decision stage compares the symbol's
-epoch with the back-end epoch in cycle 20, and writes state and delivers the
-symbol only when they are equal. The one symbol that this check discards is
-a symbol of the old epoch whose channel is started afresh by the symbol in
-the following slot, because that slot's cycle 3 comes before cycle 20 of the
-old symbol. The reference model runs both stages of a symbol before the next
+epoch with the back-end epoch in cycle 19, counting a new epoch that a fresh
+start takes in the same cycle, and writes state and delivers the symbol only
+when they are equal. The one symbol that this check discards is a symbol of
+the old epoch whose channel the symbol in the following slot starts afresh
+for a new epoch, because that slot's cycle 3 is cycle 19 of the old
+symbol. The reference model runs both stages of a symbol before the next
 symbol and delivers it, so a testbench must leave that soft symbol out of
 the model's output.
 
@@ -550,33 +555,24 @@ cycle 3 the symbol is taken as the first of a fresh channel when the record
 chosen for it (that of ``n - 2``) is marked, as for a new epoch, except that
 ``fc`` keeps its value. The decision stage of symbol ``n + 1`` reads the
 newest record in cycle 19, before a fresh start in the following slot can
-clear it, and finds the mark. In cycle 27 it then writes no channel state
-and delivers no symbol, and only shifts a cleared record in, so that a
-later symbol ``n + 2`` still finds the marked record as the older one. The
-corner position ``q0`` and the gap ``g`` are channel flip-flops, read in
-cycle 25 and written in cycle 27.
-
-**Lost lock from release 1.5.** The fix is an ECO on release 1.4's lane
-(``eco/lost_lock``), so the RTL in ``rtl/`` stays release 1.4's and the
-patch holds the change. It did not fit the spare cells, so it adds cells to
-the lane's layout with its abstract unchanged (runs/eco_lost_lock.rst). Symbol ``n + 1`` is delivered with the
-slicer input from the state that ``n`` left. Its decision stage takes the
-carrier lookup and the first feedback tap at the end of cycle 19 instead of
-cycle 20, before a fresh start of ``n + 2`` in the following slot writes the
-start values at the end of that slot's cycle 3 (cycle 19 of ``n + 1``). The
-register is read from cycle 21 on and taken again in cycle 35, so no other
-symbol sees a change. The epoch check moves with it and also discards a
-symbol whose channel the following slot starts for a new epoch. In cycle 27
-``n + 1`` still writes no state and shifts the cleared record in, but raises
-its valid. ``CH_SYMBOLS`` does not count it, because the symbol counters
-share each channel's state clock gate. The start after the lost lock is
-unchanged and needs no idle slot.
+clear it, and finds the mark. In the same cycle it takes the carrier lookup
+and the first feedback tap from the state that ``n`` left, because a fresh
+start of ``n + 2`` writes the start values at the end of its own cycle 3,
+which is cycle 19 of ``n + 1``. These registers are read from cycle 21 on
+and loaded again in cycle 35, so no other symbol sees a change. In cycle 27
+``n + 1`` (``retire`` in the RTL) raises the symbol valid but writes no
+channel state, and only shifts a cleared record in, so that a later symbol
+``n + 2`` still finds the marked record as the older one. ``CH_SYMBOLS``
+does not count it, because the symbol counters share each channel's state
+clock gate. The start after the lost lock needs no idle slot. The corner
+position ``q0`` and the gap ``g`` are channel flip-flops, read in cycle 25
+and written in cycle 27.
 
 Each channel's lost-lock flag is a plain flop on ``core_clk``. The record's
 lost-lock mark of a commit settles about 1,060 ps into cycle 27 at SS, too
-late to reach eight flags spread over the lane's spare islands, so one register (``lost_pending``)
-takes it, and the flag of the channel in ``chan`` is set a cycle later. The
-status read returns the flag or the pending mark of its channel, so it sees
+late to reach the eight flags, so one register (``lost_pending``) takes it,
+and the flag of the channel in ``chan`` is set a cycle later. The status
+read returns the flag or the pending mark of its channel, so it sees
 a lost lock from the cycle after the count update, as the count itself. A
 ``CH_STATE`` read of the channel clears the flag, and so does a fresh start
 for a new epoch; a clear wins over the pending mark, which the read has
@@ -705,9 +701,11 @@ Decision loop
 
    * - Cycle
      - Work
+   * - 19
+     - ``(co, si)`` from ``theta``; ``b[1] (x) (A(d(n-1)) / U)``; epoch
+       check; lost-lock mark of the newest record
    * - 20
-     - ``(co, si)`` from ``theta``; ``b[1] (x) (A(d(n-1)) / U)``; ``y``
-       rounded and saturated; epoch check
+     - ``y`` rounded and saturated
    * - 21
      - four products of ``y`` and ``(co, si)``; ``fb``
    * - 22
@@ -727,8 +725,8 @@ Decision loop
        soft symbol delivered, ``d(n)`` written to the ring
 
 The loop closes at the end of cycle 27. The next symbol of the channel reads
-``theta`` and ``d(n)`` in its cycle 20, at the earliest cycle 36 of this
-symbol's slot, which leaves eight spare cycles. The records are read in cycle
+``theta`` and ``d(n)`` in its cycle 19, at the earliest cycle 35 of this
+symbol's slot, which leaves seven spare cycles. The records are read in cycle
 3 and written in cycle 27 (11 in the next slot), and a fresh start writes in
 cycle 3, so these never meet.
 
@@ -825,10 +823,13 @@ the top-level testbench with all four bound, from random start states.
 follows it one cycle later. After lane reset the datapath leaves reset
 together with the 128-cycle sweep (``init_addr`` 0 to 127, T0 to T2 use all
 of it and L0 and L1 the first 64), and ``run`` rises after the last sweep
-cycle. A ``bist_start`` pulse is taken at any time, even during the sweep.
-It stops ``run`` and holds the datapath in reset while the engine runs, and
-when the engine finishes the sweep runs again, so every channel starts
-afresh. Pulses that arrive while BIST runs are ignored.
+cycle. A ``bist_start`` pulse is taken at any time outside lane reset, even
+during the sweep. It stops ``run`` and holds the datapath in reset while the
+engine runs, and when the engine finishes the sweep runs again, so every
+channel starts afresh. Pulses that arrive while BIST runs are ignored, and so
+are pulses during lane reset, because the BIST state resets with the lane.
+A lane held in reset by its ``LANE_CTRL`` bit is therefore powered and
+clocked but ignores the start, and ``MBIST_STATUS`` reads 0 for it.
 
 **BIST.** The engine runs March C- on all five macros at once, with solid
 backgrounds: up w0, up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0),
@@ -1011,17 +1012,17 @@ module checks it.
      - two error records of c
      - 8 x 14
      - 8
-     - restart of c, or ``commit`` or ``drop`` of c without a restart
+     - restart of c, or ``commit`` or ``retire`` of c without a restart
    * - ``demod_decision_stage``
      - symbol context and word fields
      - 74
      - 1
      - ``capture`` (cycle 18)
    * - ``demod_decision_stage``
-     - cycle 20 registers
+     - cycle 19 registers
      - 71
      - 1
-     - ``phase[20]``
+     - ``phase[19]``
    * - ``demod_decision_stage``
      - rotator operands
      - 24
@@ -1066,7 +1067,7 @@ entries hold no reset values, and their gates open on a write only.
 The lane has 146 gates on 5,263 of its 7,742 flops, 104 of them on the 3,120
 flops of per-channel state. The five memory wrappers add 10 gates on the
 macro ports. In the decision stage a restart has priority over a commit or
-drop in the same cycle, even one of another channel, so the commit terms of
+retire in the same cycle, even one of another channel, so the commit terms of
 its channel enables are held off while a restart is present.
 
 The flops left on the free-running clock are pipeline registers, the lane's
@@ -1335,17 +1336,22 @@ when the clock stops or starts.
 Lane 1 power control
 ~~~~~~~~~~~~~~~~~~~~
 
-The clamp enable is ``lane1_clamp_en = !l1_iso | test_mode``. ``l1_iso``,
-``l1_clk_en``, ``l0_rst`` and ``l1_rst`` are the flops of ``LANE_CTRL`` in
-``u_regs``. The clamps are the cells ``u_lane1_clamp/g_bit[*].u_and``
+The clamp enable is ``lane1_clamp_en = (!l1_iso_bit & l1_reset_done) |
+test_mode``. ``l1_iso_bit``, ``l1_clk_en``, ``l0_rst`` and ``l1_rst`` are
+the flops of ``LANE_CTRL`` in ``u_regs``. ``l1_reset_done`` ends the hub's
+reset hold. It is cleared while ``l1_clk_en`` is clear or the core is in
+reset, and set once the clock has run seven cycles. ``l1_iso`` is
+``l1_iso_bit | !l1_reset_done``, which the input stage and the test access
+port use. The clamps are the cells ``u_lane1_clamp/g_bit[*].u_and``
 (``AND2x2_ASAP7_75t_R``), one for each of these 80 lane 1 outputs, which
 are the only lane 1 signals that reach always-on logic: ``smp_ready``,
 ``sym_valid``, ``sym_data``, ``sym_chan``, ``cfg_fe_chan``, ``cfg_be_chan``,
 ``sts_data``, ``lane_run``, ``lane_init``, ``bist_busy``, ``bist_done``,
 ``bist_fail`` and ``scan_out``. The clock gate's enable is the ``l1_clk_en``
 flop. Each lane's ``rst_n`` is a flop of ``lane_rst_n`` in ``u_regs``, low
-while the core is in reset and the inverse of the lane's reset bit, one
-cycle late, otherwise.
+while the core is in reset. Otherwise it is ``!l0_rst`` for lane 0 and
+``!l1_rst & l1_reset_done`` for lane 1, one cycle late, so lane 1 stays in
+reset for the seven cycles of the hold.
 
 Test access port
 ~~~~~~~~~~~~~~~~
@@ -2400,9 +2406,9 @@ The isolation strategy ``iso_lane1`` applies to the outputs of ``PD_L1``,
 clamps them to 0 and is supplied by ``SS_AON``. Its cells are the 80
 clamps of ``u_lane1_clamp`` that the netlist already holds, each listed
 with the lane output that it takes. The isolation signal is
-``lane1_clamp_en``, active low, so the lane is isolated while ``l1_iso``
-is set and ``test_mode`` is clear. ``cfg_fe_req`` and ``cfg_be_req`` drive
-nothing and have no clamp.
+``lane1_clamp_en``, active low, so the lane is isolated while
+``l1_iso_bit`` is set or the reset hold lasts, and ``test_mode`` is clear.
+``cfg_fe_req`` and ``cfg_be_req`` drive nothing and have no clamp.
 
 Lane 1 is powered down by setting ``l1_iso``, then ``l1_rst``, then
 clearing ``l1_clk_en`` before ``VDD_L1`` is switched off. Power-up takes
@@ -2515,8 +2521,10 @@ an unknown command fails the check. It must hold:
   ``VSS``;
 - the supply nets of the top's layout, and no other;
 - one isolation strategy on ``PD_L1``, on its outputs, with clamp value 0;
-- an isolation signal that is a net of the clamp enable or the ``l1_iso``
-  register, whose sense isolates exactly while ``l1_iso`` is set;
+- an isolation signal that is a net of the clamp enable's logic whose sense
+  isolates exactly while ``l1_iso_bit`` is set or ``l1_reset_done`` is
+  clear (with ``test_mode`` clear), or else the ``l1_iso_bit`` register
+  with sense high or the RTL's ``lane1_clamp_en`` with sense low;
 - where the strategy lists clamps, exactly the clamps of the netlist, each
   with the lane output that it takes.
 
@@ -2529,9 +2537,10 @@ In the layout and the netlist:
   margin where the region meets the core edge, and no ``VDD`` wire enters
   it;
 - every ``u_lane1`` output reaches only ``A`` pins of ``AND2`` clamps;
-- the clamp enables come from the ``l1_iso`` register and ``test_mode``
-  alone, and equal ``!l1_iso | test_mode`` for all four values, from the
-  cells' Liberty functions.
+- the clamp enables come from the ``l1_iso_bit`` and ``l1_reset_done``
+  registers and ``test_mode`` alone, and equal ``(!l1_iso_bit &
+  l1_reset_done) | test_mode`` for all eight values, from the cells'
+  Liberty functions.
 
 Flat timing
 ~~~~~~~~~~~
