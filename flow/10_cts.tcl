@@ -22,6 +22,51 @@ size_clock_gates
 clock_tree_synthesis -root_buf $CTS_ROOT_BUFFER -buf_list $CTS_BUFFERS -max_skew $CTS_MAX_SKEW \
     -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER
 
+# Rows end at a register file's halo, so their rails beside it reach the grid from one side only. A large
+# clock buffer at such a rail end read 3.6 mV of drop against the lane's 3.5 mV, so these stand off by a
+# strap pitch, where the rails are fed from both sides.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {round(($MACRO_ROWS_HALO_X + $PDN_STRAP_PITCH) * $dbu)}]
+set halo_y [expr {round($MACRO_ROWS_HALO_Y * $dbu)}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box xMax] [expr {[$box yMin] - $halo_y}] [expr {[$box yMax] + $halo_y}]]
+    }
+}
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+        continue
+    }
+    set large 0
+    foreach pattern $IR_STANDOFF_CELLS {
+        if {[string match $pattern [[$inst getMaster] getName]]} {
+            set large 1
+        }
+    }
+    if {!$large} {
+        continue
+    }
+    foreach macro $macro_boxes {
+        lassign $macro left right bottom top
+        set box [$inst getBBox]
+        if {[$box yMax] <= $bottom || [$box yMin] >= $top} {
+            continue
+        }
+        if {[$box xMax] > $left - $reach && [$box xMin] < $left} {
+            $inst setLocation [expr {$left - $reach - [$box getDX]}] [$box yMin]
+            incr moved
+        } elseif {[$box xMin] < $right + $reach && [$box xMax] > $right} {
+            $inst setLocation [expr {$right + $reach}] [$box yMin]
+            incr moved
+        }
+    }
+}
+puts "flow: $moved clock buffers moved off the rail ends beside the register files"
+
 # port budgets follow the built tree
 set ::clock_tree_built 1
 read_sdc $sdc_file

@@ -39,6 +39,10 @@ report_corners global_route.rpt $corners
 repair_design -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN
 repair_timing -setup -setup_margin $SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN
+
+# Setup repair rebuffers without the margin, and its inverter chains on scan_en read 1.6 ps over the slew
+# limit at sign-off, so the design repair runs again on what it built.
+repair_design -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN
 detailed_placement
 check_placement -verbose
 global_connect

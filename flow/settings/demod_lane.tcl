@@ -132,6 +132,8 @@ set HOLD_MARGIN 11
 # write clock less the mean clock of its launching registers (ps), so the register files' 50 ps hold takes few buffers
 set WRITE_CLOCK_OFFSET_SS {-18 0}
 set WRITE_CLOCK_OFFSET_FF {-14 -8}
+# clock buffers kept a strap pitch away from the register files' rows ends, for their drop
+set IR_STANDOFF_CELLS {BUFx12* BUFx16f*}
 # buffers that the write gates may drive their macro's clock through; the tree's four left a gate between
 # both windows, 1.3 ps short at SS on one size and 1.7 ps at FF on the next
 set WRITE_CLOCK_BUFFERS {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
