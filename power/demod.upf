@@ -32,6 +32,7 @@ set clamped_outputs {
     sym_valid 1
     sym_data 20
     sym_chan 3
+    cfg_fe_req 1
     cfg_fe_chan 3
     cfg_be_chan 3
     sts_data 20
@@ -43,7 +44,7 @@ set clamped_outputs {
     scan_out 16
 }
 set clamps {}
-set bit 80
+set bit 81
 foreach {port width} $clamped_outputs {
     for {set index [expr {$width - 1}]} {$index >= 0} {incr index -1} {
         incr bit -1
@@ -53,7 +54,7 @@ foreach {port width} $clamped_outputs {
 }
 
 # The clamps are AND2 cells of the netlist, placed on the always-on side of the lane 1 edge. Each passes its
-# output while lane1_clamp_en ((!l1_iso & lane 1 reset done) | test_mode) is high and holds 0 while it is low. cfg_fe_req and
-# cfg_be_req drive nothing and need none.
+# output while lane1_clamp_en ((!l1_iso & lane 1 reset done) | test_mode) is high and holds 0 while it is low. cfg_be_req
+# drives nothing and needs none.
 set_isolation iso_lane1 -domain PD_L1 -applies_to outputs -isolation_supply SS_AON -clamp_value 0 \
     -isolation_signal lane1_clamp_en -isolation_sense low -location parent -instance $clamps

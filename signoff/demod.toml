@@ -113,10 +113,9 @@ reason = "outside pin, sampled by a two-flop synchronizer in adc_clk"
 # IR drop at the real bumps: each net is fed at points 2.5 um apart over its pads' whole footprint, on its
 # own M9 straps, as the power grid stage writes them (power_sources.toml)
 [power]
-# Each lane draws the 30.4 mW that covers its own run at the workload (30.35 mW in release 1.3). Without
-# this the lanes count with no power until the lane's whole run has passed on the merged GDS, and the drop
-# reads far too low.
-macro_mw.demod_lane = 30.4
+# Each lane draws the 30.45 mW that covers its own run at the workload (30.41 mW). Without this the lanes
+# count with no power until the lane's whole run has passed on the merged GDS, and the drop reads far too low.
+macro_mw.demod_lane = 30.45
 sources.VDD = [
     ["M9", 132.660, 33.950], ["M9", 132.660, 36.450], ["M9", 132.660, 38.950], ["M9", 132.660, 41.450],
     ["M9", 132.660, 43.950], ["M9", 132.660, 46.450], ["M9", 132.660, 48.950], ["M9", 132.660, 51.450],
