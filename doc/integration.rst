@@ -343,7 +343,7 @@ effect at the end of the cycle in which its second beat is taken.
      - Effect when set
    * - 0
      - ``l1_iso``
-     - Lane 1 clamps hold its 80 outputs at 0.
+     - Lane 1 clamps hold its 81 outputs at 0.
    * - 1
      - ``l1_clk_en``
      - Lane 1 clock runs (``u_lane1_clock_gate``).

@@ -280,7 +280,11 @@ whose operation is neither 1 nor 2, is discarded up to and including its
 ``s_axis_tlast`` beat and counts in ``BAD_PACKETS``; it has no other effect.
 Sample beats between the beats of a control packet are processed as usual
 and do not break the packet. Control packets are handled in order, one at a
-time.
+time. A status read of a lane waits for the lane's answer, and the data beat
+of a write behind it is not accepted until four cycles after the read's
+beat, when that answer is held. A write of ``LANE_CTRL`` or of any other
+register therefore never changes the answer to a read that comes before it
+in the stream.
 
 Status packets
 --------------
@@ -580,13 +584,22 @@ every feedback tap then drifts toward +(1+j) by tens of LSBs. A value of
 altogether.
 
 
-The ``epoch`` field counts restarts modulo 4. It advances when ``enable``
-is written from 0 to 1, and when ``restart`` is written 1 while ``enable``
-is 1 (in the same write, restart wins only once). Both rules take the value
-of ``enable`` after the write, so a write that clears ``enable`` never
-advances the epoch. A lane compares the
-epoch it holds for a channel with this field at each sample and each
-symbol, and treats a changed epoch as a restart.
+A restart is requested by writing ``enable`` from 0 to 1, or ``restart``
+as 1 while ``enable`` is 1 (in the same write, restart wins only once).
+Both rules take the value of ``enable`` after the write, so a write that
+clears ``enable`` never requests a restart. The ``epoch`` field (modulo 4)
+advances with a request only when the lane holds the current epoch: the
+lane has taken a sample of the channel with ``enable`` set since the epoch
+last advanced, or the epoch is 0 and the lane has been reset or run BIST
+since. Otherwise the request joins the restart that is still waiting, and
+the epoch stays. The lane compares the epoch it holds for a channel with
+this field at each sample and each symbol, and treats a changed epoch as a
+restart. Every request therefore takes effect, whatever the number written
+between two samples of the channel: the channel restarts once at its next
+sample, and the first symbol after the last restart that the lane takes
+starts from the start values, also when several restarts fall between two
+symbols of the channel. After reset every epoch is 0 and held by the lane,
+so the first ``enable`` advances it to 1.
 
 Channel status registers
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -719,10 +732,18 @@ Where requests meet
        lock of the old epoch, whenever the restart is written, therefore
        leaves the flag 0 from that first symbol on, and a read between
        the two returns 1.
+   * - Several restarts with no sample of the channel between them
+     - One restart. The epoch advances once, and the channel starts from
+       the start values at its next sample.
+   * - Restart written while the channel has symbols in the lane
+     - The front end holds the channel's first sample of the new epoch
+       until those symbols have left its filter, timing loop and symbol
+       queue, at most seven symbols, one a 16-cycle slot. The lane's other
+       channels wait with it. No symbol's value changes.
    * - Restart written just behind a sample beat of the channel
      - A sample counts in the epoch of the configuration word that the lane
-       reads for it, which holds the registers as they stand at the edge
-       that takes the sample from the lane's input buffer. With the hub's
+       reads for it, once, which holds the registers as they stand at the
+       edge that takes the sample from the lane's input buffer. With the hub's
        and the lane's buffers empty and the front end free, a sample beat
        accepted at edge n is taken at edge n + 5, and the word includes a
        write whose data beat is accepted by edge n + 4. Such a sample is
@@ -735,7 +756,9 @@ Where requests meet
      - Status packet with code 1 and value 0.
    * - Read of a lane's status while it runs
      - Code 0; the value is that held when the lane answers, one cycle
-       after the request reaches the lane.
+       after the request reaches the lane. A write behind the read, even
+       one that clamps, stops or resets the lane, takes effect after the
+       answer is held.
    * - Write of ``l1_iso``, ``l1_clk_en`` or a lane reset bit while the
        lane delivers symbols
      - The clamp, clock gate and reset follow the register within two
@@ -839,13 +862,16 @@ registered inside the lane; the hub registers every port it meets.
    * - ``cfg_fe_req``, ``cfg_fe_chan``
      - out
      - 1, 3
-     - Front end's request for one channel's front configuration word.
+     - Front end's request for one channel's front configuration word, one
+       for each sample taken. The hub counts a request with ``enable`` set
+       in the word as the lane taking the channel's epoch.
    * - ``cfg_fe_data``
      - in
      - 29
      - Front word, in the lane's input register two cycles after the
        request register: ``{tim_ki, tim_kp, agc_shift, agc_target,
-       rolloff, epoch, enable}`` from bit 28 down to bit 0.
+       rolloff, epoch, enable}`` from bit 28 down to bit 0. The lane
+       keeps the word of its request while the sample waits.
    * - ``cfg_be_req``, ``cfg_be_chan``
      - out
      - 1, 3

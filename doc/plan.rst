@@ -87,11 +87,16 @@ formula below runs once per sample ``m`` of one channel, on that channel's
 state. The result depends only on the order of that channel's samples, never
 on the cycle in which a sample arrives.
 
-**Configuration.** Each sample reads its channel's front word. A sample whose
+**Configuration.** Each sample reads its channel's front word once, when the
+front end takes it, and keeps that word while it waits. A sample whose
 channel is disabled is discarded. A sample whose word carries an epoch
 different from the one the front end holds for the channel first resets the
 channel's front-end state to the start values below, takes the new epoch,
-and is then processed.
+and is then processed. Such a restarting sample waits in P0 until no symbol
+of its channel is in flight between the filter's token and the queue's pop
+(a 3-bit count a channel), so that no item outlives more restarts than its
+2-bit epoch can tell apart. Each restart that the front end takes marks the
+channel for the back end.
 
 **AGC.** With the sample ``x`` (12-bit rails), the gain ``g`` (14-bit
 unsigned) and the power average ``p``:
@@ -292,8 +297,11 @@ run once per symbol ``n`` of one channel.
 
 **Configuration.** The equalizer stage reads the symbol's back word. A symbol
 of a disabled channel, or one whose front-end epoch differs from the word's
-epoch, is discarded. A symbol whose epoch equals the word's but differs from
-the one the back end holds starts the channel afresh from the start values.
+epoch, is discarded. A symbol whose epoch equals the word's starts the
+channel afresh from the start values when its epoch differs from the one the
+back end holds, or when the front end has taken a restart of the channel
+since the back end's last kept symbol. The mark catches a multiple of four
+restarts between two symbols, which leaves the epoch as it was.
 The decision stage discards a symbol whose epoch differs from the back end's
 epoch for the channel at that time, without writing any state or producing a
 symbol.
@@ -529,9 +537,9 @@ tables show that no two slots use a port in the same cycle.
 
 **Epochs.** The symbol is discarded, taken, or taken as the first of a fresh
 channel in cycle 3, by the rules of the Back end section. A taken symbol
-advances the channel's ring position. A fresh one also takes the word's
-epoch as the back-end epoch and writes the start values of the channel's
-flip-flops at the end of cycle 3. The decision stage compares the symbol's
+advances the channel's ring position and clears the channel's restart mark.
+A fresh one also takes the word's epoch as the back-end epoch and writes the
+start values of the channel's flip-flops at the end of cycle 3. The decision stage compares the symbol's
 epoch with the back-end epoch in cycle 19, counting a new epoch that a fresh
 start takes in the same cycle, and writes state and delivers the symbol only
 when they are equal. The one symbol that this check discards is a symbol of
@@ -1269,7 +1277,10 @@ Each cycle the head beat is routed:
   waits while the buffer is full;
 - a sample beat for a lane that is not running is dropped and counted;
 - a control beat goes to the packet decoder, which takes it at once unless
-  it is a read and the status holding register is occupied.
+  it is a read and the status holding register is occupied, or it is the
+  data beat of a write and a lane status read waits for its answer (the
+  four cycles of ``u_status``'s request pipeline), so that no write can clamp,
+  stop or reset a lane before the answer to an earlier read is held.
 
 A waiting head beat lets one more beat into the spare before
 ``s_axis_tready`` falls, so the hub holds up to 34 beats of one lane when
@@ -1311,8 +1322,18 @@ response register for each lane, selected by the lane's ``cfg_fe_chan`` and
 ``cfg_be_chan`` through a one-hot AND-OR selection. This selection stands
 between the lane pin (and lane 1's clamp) and the response register, because
 the word must reach the lane's input register two cycles after its request
-register. It is the longest hub-side boundary path. The request bits
-``cfg_fe_req`` and ``cfg_be_req`` are not used by the hub and are left open.
+register. It is the longest hub-side boundary path. ``cfg_be_req`` is not
+used by the hub and is left open.
+
+Each channel's ``epoch`` advances with a restart request only while the
+lane holds it, which the hub tracks in one flag a channel. The flag is
+cleared when the epoch advances, and set by a ``cfg_fe_req`` for the channel
+whose word carries ``enable``, because the front end keeps that word and
+takes its epoch. While the lane's reset or BIST flag is set the lane holds
+epoch 0, so the flag is then set exactly when the epoch is 0. A request
+while the flag is clear joins the restart that the lane has not yet taken.
+A request and a ``cfg_fe_req`` in the same cycle clear the flag, because
+that word was loaded before the epoch advanced.
 
 Output merge
 ~~~~~~~~~~~~
@@ -1343,9 +1364,9 @@ reset hold. It is cleared while ``l1_clk_en`` is clear or the core is in
 reset, and set once the clock has run seven cycles. ``l1_iso`` is
 ``l1_iso_bit | !l1_reset_done``, which the input stage and the test access
 port use. The clamps are the cells ``u_lane1_clamp/g_bit[*].u_and``
-(``AND2x2_ASAP7_75t_R``), one for each of these 80 lane 1 outputs, which
+(``AND2x2_ASAP7_75t_R``), one for each of these 81 lane 1 outputs, which
 are the only lane 1 signals that reach always-on logic: ``smp_ready``,
-``sym_valid``, ``sym_data``, ``sym_chan``, ``cfg_fe_chan``, ``cfg_be_chan``,
+``sym_valid``, ``sym_data``, ``sym_chan``, ``cfg_fe_req``, ``cfg_fe_chan``, ``cfg_be_chan``,
 ``sts_data``, ``lane_run``, ``lane_init``, ``bist_busy``, ``bist_done``,
 ``bist_fail`` and ``scan_out``. The clock gate's enable is the ``l1_clk_en``
 flop. Each lane's ``rst_n`` is a flop of ``lane_rst_n`` in ``u_regs``, low
@@ -2403,12 +2424,12 @@ chip.
      - off
 
 The isolation strategy ``iso_lane1`` applies to the outputs of ``PD_L1``,
-clamps them to 0 and is supplied by ``SS_AON``. Its cells are the 80
+clamps them to 0 and is supplied by ``SS_AON``. Its cells are the 81
 clamps of ``u_lane1_clamp`` that the netlist already holds, each listed
 with the lane output that it takes. The isolation signal is
 ``lane1_clamp_en``, active low, so the lane is isolated while
 ``l1_iso_bit`` is set or the reset hold lasts, and ``test_mode`` is clear.
-``cfg_fe_req`` and ``cfg_be_req`` drive nothing and have no clamp.
+``cfg_be_req`` drives nothing and has no clamp.
 
 Lane 1 is powered down by setting ``l1_iso``, then ``l1_rst``, then
 clearing ``l1_clk_en`` before ``VDD_L1`` is switched off. Power-up takes
