@@ -1,6 +1,12 @@
 Functional ECOs
 ===============
 
+The patches and trials here apply to release 1.4's sources, and their rules
+(``eco/release15.mk``, with ``tools/eco.mk`` and the ``flow/eco_*`` scripts)
+run at commit 5d3ad4a (tag ``v1.5``), whose Makefile includes them.
+Release 1.6 carries the lost-lock fix in ``rtl/`` and lays both levels out
+again, so its build and CI use none of them.
+
 From release 1.4 both levels carry spare cells in their base layers, so a
 late functional fix can be made in the metal and via masks alone. The lane
 has 36 islands on a 6 x 6 grid and the hub 12, in two columns at a quarter

@@ -6,6 +6,10 @@ development states of the release 1.5 work. They were squashed into the
 commits that add this file, so a run named after one of them cannot be
 rebuilt from that commit; the text says what each run held.
 
+These patches apply to release 1.4's sources and run at commit 5d3ad4a
+(``v1.5``). From release 1.6 the fix is part of ``rtl/``, ``model/`` and the
+bench patch ``tests/bench.patch``.
+
 Release 1.5 is release 1.4 with the lost-lock fix made as an ECO on the
 routed lane. The fix did not fit the spare cells, so it goes through the ECO
 stage on every layer with the lane's abstract unchanged
