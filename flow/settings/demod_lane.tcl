@@ -124,10 +124,10 @@ set CTS_CLUSTER_DIAMETER 60
 set CLOCK_GATE_SIZES {4 ICGx1_ASAP7_75t_R 16 ICGx2_ASAP7_75t_R 1000000 ICGx4_ASAP7_75t_R}
 # Clock arrival at every register and macro clock pin, from the lane's clock pin (ps). The top's tree is
 # balanced to the lane's timing views, and every lane layout must stay inside these ranges.
-# Release 1.4 lowers the floor by 7 and 6 ps, because each register file's write clock now leads its launching
-# registers by design (8 to 14 ps at FF) and the earliest write clock sets the range's low end.
-set CLOCK_INSERTION_SS {225 285}
-set CLOCK_INSERTION_FF {137 180}
+# The earliest write clock sets the low end, because each register file's write clock leads its launching
+# registers by design (8 to 14 ps at FF). Release 1.6 restates the floor 7 ps under its lane's earliest write clocks.
+set CLOCK_INSERTION_SS {215 285}
+set CLOCK_INSERTION_FF {129 180}
 set HOLD_MARGIN 11
 # write clock less the mean clock of its launching registers (ps), so the register files' 50 ps hold takes few buffers
 set WRITE_CLOCK_OFFSET_SS {-18 0}
