@@ -1892,6 +1892,15 @@ each macro met one strap of each net. The routed lane then dropped 1.4 %
 beside L1 and 1.2 % beside T0 at the workload. At 5.4 um the worst drop is
 0.31 %, and the straps take about 20 % of the M5 tracks.
 
+A rail end beside a macro still reaches the grid from one side only, over
+up to 5.4 um. A ``BUFx16f`` leaf of the clock tree draws about 23 uW, and
+one placed there dropped 3.56 mV (0.51 %) in the first release 1.6 lane.
+The tree stage therefore moves every clock buffer of the cells in
+``IR_STANDOFF_CELLS`` (``BUFx12`` and ``BUFx16f``) that lies within the
+halo and one strap pitch of a macro's side out past that pitch, before the
+tree is timed. Twenty buffers moved in release 1.6, and its lane drops
+0.25 %.
+
 No strap may end part-way over a macro's M4 supply pin. The via there
 takes the pin's full 0.096 um height on an M4 piece shorter than 0.48 um,
 which the design rules forbid (M4.W.3), because the register files' own
@@ -2036,28 +2045,33 @@ check-lane-clock`` on the sign-off parasitics):
 
    * - Corner
      - Range
+     - Release 1.6 lane
      - Release 1.4 lane
      - Release 1.3 lane
      - Release 1.2 lane
      - Release 1.1 lane
    * - SS
-     - 225 to 285 ps
+     - 215 to 285 ps
+     - 222.2 to 259.0 ps, mean 243.9 ps
      - 228.9 to 269.6 ps, mean 249.9 ps
      - 239.2 to 277.1 ps, mean 256.7 ps
      - 228.0 to 262.1 ps, mean 246.0 ps
      - 218.5 to 235.1 ps, mean 223.8 ps
    * - FF
-     - 137 to 180 ps
+     - 129 to 180 ps
+     - 136.1 to 171.2 ps, mean 151.9 ps
      - 140.3 to 167.7 ps, mean 155.7 ps
      - 150.0 to 173.1 ps, mean 161.6 ps
      - 139.1 to 163.3 ps, mean 152.1 ps
      - 134.5 to 147.7 ps, mean 141.3 ps
 
 The ranges were set as release 1.3's spread with 7 to 8 ps on each side,
-less than the top's hold margin at the lane's ports. Release 1.4 lowers the
-floor to 225 and 137 ps, because the register files' write clocks now lead
-their launching registers by design and the earliest of them sets the low
-end (3.9 and 3.3 ps above the floor in the release lane). The top's clock tree,
+less than the top's hold margin at the lane's ports. The register files'
+write clocks lead their launching registers by design, so the earliest of
+them sets the low end. Release 1.6's lane brought them 7 and 4 ps earlier
+than release 1.4's, and the floor is restated 7 ps under them, at 215 and
+129 ps (release 1.4: 225 and 137 ps). Its top is balanced to that lane's own
+views. The top's clock tree,
 repairs and flat timing are redone whenever the lane's views change (the
 top's tree stage depends on them), so the range guards against a lane that
 drifts from the views the top was built on, such as one whose tree takes
@@ -2123,15 +2137,24 @@ them 10 to 12 ps ahead.
 
 After the tree is built, each write gate is tried on its leaf net and on
 the net above it, with each gate size of ``CLOCK_GATE_SIZES`` and each
-tree buffer behind it, and keeps the combination nearest the middle of the
-fast window that meets both windows. The gates and their buffers are then
+buffer of ``WRITE_CLOCK_BUFFERS`` (``BUFx3`` to ``BUFx16f``, eight sizes)
+behind it, and keeps the combination nearest the middle of the fast window
+that meets both windows. A second round tries each gate alone that the
+first left off the middle, and rounds repeat, at most three, until no gate
+changes, because gates on one net load each other. With the tree's four
+buffer sizes alone, release 1.6's ``u_dfe_taps_b`` had no candidate inside
+both windows (1.3 ps short at SS on one, 1.7 ps at FF on the next). The gates and their buffers are then
 kept from the repairs, and the stage fails if a write clock is outside its
 window after repair. The read clocks are left as built, since their eight
 address and enable inputs took 8 of the 324 buffers in release 1.3.
 
 Signals are routed on M2 to M5, and the clock on the same layers. Global
 routing must end without overflow, and it is repeated after the repair on
-global routes. M5 is closed over the pin column of each macro (0.076 um to
+global routes. That repair runs the design repair (slew and capacitance,
+10 % margin) again after setup and hold repair, because setup repair
+rebuffers without the margin and its inverter chains on ``scan_en`` read
+up to 1.6 ps over the 0.32 ns slew limit at sign-off in the first release
+1.6 lane. M5 is closed over the pin column of each macro (0.076 um to
 each side of the pins, inside the macro) before global routing. Every pin
 is then reached on M4 from outside the macro, because a via dropped into a
 pin from M5 needs M4 metal that reaches the macro's supply stripes 0.024 um

@@ -25,7 +25,10 @@ current RTL before the change::
 Runs
 ----
 
-Every run used the simulator with the bench and cases of 47ba2fa. The
+Every run used the simulator with the bench and cases of 47ba2fa. From
+7c31c92 the same bench is the locked ``tb/demod_tb.sv`` with
+``tests/bench.patch`` applied by ``make bench-sources``, which gives the
+file of 47ba2fa byte for byte. The
 release 1.5 runs used a worktree of 44b9337 with that commit's ``tb/`` and
 ``tests/cases/`` copied in, and the current runs used the tree at 47ba2fa,
 whose RTL is that of 9e93da6.
