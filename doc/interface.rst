@@ -522,21 +522,21 @@ starts that needed two to four attempts:
      - 36
      - 36
      - 2,812 symbols
-     - 17,071 symbols
+     - 17,076 symbols
    * - +50 kHz
      - 36
      - 36
      - 3,425 symbols
-     - 20,952 symbols
+     - 20,955 symbols
    * - -50 kHz
      - 36
      - 36
-     - 3,834 symbols
-     - 11,980 symbols
+     - 3,835 symbols
+     - 11,983 symbols
 
 The starts are the carrier phases 0 to 350 degrees in steps of 10, each
 with its own data and noise and a roll-off of 0.12 (``make acquire-sweep``,
-which prints each start). They take the three echo pairs below in turn,
+which prints each start; the figures are from its run on 47e030a). They take the three echo pairs below in turn,
 each with its own offset of the symbol rate from a quarter of the sample
 rate, and timing phases of 0 to 3.3 samples in steps of 0.55 samples.
 Amplitudes are relative to the direct path.
