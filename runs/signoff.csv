@@ -1,19 +1,19 @@
 name,figure,value
 demod,bench_lane_msymps,62.5
 demod,bench_workload_msymps,55.57
-demod,cell_area_um2,3042.35
+demod,cell_area_um2,3050.17
 demod,core_area_um2,5349.58
 demod,die_area_um2,39424.3
 demod,excepted_endpoints,36
 demod,exceptions,10
-demod,hold_slack_ns,0.010347
+demod,hold_slack_ns,0.008641
 demod,max_delays_ns,13.962
 demod,period_ns,1
-demod,power_mw,64.063
-demod,setup_slack_ns,0.119667
-demod,synth_cells,11119
-demod,timed_endpoints,34377
-demod,wire_length_um,186110
+demod,power_mw,64.0406
+demod,setup_slack_ns,0.089553
+demod,synth_cells,11764
+demod,timed_endpoints,34473
+demod,wire_length_um,187219
 demod_eco,bench_lane_msymps,62.5
 demod_eco,bench_workload_msymps,55.57
 demod_eco,cell_area_um2,3657.15
@@ -61,18 +61,18 @@ demod_eco_lost_lock,timed_endpoints,34377
 demod_eco_lost_lock,wire_length_um,186110
 demod_lane,bench_lane_msymps,62.5
 demod_lane,bench_workload_msymps,55.57
-demod_lane,cell_area_um2,6924.29
+demod_lane,cell_area_um2,6931.54
 demod_lane,core_area_um2,15446.9
 demod_lane,die_area_um2,15989.9
 demod_lane,excepted_endpoints,0
 demod_lane,exceptions,4
-demod_lane,hold_slack_ns,0.010267
+demod_lane,hold_slack_ns,0.008884
 demod_lane,period_ns,1
-demod_lane,power_mw,30.2924
-demod_lane,setup_slack_ns,0.045051
-demod_lane,synth_cells,40326
-demod_lane,timed_endpoints,32532
-demod_lane,wire_length_um,245968
+demod_lane,power_mw,30.4085
+demod_lane,setup_slack_ns,0.045816
+demod_lane,synth_cells,40197
+demod_lane,timed_endpoints,32702
+demod_lane,wire_length_um,242011
 demod_lane_eco,bench_lane_msymps,62.5
 demod_lane_eco,bench_workload_msymps,55.57
 demod_lane_eco,cell_area_um2,7454.93
