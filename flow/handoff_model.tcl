@@ -70,7 +70,7 @@ foreach port $data_inputs {
                     set reference $next
                 }
             }
-            lappend input_paths [list $port [get_full_name $sources] $check $side $reference]
+            lappend input_paths [list $port [get_full_name $sources] $check $side $reference [get_full_name $clock]]
         }
     }
 }
@@ -113,17 +113,57 @@ foreach line $driver_lines {
 }
 set routed [arrivals]
 
+# worst slack from each edge at the pin
+proc slacks {} {
+    global input_paths
+    set found {}
+    foreach entry $input_paths {
+        lassign $entry port clock_port check side reference clock
+        set key [list [get_full_name $port] $clock_port $check]
+        foreach edge {rise fall} {
+            set ends [find_timing_paths -${edge}_from $port -to [get_clocks $clock] -path_delay $side \
+                          -group_path_count 1]
+            dict lappend found $key [expr {[llength $ends] ? [get_property [lindex $ends 0] slack] : 0.0}]
+        }
+    }
+    return $found
+}
+
+# The timer writes the input checks with every output at its model pin's max_capacitance. An input path
+# whose gate also reads an output's net (s_axis_tvalid at the NAND2 with s_axis_tready) then takes that
+# net's slow edge into its own slew, so each path is timed again at those loads and input_arcs.py takes
+# the difference back to the constraints' loads.
+set stream [open $output]
+set model_text [read $stream]
+close $stream
+set model_loads {}
+foreach {- name load} [regexp -all -inline \
+        {pin\("([^"]+)"\)\s*\{\s*direction\s*:\s*output;[^\}]*?max_capacitance\s*:\s*([-0-9.eE+]+);} $model_text] {
+    dict set model_loads $name $load
+}
+if {[dict size $model_loads] != [llength [all_outputs]]} {
+    error "handoff: [dict size $model_loads] of [llength [all_outputs]] outputs have a max_capacitance in $output"
+}
+set constrained [slacks]
+dict for {name load} $model_loads {
+    set_load $load [get_ports $name]
+}
+set loaded [slacks]
+
 # Both count from the port's external delay, which the step shows at the pin.
 set stream [open $::env(HANDOFF_PATHS) w]
-puts $stream "port\tclock\tcheck\treference\tstep_rise\tstep_fall\trouted_rise\trouted_fall"
+puts $stream "port\tclock\tcheck\treference\tstep_rise\tstep_fall\trouted_rise\trouted_fall\tloaded_rise\tloaded_fall"
 foreach entry $input_paths {
     lassign $entry port clock_port check side reference
     set key [list [get_full_name $port] $clock_port $check]
     lassign [dict get $steps $key] start_rise start_fall step_rise step_fall
     lassign [dict get $routed $key] - - routed_rise routed_fall
+    lassign [dict get $constrained $key] constrained_rise constrained_fall
+    lassign [dict get $loaded $key] loaded_rise loaded_fall
     set line [list {*}$key [get_full_name $reference]]
     foreach value [list [expr {$step_rise - $start_rise}] [expr {$step_fall - $start_fall}] \
-                       [expr {$routed_rise - $start_rise}] [expr {$routed_fall - $start_fall}]] {
+                       [expr {$routed_rise - $start_rise}] [expr {$routed_fall - $start_fall}] \
+                       [expr {$constrained_rise - $loaded_rise}] [expr {$constrained_fall - $loaded_fall}]] {
         lappend line [format %.4f $value]
     }
     puts $stream [join $line \t]

@@ -15,18 +15,21 @@ CHECKS = {"setup_rising": ("setup", 1), "setup_falling": ("setup", 1),
 
 def read_paths(path):
     """Delay from the port's external delay to each path's first cell by (port, clock port, check, edge): from an
-    ideal step at the pin, and behind the constraints' driver on the routed net."""
+    ideal step at the pin, and behind the constraints' driver on the routed net. Then the slack that the path
+    loses when the outputs carry the model's largest loads in place of the constraints' own."""
     paths = {}
     lines = Path(path).read_text().splitlines()
-    header = ["port", "clock", "check", "reference", "step_rise", "step_fall", "routed_rise", "routed_fall"]
+    header = ["port", "clock", "check", "reference", "step_rise", "step_fall", "routed_rise", "routed_fall",
+              "loaded_rise", "loaded_fall"]
     if not lines or lines[0].split("\t") != header:
         raise ValueError(f"{path} is no table of input paths")
     for line in lines[1:]:
-        port, clock, check, _, step_rise, step_fall, routed_rise, routed_fall = line.split("\t")
+        port, clock, check, _, step_rise, step_fall, routed_rise, routed_fall, loaded_rise, loaded_fall = \
+            line.split("\t")
         if check not in ("setup", "hold"):
             raise ValueError(f"{path}: unknown check {check}")
-        paths[(port, clock, check, "rise")] = (float(step_rise), float(routed_rise))
-        paths[(port, clock, check, "fall")] = (float(step_fall), float(routed_fall))
+        paths[(port, clock, check, "rise")] = (float(step_rise), float(routed_rise), float(loaded_rise))
+        paths[(port, clock, check, "fall")] = (float(step_fall), float(routed_fall), float(loaded_fall))
     return paths
 
 
@@ -44,14 +47,15 @@ def read_drivers(path):
 
 
 def terms(paths, drivers):
-    """Driver delay and slew on the lump, step and routed delay, by (port, clock port, check, edge)."""
+    """Driver delay and slew on the lump, step and routed delay and the loss at the model's loads, by (port,
+    clock port, check, edge)."""
     found = {}
-    for key, (step, routed) in paths.items():
+    for key, (step, routed, loaded) in paths.items():
         port, _, check, edge = key
         side = "max" if check == "setup" else "min"
         if (port, side, edge) not in drivers:
             raise ValueError(f"no lumped driver for {port}")
-        found[key] = drivers[(port, side, edge)] + (step, routed)
+        found[key] = drivers[(port, side, edge)] + (step, routed, loaded)
     return found
 
 
@@ -132,7 +136,7 @@ def shift_table(table, templates, arcs, used):
     if key not in arcs:
         raise ValueError(f"no timed path for the {check} arc of {table['pin']} to {clock}")
     used.add(key[:3])
-    driver, driver_slew, step, routed = arcs[key]
+    driver, driver_slew, step, routed, loaded = arcs[key]
 
     template = templates.get(frame["name"])
     if template is None:
@@ -153,7 +157,8 @@ def shift_table(table, templates, arcs, used):
     if slews[0] != 0:
         raise ValueError(f"{check} table of {table['pin']} starts at a data transition of {slews[0]} ps")
 
-    # The table's own rise over the data transition stands for the model's path beyond the step.
+    # The table's own rise over the data transition stands for the model's path beyond the step. A check
+    # reads slack as a constant less the arc, so the slack lost at the model's loads comes off either kind.
     shifted = [list(row) for row in rows]
     for line in range(other):
         if axis == 1:
@@ -161,7 +166,7 @@ def shift_table(table, templates, arcs, used):
         else:
             values = rows[line]
         growth = sign * (interpolate(list(zip(slews, values)), driver_slew) - values[0])
-        excess = driver + step + growth - routed
+        excess = driver + step + growth - routed + sign * loaded
         for position in range(len(slews)):
             if axis == 1:
                 shifted[position][line] = rows[position][line] - sign * excess
