@@ -433,6 +433,42 @@ and extracted wires.
      - 0
      - 0
      - 39,424 (die)
+   * - 1.6 first lane of the mended RTL, flow of release 1.5 (runs/clean_signoff_16.rst)
+     - ``demod_lane``
+     - stopped at the tree stage: two write clocks outside their windows
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+   * - 1.6 lane with eight write-clock buffers, trial sign-off
+     - ``demod_lane``
+     - routed; sign-off failed ``ir`` (0.509 %) and ``electrical`` (8 slews 1.6 ps over)
+     - +52.0
+     - 0
+     - +4.2 (FF)
+     - 0
+     - 0
+     - 6,931 (cells)
+   * - 1.6 release lane (clean sign-off, runs/clean_signoff_16.rst)
+     - ``demod_lane``
+     - SIGNOFF PASS; laid out anew, ports, pins, pin order, outline as release 1.5
+     - +45.8
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 6,932 (cells)
+   * - 1.6 release top (clean sign-off)
+     - ``demod``
+     - SIGNOFF PASS; laid out anew, ports, pins, pin order, outline as release 1.5
+     - +89.6
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 39,424 (die)
    * - 1.4 metal-only ECO, lane run flag, whole sign-off with the ECO netlist (runs/eco_metal_trial.rst)
      - ``demod_lane``
      - SIGNOFF PASS (29 passed), 1 spare flop and 10 spare gates, 24 nets rerouted
