@@ -422,7 +422,9 @@ module demod_regs (
                    & {lock_thr[ch], acq_min[ch], cma_len[ch], corner_thr[ch], cma_r2[ch], mu_dfe[ch], mu_ffe[ch],
                       car_ki[ch], car_kp[ch], constellation[ch], epoch[ch], enable[ch]};
       end
-      cfg_fe_data[lane] <= fe_word;
+      // A request that the hub does not see, such as one of clamped lane 1, gets a zero word, whose
+      // clear enable makes the lane discard the sample. The lane then takes no epoch unseen.
+      cfg_fe_data[lane] <= fe_word & {29{cfg_fe_req[lane]}};
       cfg_be_data[lane] <= be_word;
     end
   end
