@@ -424,7 +424,11 @@ has initialized. The sequences below start from both lanes running
 
 Setting and clearing ``l1_iso`` while the clock runs and ``l1_rst`` stays
 clear keeps the state of lane 1's channels. Their streams are not defined
-until each channel is restarted.
+until each channel is restarted. While the clamps are closed, the lane
+discards every sample that it takes from its own input buffer, because the
+hub answers its configuration requests with ``enable`` clear. A restart
+written before or during the clamp therefore takes effect at the channel's
+first sample after the clamps open.
 
 Control packets take effect in stream order, so a gap between two writes
 can be filled with idle cycles or other beats. The SoC cannot see the

@@ -592,9 +592,11 @@ advances with a request only when the lane holds the current epoch: the
 lane has taken a sample of the channel with ``enable`` set since the epoch
 last advanced, or the epoch is 0 and the lane has been reset or run BIST
 since. Otherwise the request joins the restart that is still waiting, and
-the epoch stays. The lane compares the epoch it holds for a channel with
-this field at each sample and each symbol, and treats a changed epoch as a
-restart. Every request therefore takes effect, whatever the number written
+the epoch stays. The hub answers each configuration request of clamped
+lane 1 with a word whose ``enable`` is clear, so the lane discards the
+sample and takes no epoch while it is clamped. The lane compares the
+epoch it holds for a channel with this field at each sample and each
+symbol, and treats a changed epoch as a restart. Every request therefore takes effect, whatever the number written
 between two samples of the channel: the channel restarts once at its next
 sample, and the first symbol after the last restart that the lane takes
 starts from the start values, also when several restarts fall between two
