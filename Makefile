@@ -43,9 +43,6 @@ endef
 .PHONY: FORCE
 FORCE:
 
-# the bench copy that sign-off runs (rules with the model's)
-BENCH := $(BUILD)/bench
-
 # synthesis
 SYNTH := $(BUILD)/synth
 COUNT_LIBS := $(foreach lib,$(SS_LIBS) $(MACRO_LIBS),--lib $(lib))
@@ -237,7 +234,7 @@ $(LANE_PNR)/route.png: $(LANE_PNR)/13_final.odb flow/picture.tcl
 # figures in runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff-lane: $(LANE_VIEWS) $(LANE_PNR)/demod_lane.gds $(BENCH)/ready
+signoff-lane: $(LANE_VIEWS) $(LANE_PNR)/demod_lane.gds
 	mkdir -p $(BUILD)/signoff
 	signoff run signoff/demod_lane.toml $(SIGNOFF_FLAGS) -j $(FLOW_THREADS) --out $(BUILD)/signoff/demod_lane > $(BUILD)/signoff/demod_lane.log 2>&1; \
 		status=$$?; tail -40 $(BUILD)/signoff/demod_lane.log; exit $$status
@@ -303,7 +300,7 @@ $(TOP_PNR)/route.png: $(TOP_PNR)/12_final.odb flow/picture.tcl
 		$(OPENROAD) flow/picture.tcl > $(TOP_PNR)/route_picture.log 2>&1 || { tail -5 $(TOP_PNR)/route_picture.log; false; }
 
 # Only one whole sign-off may run on the machine at a time.
-signoff-top: $(TOP_PNR)/demod.gds check-lane-power $(BENCH)/ready
+signoff-top: $(TOP_PNR)/demod.gds check-lane-power
 	mkdir -p $(BUILD)/signoff
 	signoff run signoff/demod.toml $(SIGNOFF_FLAGS) -D lane=$(LANE_DIR) -j $(FLOW_THREADS) --out $(BUILD)/signoff/demod \
 		> $(BUILD)/signoff/demod.log 2>&1; \
@@ -328,43 +325,21 @@ acquire-sweep:
 		status=$$?; grep -E '^(SUMMARY|RESULT)' ../$(BUILD)/acquire_sweep.txt; exit $$status
 
 # The committed cases must equal a fresh run of their generators. The generators write into a copy of
-# model/ and tests/, because the benches read the cases while CI runs this step beside them. acquire256 stays
-# the locked case, and the bench copy takes a fresh one.
+# model/ and tests/, because the benches read the cases while CI runs this step beside them.
 CASES_COPY := $(BUILD)/cases
 cases-current:
 	rm -rf $(CASES_COPY) && mkdir -p $(CASES_COPY)
 	cp -r model tests $(CASES_COPY)/
 	cd $(CASES_COPY) && python3 model/gen_cases.py > gen_cases.log
 	cd $(CASES_COPY) && python3 model/gen_restart_all.py > gen_restart_all.log
-	diff -r -x acquire256 tests/cases $(CASES_COPY)/tests/cases
+	diff -r tests/cases $(CASES_COPY)/tests/cases
 	diff -r tests/extra $(CASES_COPY)/tests/extra
 	git diff --exit-code --stat -- tests/cases tests/extra
 	test -z "$$(git status --porcelain --untracked-files=all -- tests/cases tests/extra)"
 
-# The bench that sign-off runs: the locked bench with the project's patch (tests/bench.patch), which holds
-# the lost-lock runs, the epoch rule of restarts that join and the status-order and repeated-restart runs, and
-# every case generated again from the model, because the locked acquire256 case holds release 1.4's lost locks.
-BENCH_PATCH := tests/bench.patch
-BENCH_INPUTS = tb/demod_tb.sv $(BENCH_PATCH) $(sort $(wildcard model/*.py) $(shell find tests/cases -type f))
-
-.PHONY: bench-sources
-bench-sources: $(BENCH)/ready
-
-$(BENCH)/inputs.sha: FORCE
-	$(call stamp,$(BENCH_INPUTS),bench)
-
-$(BENCH)/ready: $(BENCH)/inputs.sha
-	rm -rf $(BENCH)/tb $(BENCH)/tests $(BENCH)/model && mkdir -p $(BENCH)/tb $(BENCH)/tests
-	cp tb/demod_tb.sv $(BENCH)/tb/
-	patch -p1 --batch --forward --no-backup-if-mismatch -r - -d $(BENCH) -i $(abspath $(BENCH_PATCH)) > $(BENCH)/patch.log
-	cp -r model $(BENCH)/
-	cp -r tests/cases $(BENCH)/tests/
-	cd $(BENCH) && python3 model/gen_cases.py > gen_cases.log
-	touch $@
-
 # testbench, design rules, coverage, mutants and the lock through sign-off
 .PHONY: bench-check
-bench-check: $(BENCH)/ready
+bench-check:
 	signoff run -j $(THREADS) signoff/demod.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench \
 		> $(BUILD)/bench-check.log 2>&1 || { tail -40 $(BUILD)/bench-check.log; false; }
 	tail -5 $(BUILD)/bench-check.log

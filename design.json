@@ -63,26 +63,26 @@
   "bench": {
     "top": "demod_tb",
     "files": [
-      "build/bench/tb/demod_tb.sv"
+      "tb/demod_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/bench/tests/cases"
+      "tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +cases=build/bench/tests/cases",
-      "+test=acquire +cases=build/bench/tests/cases",
-      "+test=acquire256 +cases=build/bench/tests/cases",
-      "+test=bursts +cases=build/bench/tests/cases",
-      "+test=saturation +cases=build/bench/tests/cases",
-      "+test=resets +cases=build/bench/tests/cases",
-      "+test=lane1 +cases=build/bench/tests/cases",
-      "+test=config +cases=build/bench/tests/cases",
-      "+test=backpressure +cases=build/bench/tests/cases",
-      "+test=bist +cases=build/bench/tests/cases",
-      "+test=bist +sram_fault=u_lane1.u_dfe_taps_a +cases=build/bench/tests/cases",
-      "+test=tap +cases=build/bench/tests/cases"
+      "+test=workload",
+      "+test=acquire",
+      "+test=acquire256",
+      "+test=bursts",
+      "+test=saturation",
+      "+test=resets",
+      "+test=lane1",
+      "+test=config",
+      "+test=backpressure",
+      "+test=bist",
+      "+test=bist +sram_fault=u_lane1.u_dfe_taps_a",
+      "+test=tap"
     ]
   },
   "spec": "doc/plan.rst",

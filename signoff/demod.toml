@@ -86,13 +86,13 @@ top = "demod_restart_tb"
 files = ["tests/restart_all_tb.sv"]
 plusargs = ["+test=restart_all"]
 
-# runs of the patched bench beyond the twelve that its design file may hold: lost locks, status reads
+# runs of the locked bench beyond the twelve that its design file may hold: lost locks, status reads
 # with writes right behind them, and restarts with no symbol between them
 [[extra_bench]]
 top = "demod_tb"
-files = ["build/bench/tb/demod_tb.sv"]
-plusargs = ["+test=lost_lock +cases=build/bench/tests/cases", "+test=lost_lock_flag +cases=build/bench/tests/cases", "+test=lost_lock_read +cases=build/bench/tests/cases", "+test=lost_lock_restart +cases=build/bench/tests/cases",
-            "+test=status_order +cases=build/bench/tests/cases", "+test=restart_repeat +cases=build/bench/tests/cases"]
+files = ["tb/demod_tb.sv"]
+plusargs = ["+test=lost_lock", "+test=lost_lock_flag", "+test=lost_lock_read", "+test=lost_lock_restart",
+            "+test=status_order", "+test=restart_repeat"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

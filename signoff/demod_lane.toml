@@ -45,15 +45,15 @@ files = ["rtl/top/demod.sv", "rtl/top/demod_adc_stage.sv", "rtl/top/demod_input_
          "tests/restart_all_tb.sv"]
 plusargs = ["+test=restart_all"]
 
-# runs of the patched bench beyond the twelve that its design file may hold: lost locks, status reads
+# runs of the locked bench beyond the twelve that its design file may hold: lost locks, status reads
 # with writes right behind them, and restarts with no symbol between them
 [[extra_bench]]
 top = "demod_tb"
 files = ["rtl/top/demod.sv", "rtl/top/demod_adc_stage.sv", "rtl/top/demod_input_hub.sv", "rtl/top/demod_output_merge.sv",
          "rtl/top/demod_packet_decoder.sv", "rtl/top/demod_regs.sv", "rtl/top/demod_status.sv", "rtl/top/demod_tap.sv",
-         "build/bench/tb/demod_tb.sv"]
-plusargs = ["+test=lost_lock +cases=build/bench/tests/cases", "+test=lost_lock_flag +cases=build/bench/tests/cases", "+test=lost_lock_read +cases=build/bench/tests/cases", "+test=lost_lock_restart +cases=build/bench/tests/cases",
-            "+test=status_order +cases=build/bench/tests/cases", "+test=restart_repeat +cases=build/bench/tests/cases"]
+         "tb/demod_tb.sv"]
+plusargs = ["+test=lost_lock", "+test=lost_lock_flag", "+test=lost_lock_read", "+test=lost_lock_restart",
+            "+test=status_order", "+test=restart_repeat"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -6,6 +6,7 @@ module demod_tb;
   localparam int OUT_WORDS = 1 << 17;
   localparam int STATUS_WORDS = 128;
   localparam int META_WORDS = 18;
+  localparam int PAUSE_WORDS = 1 + 17 * 64;
   localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
 
   // global registers
@@ -27,6 +28,8 @@ module demod_tb;
   localparam logic [19:0] LANE1_CLAMPED_RESET = 20'h00B;
   localparam logic [19:0] LANE1_OFF = 20'h009;
   localparam logic [19:0] LANE0_RESET = 20'h006;
+  localparam logic [19:0] LANE1_RESET = 20'h00A;
+  localparam logic [19:0] LANE1_CLOCK_OFF = 20'h000;
 
   // channel registers
   localparam int CH_CTRL = 0;
@@ -34,6 +37,9 @@ module demod_tb;
   localparam int CH_TIMING = 2;
   localparam int CH_ACQ = 7;
   localparam int CH_STATE = 8;
+  localparam int CH_GAIN = 9;
+  localparam int CH_CARRIER_FREQ = 11;
+  localparam int CH_PHASE = 12;
   localparam int CH_SYMBOLS = 14;
   localparam int CH_EPOCH = 15;
   localparam logic [19:0] CONFIG_RESET [8] = '{20'h00040, 20'h0A2D0, 20'h00040, 20'h00022,
@@ -47,6 +53,12 @@ module demod_tb;
   // A restart whose data beat is accepted this many cycles or less after a sample beat of its channel reaches the
   // lane before that sample reads its word, when the input buffers are empty.
   localparam int RESTART_REACH = 4;
+
+  // lost lock: the flag's bit in CH_STATE, a channel of case lost_lock that loses lock four times, and the quiet
+  // output cycles after which a lane that was given samples has finished them
+  localparam int LOST_BIT = 16;
+  localparam int LOST_LOCK_CHANNEL = 7;
+  localparam int IDLE_CYCLES = 160;
 
   localparam logic [3:0] OP_WRITE = 4'd1;
   localparam logic [3:0] OP_READ = 4'd2;
@@ -119,6 +131,9 @@ module demod_tb;
   end
 
   always @(posedge core_clk) cycle = cycle + 1;
+
+  // the lanes count their 16-cycle slots from the end of reset
+  always @(posedge rst_n) release_cycle = cycle;
 
   // design
   logic rst_n;
@@ -281,6 +296,15 @@ module demod_tb;
   int case_samples_end;
   int case_lanes;
   logic [19:0] case_symbols [16][$];
+  string cases_folder;
+  logic [31:0] case_pauses [PAUSE_WORDS];
+  int case_pause_count;
+  int pause_idle;
+
+  // lost-lock runs
+  int channel_beats [$];
+  longint symbol_cycles [16];
+  longint release_cycle;
 
   // test access port and BIST
   bit trace;
@@ -531,11 +555,18 @@ module demod_tb;
       end
     endtask
 
+    // one sample beat of the channel, and time for the lane to take it
+    static task automatic lone_sample(input int channel);
+      send(sample_word(channel, 24'($urandom())));
+      settle(64);
+    endtask
+
     // output stream
 
     static task automatic symbol_received(input int channel, input logic [19:0] data);
       int skip;
       symbols_total = symbols_total + 1;
+      symbol_cycles[channel] = cycle;
       if (record_times)
         lane_times[channel / 8].push_back($realtime);
       if (channel_ignored[channel])
@@ -835,7 +866,7 @@ module demod_tb;
     static task automatic load_case(input string name);
       string folder;
       int counts [16];
-      folder = {"tests/cases/", name, "/"};
+      folder = {cases_folder, "/", name, "/"};
       if (!file_exists({folder, "in.hex"}) || !file_exists({folder, "out.hex"}) || !file_exists({folder, "status.hex"})
           || !file_exists({folder, "meta.hex"})) begin
         fail($sformatf("vectors of case %s are missing in %s", name, folder));
@@ -854,6 +885,15 @@ module demod_tb;
       if (case_out_count > 0)
         $readmemh({folder, "out.hex"}, case_out, 0, case_out_count - 1);
       $readmemh({folder, "status.hex"}, case_status);
+      case_pause_count = 0;
+      if (file_exists({folder, "pauses.hex"})) begin
+        $readmemh({folder, "pauses.hex"}, case_pauses);
+        case_pause_count = int'(case_pauses[0]);
+        if (case_pause_count < 1 || 1 + 17 * case_pause_count > PAUSE_WORDS) begin
+          fail($sformatf("case %s: %0d pauses do not fit the bench", name, case_pause_count));
+          finish_run();
+        end
+      end
 
       case_lanes = 0;
       case_samples_end = 0;
@@ -905,6 +945,8 @@ module demod_tb;
         word = case_in[index];
         if (word[28] ? !with_control : !lanes[word[27]] || (channel >= 0 && int'(word[27:24]) != channel))
           continue;
+        if (word[28])
+          pause_before(index);
         beat_from_file = 1'b1;
         lane_ctrl_touched = 1'b0;
         send(word);
@@ -915,6 +957,47 @@ module demod_tb;
           pace_due = real'(cycle);
         end
       end
+    endtask
+
+    // A case's pauses.hex lists the control beats that expect an idle slice, each with the symbols that every
+    // channel has delivered by then. Such a beat waits for those symbols and for the samples still in flight.
+    static task automatic pause_before(input int index);
+      int position;
+      int quiet;
+      longint seen;
+      bit short;
+      position = -1;
+      for (int pause = 0; pause < case_pause_count; pause++) begin
+        if (int'(case_pauses[1 + 17 * pause]) == index)
+          position = 1 + 17 * pause;
+      end
+      if (position < 0)
+        return;
+      quiet = 0;
+      seen = symbols_total;
+      short = 1'b1;
+      while (short && quiet < 3000) begin
+        short = 1'b0;
+        for (int channel = 0; channel < 16; channel++) begin
+          if (!channel_ignored[channel]
+              && case_symbols[channel].size() - expected_symbols[channel].size() < int'(case_pauses[position + 1 + channel]))
+            short = 1'b1;
+        end
+        if (short) begin
+          @(posedge core_clk);
+          quiet = symbols_total == seen ? quiet + 1 : 0;
+          seen = symbols_total;
+        end
+      end
+      for (int channel = 0; channel < 16; channel++) begin
+        if (!channel_ignored[channel]
+            && case_symbols[channel].size() - expected_symbols[channel].size() != int'(case_pauses[position + 1 + channel]))
+          fail($sformatf("channel %0d: %0d symbols before beat %0d of the case, which expects %0d", channel,
+                         case_symbols[channel].size() - expected_symbols[channel].size(), index,
+                         case_pauses[position + 1 + channel]));
+      end
+      settle(pause_idle);
+      pace_due = real'(cycle);
     endtask
 
     // The status reads that end a case expect an idle slice, so they wait for the last symbol and the samples
@@ -1505,22 +1588,35 @@ module demod_tb;
           write_register(channel_address(index, offset), CONFIG_RESET[offset]);
       end
 
-      // four epoch advances bring channel 5 back to its reset value
+      // epoch rules: a restart before the lane has taken a sample of the channel joins the one before it
       write_register(channel_address(5, CH_CTRL), 20'hFFFFC);
       expect_register(channel_address(5, CH_CTRL), CODE_OK, 20'h001F0, "CH_CTRL fields, disabled");
       write_register(channel_address(5, CH_CTRL), 20'h00041);
       expect_register(channel_address(5, CH_CTRL), CODE_OK, 20'h00045, "CH_CTRL epoch after enable");
       write_register(channel_address(5, CH_CTRL), 20'h00043);
+      expect_register(channel_address(5, CH_CTRL), CODE_OK, 20'h00045, "CH_CTRL restart before a sample");
+      expect_register(channel_address(5, CH_EPOCH), CODE_OK, 20'h0, "CH_EPOCH before a sample");
+      lone_sample(5);
+      expect_register(channel_address(5, CH_EPOCH), CODE_OK, 20'h4, "CH_EPOCH after a sample");
+      write_register(channel_address(5, CH_CTRL), 20'h00043);
       expect_register(channel_address(5, CH_CTRL), CODE_OK, 20'h00049, "CH_CTRL epoch after restart");
       write_register(channel_address(5, CH_CTRL), 20'h00041);
       expect_register(channel_address(5, CH_CTRL), CODE_OK, 20'h00049, "CH_CTRL epoch after enable alone");
+      lone_sample(5);
       write_register(channel_address(5, CH_CTRL), 20'h00040);
       write_register(channel_address(5, CH_CTRL), 20'h00043);
       expect_register(channel_address(5, CH_CTRL), CODE_OK, 20'h0004D, "CH_CTRL epoch after enable with restart");
       write_register(channel_address(5, CH_CTRL), 20'h00040);
       write_register(channel_address(5, CH_CTRL), 20'h00041);
+      expect_register(channel_address(5, CH_CTRL), CODE_OK, 20'h0004D, "CH_CTRL enable toggled before a sample");
+
+      // four epoch advances bring channel 5 back to its reset value
+      lone_sample(5);
+      write_register(channel_address(5, CH_CTRL), 20'h00040);
+      write_register(channel_address(5, CH_CTRL), 20'h00041);
       write_register(channel_address(5, CH_CTRL), 20'h00040);
       expect_register(channel_address(5, CH_CTRL), CODE_OK, CONFIG_RESET[CH_CTRL], "CH_CTRL after four epochs");
+      expect_register(channel_address(5, CH_EPOCH), CODE_OK, 20'hC, "CH_EPOCH after four epochs");
 
       // reads that meet a stopped lane or no register
       expect_register(channel_address(12, CH_STATE), CODE_NOT_RUNNING, 20'h0, "lane 1 off");
@@ -1828,6 +1924,8 @@ module demod_tb;
       logic [19:0] expected;
       logic [3:0] code;
       logic [19:0] value;
+      logic [1:0] held;
+      logic [1:0] epoch;
       int split;
       decode_fault();
       load_case("saturation");
@@ -1896,13 +1994,26 @@ module demod_tb;
       expect_clean_counters("bist");
 
       // Channels whose epoch has come round to 0 again are not restarted by a lane, so after a lane reset or a BIST
-      // they run from the words of the initialization sweep, which must equal the start values.
+      // they run from the words of the initialization sweep, which must equal the start values. Each restart is
+      // followed by one sample, because restarts with no sample between them join into one.
       for (int channel = 0; channel < 16; channel++) begin
         if (case_symbols[channel].size() == 0)
           continue;
+        held = case_status[8 * channel + CH_EPOCH - 8][1:0];
         read_register(channel_address(channel, CH_CTRL), code, value);
-        for (int step = 0; step < 4 - int'(value[3:2]); step++)
+        if (value[3:2] !== held)
+          fail($sformatf("channel %0d: CH_CTRL epoch %0d after the case, the lane holds %0d", channel, value[3:2],
+                         held));
+        epoch = value[3:2];
+        while (epoch != 2'd0) begin
           write_register(channel_address(channel, CH_CTRL), value | 20'h2);
+          epoch = epoch + 2'd1;
+          expect_register(channel_address(channel, CH_CTRL), CODE_OK, {value[19:4], epoch, value[1:0]},
+                          "CH_CTRL after a restart");
+          lone_sample(channel);
+          expect_register(channel_address(channel, CH_EPOCH), CODE_OK, {16'h0, epoch, held},
+                          "CH_EPOCH after the sample behind a restart");
+        end
         expect_register(channel_address(channel, CH_CTRL), CODE_OK, value & 20'hFFFF3, "CH_CTRL with the epoch at 0");
       end
       set_lane_ctrl(LANE0_RESET | 20'h8);
@@ -1979,8 +2090,494 @@ module demod_tb;
       expect_register(ADDR_ID, CODE_OK, ID_VALUE, "core after trst_n");
     endtask
 
+    // lost lock
+
+    // Sends the opening writes of the loaded case and expects the symbols of one channel alone, whose samples the
+    // run then feeds itself.
+    static task automatic start_channel(input int channel);
+      channel_beats.delete();
+      for (int index = 0; index < case_samples_end; index++) begin
+        if (!case_in[index][28] && int'(case_in[index][27:24]) == channel)
+          channel_beats.push_back(index);
+      end
+      clear_expectations(2'b11);
+      for (int index = 0; index < case_symbols[channel].size(); index++)
+        expected_symbols[channel].push_back(case_symbols[channel][index]);
+      play(0, channel_beats[0], 2'b11, 1'b1, channel);
+    endtask
+
+    // samples first to last - 1 of the channel, then a quiet output until the lane has finished them
+    static task automatic feed(input int first, input int last);
+      for (int sample = first; sample < last && sample < channel_beats.size(); sample++)
+        send(case_in[channel_beats[sample]]);
+      quiesce(IDLE_CYCLES, 1'b0);
+    endtask
+
+    static task automatic read_status(input int channel, input int offset, output logic [19:0] value);
+      logic [3:0] code;
+      read_register(channel_address(channel, offset), code, value);
+      if (code !== CODE_OK)
+        fail($sformatf("channel %0d offset %0d answered with code %0d", channel, offset, code));
+    endtask
+
+    static task automatic expect_status(input int channel, input int offset, input logic [19:0] value,
+                                        input string what);
+      logic [19:0] got;
+      read_status(channel, offset, got);
+      if (got !== value)
+        fail($sformatf("channel %0d %s: offset %0d reads %05h, expected %05h", channel, what, offset, got, value));
+    endtask
+
+    static task automatic lock_limit(input int channel, output int limit);
+      logic [19:0] value;
+      read_status(channel, CH_ACQ, value);
+      limit = 64 * (int'(value[11:8]) + 1);
+    endtask
+
+    // decision-directed with the loss-of-lock count at the limit: lost lock, with the fresh start still to come
+    static function automatic bit at_limit(input logic [19:0] value, input int limit);
+      return value[1:0] == 2'd2 && int'(value[15:2]) >= limit;
+    endfunction
+
+    // Feeds the channel from sample next on and reads CH_STATE whenever the lane is idle, in steps that shrink to one
+    // sample as the loss-of-lock count nears the limit, until a read finds the count at the limit. The last sample
+    // fed then completed the symbol that lost lock. Every read must return the lost flag exactly when the channel
+    // lost lock since the read before, and a read that returns it must clear it. state holds the latest CH_STATE,
+    // previous the one before, and again the read that follows a flag read as 1.
+    static task automatic approach_lost_lock(input int channel, input int limit, inout int next,
+                                             inout logic [19:0] state, output logic [19:0] previous,
+                                             output logic [19:0] again, output bit found);
+      logic [19:0] value;
+      bit lost;
+      int step;
+      found = 1'b0;
+      previous = state;
+      again = state;
+      while (!found && next < channel_beats.size()) begin
+        if (state[1:0] != 2'd2 || at_limit(state, limit))
+          step = 128;
+        else if (int'(state[15:2]) < limit - 20)
+          step = 32;
+        else if (int'(state[15:2]) < limit - 5)
+          step = 4;
+        else
+          step = 1;
+        if (next + step > channel_beats.size())
+          step = channel_beats.size() - next;
+        feed(next, next + step);
+        next = next + step;
+        read_status(channel, CH_STATE, value);
+        lost = at_limit(value, limit) && !at_limit(state, limit)
+               || state[1:0] == 2'd2 && !at_limit(state, limit) && value[1:0] != 2'd2;
+        if (value[19:17] !== 3'b0 || value[LOST_BIT] !== lost)
+          fail($sformatf("channel %0d: CH_STATE %05h after sample %0d, %05h before, must read the lost flag as %0d",
+                         channel, value, next, state, lost));
+        if (lost && !at_limit(value, limit))
+          fail($sformatf("channel %0d lost lock and started again within %0d samples, which the run cannot place",
+                         channel, step));
+        again = value;
+        if (value[LOST_BIT] === 1'b1) begin
+          read_status(channel, CH_STATE, again);
+          if (again !== {4'h0, value[15:0]})
+            fail($sformatf("channel %0d: CH_STATE %05h after a read of %05h, which must clear the lost flag", channel,
+                           again, value));
+        end
+        found = at_limit(value, limit) && !at_limit(state, limit);
+        previous = state;
+        state = value;
+      end
+    endtask
+
+    // the channel's remaining symbols are never sent
+    static task automatic finish_channel(input int channel, input string what);
+      expected_symbols[channel].delete();
+      drain();
+      expect_clean_counters(what);
+    endtask
+
+    // Case lost_lock: channels 0, 7, 8 and 15 lose lock, each in mid-burst and at the end of a burst, with idle
+    // cycles on the input and m_axis_tready low on one cycle in twenty. Every symbol and status packet is compared.
+    static task automatic test_lost_lock();
+      gap_percent = 10;
+      ready_percent = 95;
+      run_case("lost_lock");
+    endtask
+
+    // The run feeds one channel of case lost_lock and reads CH_STATE whenever the lane is idle. The reads around its
+    // first two lost locks return the flag as 0 before, 1 and 0 between them, and 1 after.
+    static task automatic test_lost_lock_flag();
+      logic [19:0] state;
+      logic [19:0] previous;
+      logic [19:0] again;
+      int flags [$];
+      longint symbols [2];
+      longint base;
+      int channel;
+      int limit;
+      int next;
+      bit found;
+      load_case("lost_lock");
+      power_on();
+      wait_lanes(20'h1);
+      channel = LOST_LOCK_CHANNEL;
+      start_channel(channel);
+      lock_limit(channel, limit);
+      base = symbols_matched[channel];
+      next = 0;
+      state = 20'h0;
+      for (int lost = 0; lost < 2; lost++) begin
+        approach_lost_lock(channel, limit, next, state, previous, again, found);
+        if (!found) begin
+          fail($sformatf("channel %0d lost lock %0d times, expected 2", channel, lost));
+          break;
+        end
+        symbols[lost] = symbols_matched[channel] - base - 1;
+        if (lost == 0)
+          flags.push_back(int'(previous[LOST_BIT]));
+        flags.push_back(int'(state[LOST_BIT]));
+        if (lost == 0)
+          flags.push_back(int'(again[LOST_BIT]));
+      end
+      if (flags.size() == 4) begin
+        $display("channel %0d lost lock at symbols %0d and %0d; the lost flag read before, between and after: %0d %0d %0d %0d",
+                 channel, symbols[0], symbols[1], flags[0], flags[1], flags[2], flags[3]);
+        if (flags[0] != 0 || flags[1] != 1 || flags[2] != 0 || flags[3] != 1)
+          fail("the lost flag read around two lost locks must give 0, 1, 0, 1");
+      end
+      finish_channel(channel, "lost_lock_flag");
+    endtask
+
+    // From reset, feeds the channel up to sample sample - 1 and lets the lane go idle. Then sends that sample, which
+    // completes a symbol that loses lock, at a fixed phase of the lane's 16-cycle slots, and a CH_STATE read offset
+    // cycles after it, and reads CH_STATE again once the lane is idle. delay gives the cycles from the sample to the
+    // symbol's beat.
+    static task automatic read_trial(input int channel, input int sample, input int offset, output logic [19:0] first,
+                                     output logic [19:0] second, output longint delay);
+      longint sent;
+      longint base;
+      reset_slice();
+      start_channel(channel);
+      feed(0, sample);
+      while ((cycle - release_cycle) % 16 != 0)
+        @(posedge core_clk);
+      base = symbols_matched[channel];
+      send(case_in[channel_beats[sample]]);
+      sent = beat_cycle;
+      settle(offset - 1);
+      read_status(channel, CH_STATE, first);
+      if (beat_cycle - sent != longint'(offset))
+        fail($sformatf("the read went %0d cycles after the sample, not %0d", beat_cycle - sent, offset));
+      quiesce(IDLE_CYCLES, 1'b0);
+      read_status(channel, CH_STATE, second);
+      delay = symbol_cycles[channel] - sent;
+      if (symbols_matched[channel] != base + 1)
+        fail($sformatf("sample %0d of channel %0d gave %0d symbols, expected 1", sample, channel,
+                       symbols_matched[channel] - base));
+      $display("sample %0d, read %0d cycles after it: CH_STATE %05h, then %05h; symbol beat %0d cycles after it",
+               sample, offset, first, second, delay);
+    endtask
+
+    // One read trial, judged by the loss-of-lock count that the read returns, which the lost lock updates in the
+    // same cycle as it sets the flag. A read that still returns the count below the limit came no later than the
+    // lost lock, which is newer, so the flag must read as it stood before (set_before) and be 1 after. A read that
+    // returns the count at the limit came after it, so it must return the flag as 1 and clear it.
+    static task automatic judged_trial(input int channel, input int sample, input int offset, input int limit,
+                                       input bit set_before, output bit ahead, output longint delay);
+      logic [19:0] first;
+      logic [19:0] second;
+      read_trial(channel, sample, offset, first, second, delay);
+      ahead = !at_limit(first, limit);
+      if (ahead && (first[LOST_BIT] !== set_before || second[LOST_BIT] !== 1'b1))
+        fail($sformatf("a read %0d cycles after the sample, before the lost lock or in its cycle, returned %05h and left %05h; the flag must read %0d and then 1",
+                       offset, first, second, set_before));
+      if (!ahead && (first[LOST_BIT] !== 1'b1 || second[LOST_BIT] !== 1'b0))
+        fail($sformatf("a read %0d cycles after the sample, after the lost lock, returned %05h and left %05h; the flag must read 1 and then 0",
+                       offset, first, second));
+    endtask
+
+    // The latest read offset from the sample that completes a lost-lock symbol at which the read still returns the
+    // old count is the read in the cycle of the lost lock. It is found from the first lost lock with the flag clear,
+    // and near the same offset from the second lost lock with the first left unread, so with the flag set.
+    static task automatic test_lost_lock_read();
+      logic [19:0] state;
+      logic [19:0] previous;
+      logic [19:0] again;
+      longint delay;
+      longint ignored;
+      int samples [2];
+      int channel;
+      int limit;
+      int next;
+      int early;
+      int late;
+      int middle;
+      int tries;
+      int meets;
+      bit found;
+      bit ahead;
+      bit behind;
+      bit calibrated;
+      load_case("lost_lock");
+      power_on();
+      wait_lanes(20'h1);
+      channel = LOST_LOCK_CHANNEL;
+      start_channel(channel);
+      lock_limit(channel, limit);
+      next = 0;
+      state = 20'h0;
+      for (int lost = 0; lost < 2; lost++) begin
+        approach_lost_lock(channel, limit, next, state, previous, again, found);
+        if (!found) begin
+          fail($sformatf("channel %0d lost lock %0d times, expected 2", channel, lost));
+          finish_channel(channel, "lost_lock_read");
+          return;
+        end
+        samples[lost] = next - 1;
+      end
+      meets = 0;
+
+      // flag clear before
+      early = 1;
+      judged_trial(channel, samples[0], early, limit, 1'b0, ahead, delay);
+      late = int'(delay) + 4;
+      judged_trial(channel, samples[0], late, limit, 1'b0, behind, ignored);
+      behind = !behind;
+      calibrated = ahead && behind;
+      if (!calibrated)
+        fail($sformatf("reads 1 and %0d cycles after the sample do not enclose the lost lock", late));
+      while (calibrated && late - early > 1) begin
+        middle = (early + late) / 2;
+        judged_trial(channel, samples[0], middle, limit, 1'b0, ahead, ignored);
+        if (ahead)
+          early = middle;
+        else
+          late = middle;
+      end
+      if (calibrated) begin
+        meets = meets + 1;
+        $display("flag clear: the read %0d cycles after the sample meets the lost lock", early);
+      end
+
+      // flag set before, from the same offset on
+      found = 1'b0;
+      tries = 0;
+      while (calibrated && !found && tries < 6) begin
+        judged_trial(channel, samples[1], early, limit, 1'b1, ahead, ignored);
+        if (!ahead) begin
+          early = early - 1;
+        end else begin
+          judged_trial(channel, samples[1], early + 1, limit, 1'b1, ahead, ignored);
+          if (ahead)
+            early = early + 1;
+          else
+            found = 1'b1;
+        end
+        tries = tries + 1;
+      end
+      if (found) begin
+        meets = meets + 1;
+        $display("flag set: the read %0d cycles after the sample meets the lost lock", early);
+      end
+      $display("reads that met a lost lock in its cycle: %0d", meets);
+      if (meets < 2)
+        fail("a read must meet a lost lock in its cycle with the flag clear and with it set");
+      finish_channel(channel, "lost_lock_read");
+    endtask
+
+    // One channel of case lost_lock is fed up to the symbol after its first lost lock and left idle, so the start
+    // after the lost lock waits for the next symbol. Without a restart that start keeps the carrier frequency. A
+    // restart written while it waits wins: the fresh channel starts from the start values, carrier frequency
+    // included, with the flag clear, and a read between the restart and the first fresh symbol returns the flag.
+    static task automatic test_lost_lock_restart();
+      logic [19:0] state;
+      logic [19:0] previous;
+      logic [19:0] again;
+      logic [19:0] frequency;
+      logic [19:0] control;
+      logic [19:0] value;
+      logic [1:0] epoch;
+      longint base;
+      longint lost_symbol;
+      longint fresh;
+      int channel;
+      int limit;
+      int next;
+      int pending_end;
+      bit found;
+      load_case("lost_lock");
+      power_on();
+      wait_lanes(20'h1);
+      channel = LOST_LOCK_CHANNEL;
+      start_channel(channel);
+      lock_limit(channel, limit);
+      base = symbols_matched[channel];
+      next = 0;
+      state = 20'h0;
+      approach_lost_lock(channel, limit, next, state, previous, again, found);
+      if (!found) begin
+        fail($sformatf("channel %0d never lost lock", channel));
+        finish_channel(channel, "lost_lock_restart");
+        return;
+      end
+      lost_symbol = symbols_matched[channel] - base - 1;
+      read_status(channel, CH_CARRIER_FREQ, frequency);
+      if (frequency == 20'h0)
+        fail($sformatf("channel %0d lost lock with the carrier frequency at 0, which cannot tell a kept frequency from a cleared one",
+                       channel));
+
+      // the symbol after the lost lock: delivered, but neither counted nor writing state
+      while (symbols_matched[channel] - base < lost_symbol + 2 && next < channel_beats.size()) begin
+        feed(next, next + 1);
+        next = next + 1;
+      end
+      pending_end = next;
+      expect_status(channel, CH_SYMBOLS, 20'(lost_symbol + 1), "after the symbol that follows a lost lock");
+      expect_status(channel, CH_STATE, {4'h0, state[15:0]}, "after the symbol that follows a lost lock");
+      expect_status(channel, CH_CARRIER_FREQ, frequency, "after the symbol that follows a lost lock");
+
+      // the start after the lost lock keeps the carrier frequency
+      feed(next, next + 32);
+      fresh = symbols_matched[channel] - base - lost_symbol - 2;
+      expect_status(channel, CH_STATE, 20'(fresh << 2), "started after a lost lock");
+      expect_status(channel, CH_SYMBOLS, 20'(fresh), "started after a lost lock");
+      expect_status(channel, CH_CARRIER_FREQ, frequency, "started after a lost lock");
+
+      // a restart while that start is pending, then a read before the first fresh symbol in the second round
+      for (int round = 0; round < 2; round++) begin
+        reset_slice();
+        start_channel(channel);
+        base = symbols_matched[channel];
+        feed(0, pending_end);
+        if (symbols_matched[channel] - base != lost_symbol + 2)
+          fail($sformatf("channel %0d gave %0d symbols up to the pending start, before %0d", channel,
+                         symbols_matched[channel] - base, lost_symbol + 2));
+        expect_status(channel, CH_CARRIER_FREQ, frequency, "with the start after a lost lock pending");
+        read_status(channel, CH_CTRL, control);
+        write_register(channel_address(channel, CH_CTRL), control | 20'h2);
+        epoch = control[3:2] + 2'd1;
+        if (round == 1)
+          expect_status(channel, CH_STATE, {4'h1, state[15:0]}, "restarted, before its first fresh symbol");
+        expected_symbols[channel].delete();
+        for (int index = 0; index < case_symbols[channel].size(); index++)
+          expected_symbols[channel].push_back(case_symbols[channel][index]);
+        base = symbols_matched[channel];
+        feed(0, 64);
+        fresh = symbols_matched[channel] - base;
+        expect_status(channel, CH_STATE, 20'(fresh << 2), "restarted while a start was pending");
+        expect_status(channel, CH_SYMBOLS, 20'(fresh), "restarted while a start was pending");
+        expect_status(channel, CH_CARRIER_FREQ, 20'h0, "restarted while a start was pending");
+        expect_status(channel, CH_PHASE, 20'h0, "restarted while a start was pending");
+        expect_status(channel, CH_EPOCH, {16'h0, epoch, epoch}, "restarted while a start was pending");
+        $display("channel %0d restarted with its start pending after symbol %0d (carrier frequency %0d): %0d fresh symbols",
+                 channel, lost_symbol, $signed(frequency[15:0]), fresh);
+      end
+      finish_channel(channel, "lost_lock_restart");
+    endtask
+
+    // control packets in order
+
+    // From reset, sends case status_order up to its last sample and leaves the slice idle for 700 cycles. Then a read
+    // of the channel's CH_GAIN goes in, and gap cycles later a write of data to address. The answer must be the
+    // model's CH_GAIN whatever the write does to the lane, and the write must then have taken effect.
+    static task automatic order_trial(input int channel, input logic [11:0] address, input logic [19:0] data,
+                                      input int gap, input string what);
+      logic [19:0] gain;
+      logic [19:0] held;
+      logic [1:0] epoch;
+      longint read_cycle;
+      longint head_cycle;
+      longint data_delay;
+      int errors_at_start;
+      errors_at_start = errors;
+      reset_slice();
+      expect_case(2'b11);
+      play(0, case_samples_end, 2'b11, 1'b1);
+      settle(700);
+      drain();
+      gain = case_status[8 * channel + CH_GAIN - 8][19:0];
+
+      post_read(channel_address(channel, CH_GAIN), CODE_OK, gain);
+      read_cycle = beat_cycle;
+      settle(gap);
+      send(control_word({OP_WRITE, 8'h00, address}, 1'b0));
+      head_cycle = beat_cycle;
+      send(control_word({4'h0, data}, 1'b1));
+      if (head_cycle - read_cycle != longint'(gap + 1))
+        fail($sformatf("%s: the write went %0d cycles after the read, not %0d", what, head_cycle - read_cycle,
+                       gap + 1));
+      data_delay = beat_cycle - head_cycle;
+      drain();
+
+      if (address == ADDR_LANE_CTRL) begin
+        lane_ctrl_touched = 1'b0;
+        expect_register(ADDR_LANE_CTRL, CODE_OK, data, {what, ", LANE_CTRL after the write"});
+        wait_lanes(running_bits(data));
+      end else begin
+        held = case_status[8 * channel + CH_EPOCH - 8][19:0];
+        epoch = held[1:0] + 2'd1;
+        expect_register(address, CODE_OK, (data & 20'h001F1) | {16'h0, epoch, 2'b00},
+                        {what, ", CH_CTRL after the write"});
+        expect_register(channel_address(channel, CH_EPOCH), CODE_OK, held, {what, ", CH_EPOCH before a sample"});
+      end
+      $display("%s behind a read of %03h after %0d idle cycles, data beat %0d cycles after the first: %0d errors",
+               what, channel_address(channel, CH_GAIN), gap, data_delay, errors - errors_at_start);
+    endtask
+
+    static task automatic order_trials(input int channel, input logic [11:0] address, input logic [19:0] data,
+                                       input string what);
+      if (case_status[8 * channel + CH_GAIN - 8][19:0] == 20'h0)
+        fail($sformatf("case status_order leaves CH_GAIN of channel %0d at 0, which a spoilt answer also reads",
+                       channel));
+      for (int gap = 0; gap <= 4; gap++)
+        order_trial(channel, address, data, gap, what);
+    endtask
+
+    // Case status_order runs 30 symbols on channels 2 and 9. A status read followed at once by a write that stops its
+    // lane, or by any other write, must return the value the lane held.
+    static task automatic test_status_order();
+      load_case("status_order");
+      power_on();
+      wait_lanes(20'h1);
+      play_case();
+      compare_case_status();
+      expect_clean_counters("status_order");
+      order_trials(9, ADDR_LANE_CTRL, LANE1_CLAMPED, "l1_iso");
+      order_trials(9, ADDR_LANE_CTRL, LANE1_RESET, "l1_rst");
+      order_trials(9, ADDR_LANE_CTRL, LANE1_CLOCK_OFF, "l1_clk_en cleared");
+      order_trials(2, ADDR_LANE_CTRL, LANE0_RESET, "l0_rst");
+      order_trials(9, channel_address(9, CH_CTRL), 20'h00043, "restart");
+    endtask
+
+    // restarts
+
+    static task automatic restart_section(input string name);
+      int errors_at_start;
+      errors_at_start = errors;
+      load_case(name);
+      play_case();
+      compare_case_status();
+      expect_clean_counters(name);
+      $display("case %s: %0d errors", name, errors - errors_at_start);
+    endtask
+
+    // Channel 2 runs 100 symbols and takes four restarts with no symbol between them: four restarts back to back,
+    // enable cleared and set four times, and four restarts each followed by one sample. Every symbol, the epochs read
+    // around the restarts and the status registers must equal the model's, whose first symbol after the restarts
+    // comes from a fresh start.
+    static task automatic test_restart_repeat();
+      power_on();
+      wait_lanes(20'h1);
+      pause_idle = 700;
+      restart_section("restart_repeat");
+      reset_slice();
+      restart_section("restart_toggle");
+      reset_slice();
+      restart_section("restart_stepped");
+    endtask
+
     static task automatic run(input string name);
-      watchdog_cycles = name == "acquire256" ? 1500000 : name == "acquire" ? 800000 : 300000;
+      watchdog_cycles = name == "acquire256" ? 1500000 : name == "acquire" ? 800000
+                        : name == "lost_lock_read" ? 600000 : 300000;
       case (name)
         "acquire": test_acquire();
         "acquire256": test_acquire256();
@@ -1993,6 +2590,12 @@ module demod_tb;
         "backpressure": test_backpressure();
         "bist": test_bist();
         "tap": test_tap();
+        "lost_lock": test_lost_lock();
+        "lost_lock_flag": test_lost_lock_flag();
+        "lost_lock_read": test_lost_lock_read();
+        "lost_lock_restart": test_lost_lock_restart();
+        "status_order": test_status_order();
+        "restart_repeat": test_restart_repeat();
         default: fail($sformatf("unknown test %s", name));
       endcase
     endtask
@@ -2080,7 +2683,9 @@ module demod_tb;
     core_reset_checked = 1'b0;
     case_in_count = 0;
     case_out_count = 0;
+    pause_idle = 100;
     case_lanes = 0;
+    release_cycle = 0;
     tap_state = TAP_RESET;
     tap_checked = 1'b0;
     fault_lane = -1;
@@ -2090,10 +2695,13 @@ module demod_tb;
       channel_ignored[channel] = 1'b0;
       channel_lossy[channel] = 1'b0;
       channel_restarting[channel] = 1'b0;
+      symbol_cycles[channel] = 0;
     end
     bench::scoreboard_reset();
 
     trace = $test$plusargs("trace");
+    if (!$value$plusargs("cases=%s", cases_folder))
+      cases_folder = "tests/cases";
     if (!$value$plusargs("test=%s", test_name))
       test_name = "acquire";
     $display("test %s, core_clk %.3f ns, adc_clk %.3f ns", test_name, core_period, adc_period);
