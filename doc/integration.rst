@@ -9,63 +9,31 @@ the stream interfaces, the registers, the clamps and clock gate of lane 1,
 the test access port and the 192-bit ADC pass-through. Ports, registers
 and packets are specified in doc/interface.rst.
 
+A channel that loses lock still delivers one soft symbol for every symbol
+it is given, so the FEC decoder's count of the channel's symbols holds. The
+symbol after the one that loses lock carries the slicer input computed from
+the state that its predecessor left, and the channel then starts again.
+``CH_STATE`` bit 16 is a sticky lost-lock flag per channel. It is set at
+each lost lock and cleared by the ``CH_STATE`` read that returns it set, by
+the channel's restart and by a reset of the lane, and a lost lock in the
+cycle of that read leaves it set. Firmware that polls ``CH_STATE``
+therefore sees every lost lock, also one that falls between two reads.
+``CH_SYMBOLS`` does not count the symbol delivered after a lost lock.
+
 Figures
 -------
 
 Unless a table says otherwise, figures come from the clean sign-off of
-release 1.0 (runs/clean_signoff.rst): one ``make signoff`` on a fresh clone
-of commit 833afe9, recorded as the rows ``clean sign-off`` of
-runs/runs.rst and in runs/signoff.csv. Release 1.1 changes the lane alone
-and keeps the top's layout, outline, pins and bumps. Its clean sign-off
-(runs/clean_signoff_11.rst, commit a97a3f1) moved the lane's power to 37.77
-mW, the top's to 85.07 mW, and the drop at 1.25 times the workload to
-1.65 % on ``VDD`` and 1.41 % on ``VDD_L1``. Release 1.2 gates the clocks of
-rarely written banks at both levels and lays both out again inside the
-same outline, pins and bumps. Its clean sign-off (runs/clean_signoff_12.rst,
-commit 6fcc68d) puts the lane at 30.19 mW, the slice at 63.62 mW and the
-drop at 1.25 times the workload at 1.38 % on ``VDD`` and 1.20 % on
-``VDD_L1``. Release 1.3 lays both levels out again at a smaller outline
-with the same function, ports and pin order. Its clean sign-off
-(runs/clean_signoff_13.rst, commit 04d1137) gives the outline, pins and
-bumps below. Release 1.4 adds spare-cell islands to both levels' base
-layers at release 1.3's outline, ports, pin order, bumps and function. Its
-clean sign-off (runs/clean_signoff_14.rst, commit f52e72a) gives the
-currents, drop, clock and timing figures below, and the hand-off views of
-release 1.4 come from that run.
+release 1.6 at commit 4aeb600 (runs/clean_signoff_16.rst): one ``make
+signoff SIGNOFF_FLAGS=--record`` on a fresh clone, recorded in the rows of
+runs/runs.rst and in runs/signoff.csv. That run laid out both levels from
+the sources with the outline, pins, pin order and bumps given below. The
+hand-off views were made from its outputs with the model scripts of
+78a26fb (runs/handoff_views_16.rst).
 
-The SoC sees these changes from release 1.3: the lane's clock insertion
-floor is 7 ps lower at SS and 6 ps lower at FF (Clocks), the hand-off
-timing models' input hold arcs leave out the input wire (Hand-off views),
-the slice draws 64.06 mW at the workload instead of 64.03 mW, and the drop
-at 1.25 times the workload is 1.39 % on ``VDD`` and 1.29 % on ``VDD_L1``.
-Outline, pins, pin order, bumps, port budgets and the power intent are
-unchanged.
-
-Release 1.5 makes the lost-lock fix as an ECO on release 1.4's lane. Its
-clean sign-off (runs/clean_signoff_15.rst, commit 5d3ad4a) signs off the
-patched lane and the top with both patched lanes. The SoC sees these
-changes from release 1.4:
-
-- At a lost lock the channel delivers the soft symbol that release 1.4
-  dropped, so every symbol given to a channel yields exactly one soft
-  symbol and the FEC decoder's count of the channel's symbols holds. Its
-  value is the slicer input from the state that the symbol before it left.
-  The start after the lost lock is as before.
-- ``CH_STATE`` bit 16 is a sticky lost-lock flag per channel, set at each
-  lost lock, cleared by the ``CH_STATE`` read that returns it set and by
-  the channel's restart. A lost lock in the cycle of that read leaves it
-  set. Firmware that polls ``CH_STATE`` therefore sees every lost lock,
-  also one that falls between two reads. Bits 19:17 read 0.
-- ``CH_SYMBOLS`` does not count the delivered symbol after a lost lock.
-
-No port, address, configuration register, stream field, pin, pin order,
-bump, port budget or power intent changes. The lane's abstract is release
-1.4's, the top's layout is release 1.4's, and the hand-off views are made
-again from the release run. The lane draws 30.32 mW at the workload
-(30.29 mW in release 1.4), within the 30.4 mW that the top counts for each
-lane, so the slice's power (64.06 mW) and the drop at 1.25 times the
-workload (1.39 % on ``VDD``, 1.29 % on ``VDD_L1``) are unchanged. The flat
-timing of the slice is +39.5 ps setup at SS and +1.4 ps hold at FF.
+The slice draws 64.04 mW at the peak workload, which Supplies and bumps
+splits by net. Flat timing of both netlists with the parasitics of both
+levels reads +43.0 ps of setup at SS and +8.7 ps of hold at FF.
 
 Outline
 -------
@@ -77,7 +45,7 @@ Outline
    * - Item
      - Value
    * - Die
-     - 280.800 x 140.400 um (39,425 um2), origin at the lower left
+     - 280.800 x 140.400 um (39,424 um2), origin at the lower left
    * - Core
      - 2.160 um inside the die on every side
    * - ``u_lane0``
@@ -171,8 +139,7 @@ clock-to-output. The session reads the top's final netlist, the lane's own
 Liberty views at that corner and the top's SPEF, with the mode's
 constraints less ``set_driving_cell``. The SoC's timer therefore adds the
 real driver of every input once. Paths inside a lane are timed through its
-view. Flat timing of both netlists with the parasitics of both levels gave
-setup +39.4 ps at SS and hold +1.9 ps at FF in release 1.4.
+view.
 
 Each input pin carries the capacitance of its whole port net, and the arcs
 behind it are timed through the net's wire. The SoC's timer puts its driver
@@ -180,23 +147,28 @@ on that capacitance as one lump, which is slower than the same driver on
 the routed net, and then counts the wire again inside the arc. The setup
 and hold arcs of every data input are therefore shifted by that excess,
 which is taken for the constraints' driving cell (``BUFx4_ASAP7_75t_R``).
-It comes out of the setup arcs and goes into the hold arcs. At SS it is at
-most 17.8 ps for setup and 16.0 ps for hold (``adc_in_data[144]``), and
-under 0.3 ps at the AXI inputs, whose port buffers sit at the pin. With a
-driver of another strength the excess differs, by an amount that no run has
+It comes out of the setup arcs and goes into the hold arcs. It is largest
+at the ADC inputs, whose wires cross lane 0 from the west edge, and small
+at the AXI inputs, whose port buffers sit at the pin. With a driver of
+another strength the excess differs, by an amount that no run has
 measured. The bounds of the asynchronous inputs are shortened by the
 capture clock latency behind the clock port's driver, which the model folds
 into its setup arcs.
 
+The model writer times every input check with each output at the
+max_capacitance of its model pin. The arcs are therefore also given back
+the slack that each input's worst path loses at those loads against the
+constraints' 2 fF. Only the setup arcs of ``s_axis_tvalid`` change, by
+20.6 and 19.6 ps at SS, because its worst path passes a gate on the
+``s_axis_tready`` output net (runs/handoff_views_16.rst).
+
 ``make check-views`` times each model in a wrapper with its constraints and
 compares every port's worst slack with the top's own timing at SS, TT and
 FF. A model may read at most 10 ps more and 10 ps less slack than the top.
-The current hand-off flow, run on the release 1.4
-layouts, gives models that read between 3.3 ps less and 6.1 ps more slack in
-every mode and corner (runs/handoff_views_15.rst). The most optimistic ports are the
-asynchronous inputs, whose model latency still holds the clock port's wire.
-The release 1.4 models themselves read up to 21.7 ps less and fail that
-check.
+The delivered models read between 2.1 ps less (``m_axis_tvalid`` setup at
+SS) and 3.6 ps more (``tck`` setup in ``shift`` at FF) in every mode and
+corner (runs/handoff_views_16.rst). The most optimistic ports are the
+asynchronous inputs, whose model latency holds the clock port's wire.
 
 Supplies and bumps
 ------------------
@@ -278,11 +250,12 @@ its whole footprint.
 
 The currents below are the sign-off power of each net at the peak
 workload (16 channels of 256-QAM at 6.952 Mbaud), at TT, divided by
-0.7 V, from the clean sign-off of release 1.4. Each lane counts with 30.4
-mW, which covers the 30.29 mW that its own run measured, and the hub draws
-3.3 mW.
+0.7 V. The top's sign-off counts each lane at 30.45 mW (``macro_mw`` in
+signoff/demod.toml), which covers the 30.41 mW of the lane's own
+sign-off. The hub draws the other 3.14 mW, the power that the top's report
+gives for its own cells beside the lanes' 60.90 mW.
 
-.. list-table:: Supply current, release 1.4
+.. list-table:: Supply current
    :header-rows: 1
 
    * - Net
@@ -291,22 +264,22 @@ mW, which covers the 30.29 mW that its own run measured, and the hub draws
      - Current (mA)
    * - ``VDD``
      - hub and lane 0
-     - 33.7
-     - 48.1
+     - 33.59
+     - 48.0
    * - ``VDD_L1``
      - lane 1
-     - 30.4
-     - 43.4
+     - 30.45
+     - 43.5
    * - ``VSS``
      - all
-     - 64.1
+     - 64.04
      - 91.5
 
 The limit on static IR drop is 3 % at 1.25 times this power, counting the
-top's drop and the lane's drop on its own grid together. The lane dropped
-0.34 % in release 1.4's sign-off (0.48 % in release 1.3's).
+top's drop and the lane's drop on its own grid together. The lane drops
+0.249 % on its own grid at the workload.
 
-.. list-table:: Static IR drop, release 1.4
+.. list-table:: Static IR drop
    :header-rows: 1
 
    * - Net
@@ -314,12 +287,12 @@ top's drop and the lane's drop on its own grid together. The lane dropped
      - Top and lane at 1.25 times
      - Limit
    * - ``VDD``
-     - 0.77 %
-     - 1.39 %
+     - 0.74 %
+     - 1.24 %
      - 3 %
    * - ``VDD_L1``
      - 0.69 %
-     - 1.29 %
+     - 1.17 %
      - 3 %
 
 These are static drops with ideal supplies at the feed points. The package,
@@ -469,8 +442,9 @@ A single write of 0x002 from 0x009 is covered by the hub's hold. It passes
 the bench run ``lane1``, and the four-state simulation of the final
 netlists with case ``bursts`` powered up by that write alone
 (``make check-four-state-single-write``) delivered all 1,275 symbols and
-136 status beats with no unknown output. The steps remain the sequence
-that the plan gives.
+136 status beats with no unknown output in the clean sign-off of release
+1.0 (runs/clean_signoff.rst). No run of that check on the delivered
+netlists is recorded. The steps remain the sequence that the plan gives.
 
 Clocks
 ------
@@ -501,23 +475,23 @@ Clocks
        test access port works only while ``core_clk`` runs.
 
 Each lane's own tree reaches its registers and register file clock pins
-between 225 and 285 ps after the lane's clock pin at SS, and between 137
-and 180 ps at FF (release 1.4's lane: 228.9 to 269.6 ps and 140.3 to 167.7
-ps). Release 1.3 stated 232 and 143 ps as the floor. Release 1.4 sets each
-register file's write clock 8 to 14 ps ahead of the registers that launch
-its write inputs at FF, and the earliest write clock now sets the floor.
-The top's tree is built to the lane's timing views, so it reaches the lane
-pins earlier by that much, and every lane layout is held to these ranges
-(doc/plan.rst, Clock tree and routing). The top balances the lanes'
-registers against the hub's at both corners: their mean clock arrivals
-differ by 10.5 ps at SS and at FF (357.5 against 368.1 ps, and 217.9
-against 228.4 ps).
+between 215 and 285 ps after the lane's clock pin at SS, and between 129
+and 180 ps at FF. The delivered lane reaches them between 222.2 and
+259.0 ps at SS and between 136.1 and 171.2 ps at FF. Each register file's
+write clock is set ahead of the registers that launch its write inputs, by
+0 to 18 ps at SS and 8 to 14 ps at FF. The earliest write clocks therefore
+set the low end of each range, which lies 7 ps under them. The top's tree
+is built to the lane's timing views, so it reaches the lane pins earlier by
+that much, and every lane layout is held to these ranges (doc/plan.rst,
+Clock tree and routing). The top balances the lanes' registers against the
+hub's at both corners. On average the lanes' registers are clocked 0.4 ps
+after the hub's at SS and 2.4 ps before them at FF (347.8 against 347.5 ps,
+and 212.7 against 215.1 ps).
 
 The constraints derate early paths by 0.95 and late paths by 1.05. Timing
-was met in every mode at SS, TT and FF. In release 1.4 the worst setup slack
-of the top was +119.7 ps at SS in ``func`` and the worst hold slack +10.3
-ps at FF. Flat timing of both netlists read +39.4 ps of setup at SS and
-+1.9 ps of hold at FF.
+was met in every mode at SS, TT and FF. The worst setup slack of the top
+is +89.6 ps at SS in ``func`` and its worst hold slack +8.6 ps at FF, and
+those of the lane's own sign-off are +45.8 ps and +8.9 ps.
 
 Resets
 ------
@@ -632,15 +606,15 @@ signed-off layouts.
    * - 0 to 15
      - ``u_lane0``
      - ``core_clk``
-     - 474 (471 in chain 15)
+     - 489 (485 in chain 15)
    * - 16 to 31
      - ``u_lane1``, through the clamps
      - ``core_clk``, gated
-     - 474 (471 in chain 31)
+     - 489 (485 in chain 31)
    * - 32 to 41
      - hub
      - ``core_clk``
-     - 497 (494 in chain 41)
+     - 500 (495 in chain 41)
    * - 42
      - pass-through
      - ``adc_clk``
@@ -650,7 +624,7 @@ The scan flops have only an inverted output, so a chain inverts at each
 flop and at any inverter along it. The bit at ``scan_out`` is that which
 entered ``scan_in`` a chain length earlier, inverted when the inversions
 are odd. The scan shift check shifted a pattern through all 43 chains
-(20,517 flops). No capture mode is constrained and no ATPG patterns were
+(21,023 flops). No capture mode is constrained and no ATPG patterns were
 generated.
 
 Memory BIST
@@ -718,17 +692,18 @@ Known limits
      - ``make acquire-sweep``, 108 model starts at 36 dB
        (doc/interface.rst)
    * - Size against the estimate
-     - 111,090 cells in sign-off's count of both levels against about
-       50,000, with ``TAP_MULTS`` at its minimum of 6
+     - 105,274 placed cells in the slice, each lane copy, the spares and
+       the hold buffers counted, against about 50,000, with ``TAP_MULTS``
+       at its minimum of 6
      - clean sign-off
    * - Lane scan chains
      - 16 a lane instead of six, 43 at the top
      - doc/design_review.rst, C-1
    * - Surviving mutants
-     - 6 in the lane (28 of 30 and 16 of 20 caught), 2 in the top (29 of 30
-       and 19 of 20), all within the limits, none visible at the ports
-       (tb/README.rst)
-     - runs/clean_signoff.rst, testbench after the clean run
+     - 6 in the lane (28 of 30 and 16 of 20 caught), 4 in the top (28 of 30
+       and 18 of 20, 26 of 30 by the design's own bench alone), all within
+       the limits, none visible at the ports (tb/README.rst)
+     - clean sign-off
    * - Restart close behind a channel's last sample
      - a sample that the lane reads after the restart write counts in the
        new epoch, so with empty buffers a sample accepted up to four cycles
@@ -744,7 +719,7 @@ Known limits
        left out
      - clean sign-off
    * - Layout checks
-     - design rules checked on 87 of the die's 435 windows, 223,071
+     - design rules checked on 87 of the die's 435 windows, 233,716
        markers in 14 rules that stock blocks also break left unjudged, no
        device-level LVS (the kit has no deck)
      - clean sign-off
