@@ -26,6 +26,8 @@ HANDOFF_TIMER_SETTINGS := tools/handoff_model.tcl
 # project checks: four-state netlist simulation in poppy, flat timing in laypnr
 # The checks fill in {files}, {top} and {seed}.
 SIM_RUN := poppy sim -nospecify --threads $(FLOW_THREADS) --seed {seed} -f {files} --top {top}
+# the extra benches run side by side, two threads each
+BENCH_SIM_RUN := poppy sim -nospecify --threads 2 --seed {seed} -f {files} --top {top}
 TIMER := laypnr -threads $(FLOW_THREADS) -exit
 # The worst paths are timed by sign-off's own timer. laypnr's read the clock arrival at an output budget's
 # reference pin early for setup where sign-off's reads it late, 25 ps apart at the 1.3 top's worst path.
