@@ -332,10 +332,18 @@ cases-current:
 	cp -r model tests $(CASES_COPY)/
 	cd $(CASES_COPY) && python3 model/gen_cases.py > gen_cases.log
 	cd $(CASES_COPY) && python3 model/gen_restart_all.py > gen_restart_all.log
+	cd $(CASES_COPY) && python3 model/gen_clamp_restart.py > gen_clamp_restart.log
 	diff -r tests/cases $(CASES_COPY)/tests/cases
 	diff -r tests/extra $(CASES_COPY)/tests/extra
 	git diff --exit-code --stat -- tests/cases tests/extra
 	test -z "$$(git status --porcelain --untracked-files=all -- tests/cases tests/extra)"
+
+# every run of the benches beside the locked one, which sign-off counts in coverage and mutants alone
+EXTRA_BENCH_JOBS ?= $(THREADS)
+.PHONY: extra-bench
+extra-bench:
+	python3 checks/extra_bench.py --config signoff/demod.toml --work $(BUILD)/extra_bench \
+		--simulator '$(BENCH_SIM_RUN)' --jobs $(EXTRA_BENCH_JOBS)
 
 # testbench, design rules, coverage, mutants and the lock through sign-off
 .PHONY: bench-check
@@ -349,11 +357,11 @@ bench-check:
 # ends. A step whose need failed is skipped and fails CI. The bench check is the longest step and takes
 # 10 of the 15 cores. The early runs take 3, which splits their 9 (top) and 6 (lane) timing sessions
 # into even rounds. Synthesis and layout take FLOW_THREADS in any case.
-CI_STEPS := test-model acquire-sweep cases-current bench-check synth-lane synth-top early-top \
+CI_STEPS := test-model acquire-sweep cases-current bench-check extra-bench synth-lane synth-top early-top \
 	place-lane equiv-placed-lane check-floorplan-lane early-placed-lane
 CI_NEEDS := early-top:synth-top place-lane:synth-lane equiv-placed-lane:place-lane \
 	check-floorplan-lane:place-lane early-placed-lane:place-lane
-CI_THREADS := bench-check:10 acquire-sweep:3 early-top:3 equiv-placed-lane:2 early-placed-lane:3
+CI_THREADS := bench-check:10 extra-bench:4 acquire-sweep:3 early-top:3 equiv-placed-lane:2 early-placed-lane:3
 .PHONY: ci
 ci:
 	@python3 .ci/steps.py --logs $(BUILD)/ci --make "$(MAKE)" --needs "$(CI_NEEDS)" --threads "$(CI_THREADS)" \

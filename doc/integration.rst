@@ -400,8 +400,9 @@ clear keeps the state of lane 1's channels. Their streams are not defined
 until each channel is restarted. While the clamps are closed, the lane
 discards every sample that it takes from its own input buffer, because the
 hub answers its configuration requests with ``enable`` clear. A restart
-written before or during the clamp therefore takes effect at the channel's
-first sample after the clamps open.
+that the lane has not taken when the clamps close, or that is written
+while they are closed, therefore takes effect at the channel's first sample
+after they open.
 
 Control packets take effect in stream order, so a gap between two writes
 can be filled with idle cycles or other beats. The SoC cannot see the

@@ -86,6 +86,13 @@ top = "demod_restart_tb"
 files = ["tests/restart_all_tb.sv"]
 plusargs = ["+test=restart_all"]
 
+# restarts of lane 1 channels written just before or while lane 1 is clamped, which must take effect after
+# the clamps open
+[[extra_bench]]
+top = "demod_clamp_tb"
+files = ["tests/clamp_restart_tb.sv"]
+plusargs = ["+test=clamp_after", "+test=clamp_before", "+test=clamp_other"]
+
 # runs of the locked bench beyond the twelve that its design file may hold: lost locks, status reads
 # with writes right behind them, and restarts with no symbol between them
 [[extra_bench]]

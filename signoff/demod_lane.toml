@@ -45,6 +45,15 @@ files = ["rtl/top/demod.sv", "rtl/top/demod_adc_stage.sv", "rtl/top/demod_input_
          "tests/restart_all_tb.sv"]
 plusargs = ["+test=restart_all"]
 
+# restarts of lane 1 channels written just before or while lane 1 is clamped, which must take effect after
+# the clamps open
+[[extra_bench]]
+top = "demod_clamp_tb"
+files = ["rtl/top/demod.sv", "rtl/top/demod_adc_stage.sv", "rtl/top/demod_input_hub.sv", "rtl/top/demod_output_merge.sv",
+         "rtl/top/demod_packet_decoder.sv", "rtl/top/demod_regs.sv", "rtl/top/demod_status.sv", "rtl/top/demod_tap.sv",
+         "tests/clamp_restart_tb.sv"]
+plusargs = ["+test=clamp_after", "+test=clamp_before", "+test=clamp_other"]
+
 # runs of the locked bench beyond the twelve that its design file may hold: lost locks, status reads
 # with writes right behind them, and restarts with no symbol between them
 [[extra_bench]]
