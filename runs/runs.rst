@@ -469,6 +469,15 @@ and extracted wires.
      - 0
      - 0
      - 39,424 (die)
+   * - 1.7 first top of the mended hub, trial sign-off (runs/clean_signoff_17.rst)
+     - ``demod``
+     - routed; every layout check passed, ``levels`` failed (lane report older than the hub RTL) and ``record`` (setup +55.9 against 1.6's +89.6)
+     - +55.9
+     - 0
+     - +10.7 (FF)
+     - 0
+     - 0
+     - 39,424 (die)
    * - 1.4 metal-only ECO, lane run flag, whole sign-off with the ECO netlist (runs/eco_metal_trial.rst)
      - ``demod_lane``
      - SIGNOFF PASS (29 passed), 1 spare flop and 10 spare gates, 24 nets rerouted

@@ -1,19 +1,19 @@
 name,figure,value
 demod,bench_lane_msymps,62.5
 demod,bench_workload_msymps,55.57
-demod,cell_area_um2,3050.17
+demod,cell_area_um2,3045.73
 demod,core_area_um2,5349.58
 demod,die_area_um2,39424.3
 demod,excepted_endpoints,36
 demod,exceptions,10
-demod,hold_slack_ns,0.008641
+demod,hold_slack_ns,0.010709
 demod,max_delays_ns,13.962
 demod,period_ns,1
-demod,power_mw,64.0406
-demod,setup_slack_ns,0.089553
-demod,synth_cells,11764
-demod,timed_endpoints,34473
-demod,wire_length_um,187219
+demod,power_mw,64.1703
+demod,setup_slack_ns,0.055894
+demod,synth_cells,11740
+demod,timed_endpoints,34444
+demod,wire_length_um,185768
 demod_eco,bench_lane_msymps,62.5
 demod_eco,bench_workload_msymps,55.57
 demod_eco,cell_area_um2,3657.15
@@ -68,7 +68,7 @@ demod_lane,excepted_endpoints,0
 demod_lane,exceptions,4
 demod_lane,hold_slack_ns,0.008884
 demod_lane,period_ns,1
-demod_lane,power_mw,30.4085
+demod_lane,power_mw,30.4125
 demod_lane,setup_slack_ns,0.045816
 demod_lane,synth_cells,40197
 demod_lane,timed_endpoints,32702
