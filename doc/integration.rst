@@ -24,16 +24,15 @@ Figures
 -------
 
 Unless a table says otherwise, figures come from the clean sign-off of
-release 1.6 at commit 4aeb600 (runs/clean_signoff_16.rst): one ``make
+release 1.7 at commit 1098fdd (runs/clean_signoff_17.rst): one ``make
 signoff SIGNOFF_FLAGS=--record`` on a fresh clone, recorded in the rows of
 runs/runs.rst and in runs/signoff.csv. That run laid out both levels from
-the sources with the outline, pins, pin order and bumps given below. The
-hand-off views were made from its outputs with the model scripts of
-78a26fb (runs/handoff_views_16.rst).
+the sources with the outline, pins, pin order and bumps given below, and
+the hand-off views were made from its outputs.
 
-The slice draws 64.04 mW at the peak workload, which Supplies and bumps
+The slice draws 64.17 mW at the peak workload, which Supplies and bumps
 splits by net. Flat timing of both netlists with the parasitics of both
-levels reads +43.0 ps of setup at SS and +8.7 ps of hold at FF.
+levels reads +42.8 ps of setup at SS and +8.9 ps of hold at FF.
 
 Outline
 -------
@@ -159,15 +158,15 @@ The model writer times every input check with each output at the
 max_capacitance of its model pin. The arcs are therefore also given back
 the slack that each input's worst path loses at those loads against the
 constraints' 2 fF. Only the setup arcs of ``s_axis_tvalid`` change, by
-20.6 and 19.6 ps at SS, because its worst path passes a gate on the
-``s_axis_tready`` output net (runs/handoff_views_16.rst).
+21.2 and 20.0 ps at SS, because its worst path passes a gate on the
+``s_axis_tready`` output net (runs/handoff_views_16.rst gives the cause).
 
 ``make check-views`` times each model in a wrapper with its constraints and
 compares every port's worst slack with the top's own timing at SS, TT and
 FF. A model may read at most 10 ps more and 10 ps less slack than the top.
-The delivered models read between 2.1 ps less (``m_axis_tvalid`` setup at
-SS) and 3.6 ps more (``tck`` setup in ``shift`` at FF) in every mode and
-corner (runs/handoff_views_16.rst). The most optimistic ports are the
+The delivered models read between 2.8 ps less (``scan_out[17]`` setup in
+``func`` at SS) and 5.4 ps more (``adc_rst_n`` setup at FF) in every mode
+and corner (runs/clean_signoff_17.rst). The most optimistic ports are the
 asynchronous inputs, whose model latency holds the clock port's wire.
 
 Supplies and bumps
@@ -252,7 +251,7 @@ The currents below are the sign-off power of each net at the peak
 workload (16 channels of 256-QAM at 6.952 Mbaud), at TT, divided by
 0.7 V. The top's sign-off counts each lane at 30.45 mW (``macro_mw`` in
 signoff/demod.toml), which covers the 30.41 mW of the lane's own
-sign-off. The hub draws the other 3.14 mW, the power that the top's report
+sign-off. The hub draws the other 3.27 mW, the power that the top's report
 gives for its own cells beside the lanes' 60.90 mW.
 
 .. list-table:: Supply current
@@ -264,16 +263,16 @@ gives for its own cells beside the lanes' 60.90 mW.
      - Current (mA)
    * - ``VDD``
      - hub and lane 0
-     - 33.59
-     - 48.0
+     - 33.72
+     - 48.2
    * - ``VDD_L1``
      - lane 1
      - 30.45
      - 43.5
    * - ``VSS``
      - all
-     - 64.04
-     - 91.5
+     - 64.17
+     - 91.7
 
 The limit on static IR drop is 3 % at 1.25 times this power, counting the
 top's drop and the lane's drop on its own grid together. The lane drops
@@ -287,8 +286,8 @@ top's drop and the lane's drop on its own grid together. The lane drops
      - Top and lane at 1.25 times
      - Limit
    * - ``VDD``
-     - 0.74 %
-     - 1.24 %
+     - 0.78 %
+     - 1.29 %
      - 3 %
    * - ``VDD_L1``
      - 0.69 %
@@ -485,13 +484,13 @@ set the low end of each range, which lies 7 ps under them. The top's tree
 is built to the lane's timing views, so it reaches the lane pins earlier by
 that much, and every lane layout is held to these ranges (doc/plan.rst,
 Clock tree and routing). The top balances the lanes' registers against the
-hub's at both corners. On average the lanes' registers are clocked 0.4 ps
-after the hub's at SS and 2.4 ps before them at FF (347.8 against 347.5 ps,
-and 212.7 against 215.1 ps).
+hub's at both corners, within 15 ps. On average the lanes' registers are
+clocked 12.9 ps before the hub's at SS and 10.3 ps before them at FF (351.0
+against 363.9 ps, and 214.0 against 224.3 ps).
 
 The constraints derate early paths by 0.95 and late paths by 1.05. Timing
 was met in every mode at SS, TT and FF. The worst setup slack of the top
-is +89.6 ps at SS in ``func`` and its worst hold slack +8.6 ps at FF, and
+is +55.9 ps at SS in ``func`` and its worst hold slack +10.7 ps at FF, and
 those of the lane's own sign-off are +45.8 ps and +8.9 ps.
 
 Resets
@@ -693,7 +692,7 @@ Known limits
      - ``make acquire-sweep``, 108 model starts at 36 dB
        (doc/interface.rst)
    * - Size against the estimate
-     - 105,274 placed cells in the slice, each lane copy, the spares and
+     - 105,175 placed cells in the slice, each lane copy, the spares and
        the hold buffers counted, against about 50,000, with ``TAP_MULTS``
        at its minimum of 6
      - clean sign-off
@@ -720,7 +719,7 @@ Known limits
        left out
      - clean sign-off
    * - Layout checks
-     - design rules checked on 87 of the die's 435 windows, 233,716
+     - design rules checked on 87 of the die's 435 windows, 235,726
        markers in 14 rules that stock blocks also break left unjudged, no
        device-level LVS (the kit has no deck)
      - clean sign-off

@@ -124,3 +124,7 @@ Hand-off and extra benches
 
    extra_bench: 10 of 10 runs passed
    extra_bench: PASS
+
+The model scripts took the loss at the outputs' max_capacitance back out of one input alone, as in
+release 1.6: the setup arcs of ``s_axis_tvalid`` by 21.2 and 20.0 ps at SS, 11.8 and 10.5 ps at TT and
+6.7 and 5.1 ps at FF (``paths_func_*.tsv`` of the hand-off work folder), every other input 0.2 ps or less.
